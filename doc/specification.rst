@@ -236,6 +236,16 @@ root gates, take about 0.3 ns of the 0.7 ns spread from variation alone, so
 the mismatch gets the rest less a margin. The floorplan, the grid and these
 budgets are derived in the document Physical design.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit f8b537e, the netlist that went through the
+first full layout pass of both levels. The outline is fixed with it at the
+starting utilization of 56%: rng_channel 2809.92 x 408.24 um and rng_top
+3454.92 x 1727.46 um (2:1). A later change to rtl/ needs a reason from a
+timing or sign-off report, a review finding or a failing test, and that
+reason is given in its commit message and in the document Design review.
+
 Signal processing
 -----------------
 

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $project/flow/backend.tcl
 
-set_thread_count 4
+# four threads for global routing; detailed routing is pinned at eight
+set_thread_count [expr {$::env(STEP) eq "global" ? 4 : 8}]
 set ::clock_tree_built 1
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -72,7 +73,7 @@ if {$::env(STEP) eq "global"} {
   load_stage $build/5_grt.odb
   set_propagated_clock [all_clocks]
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1
   set violations [check_antennas -report_file $reports/route_antenna.rpt]
   puts "antenna violations after detailed routing $violations"
   if {$violations} {

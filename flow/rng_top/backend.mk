@@ -2,7 +2,7 @@
 # the GDS with the channel's own GDS merged in. The channel's views feed
 # every stage, so new views rerun the top from placement on.
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-route top-final handoff
 
 top_backend_tcl = $(common_tcl) flow/rng_top/stages.tcl
 top_srams = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -23,7 +23,7 @@ $(top)/6_route.odb: $(top)/route.sum
 # empty channel.
 $(top)/final.sum: $(top)/6_route.odb $(channel)/final.gds $(top_backend_tcl) flow/rng_top/finish.tcl FORCE
 	$(checksum)
-$(top)/final.odb $(top)/final.def $(top)/final.v &: $(top)/final.sum
+$(top)/final.odb $(top)/final.def $(top)/final.v $(top)/final.spef &: $(top)/final.sum
 	$(call stage,rng_top,$(top),$(PROJECT)/flow/rng_top/finish.tcl,finish)
 $(top)/final.gds: $(top)/final.def $(channel)/final.gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(top_platform)/sg13g2.lyt \
@@ -39,3 +39,28 @@ $(top)/final.gds: $(top)/final.def $(channel)/final.gds
 top-cts: $(top)/5_cts.odb
 top-route: $(top)/6_route.odb
 top-final: $(top)/final.odb $(top)/final.gds
+
+# Hand-off views for chip integration: the merged GDS, the top's abstract and
+# one timing view a corner, each corner in a session of its own, the
+# netlists and extracted parasitics of both levels and the constraints of
+# both modes.
+top_views = $(top)/handoff/rng_top.lef $(top)/handoff/rng_top_slow.lib \
+  $(top)/handoff/rng_top_fast.lib $(top)/handoff/rng_top_typ.lib
+$(top)/views.sum: $(top)/final.odb $(top)/final.spef $(channel_views) $(common_tcl) flow/rng_top/views.tcl constraints/rng_top.func.sdc FORCE
+	$(checksum)
+$(top_views) &: $(top)/views.sum
+	@mkdir -p $(top)/handoff
+	$(call stage,rng_top,$(top),$(PROJECT)/flow/rng_top/views.tcl,views_slow,CORNER=slow)
+	$(call stage,rng_top,$(top),$(PROJECT)/flow/rng_top/views.tcl,views_fast,CORNER=fast)
+	$(call stage,rng_top,$(top),$(PROJECT)/flow/rng_top/views.tcl,views_typ,CORNER=typ)
+
+handoff: $(top_views) $(top)/final.gds $(channel)/final.v $(channel)/final.spef
+	@mkdir -p build/handoff
+	cp $(top_views) build/handoff/
+	cp $(top)/final.gds build/handoff/rng_top.gds
+	cp $(top)/final.v build/handoff/rng_top.v
+	cp $(channel)/final.v build/handoff/rng_channel.v
+	cp $(top)/final.spef build/handoff/rng_top.spef
+	cp $(channel)/final.spef build/handoff/rng_channel.spef
+	cp constraints/rng_top.func.sdc constraints/rng_top.shift.sdc build/handoff/
+	cd build/handoff && sha256sum * > SHA256SUMS

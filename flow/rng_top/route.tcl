@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. setup.tcl]
 source [file join [file dirname [info script]] stages.tcl]
 
+set_thread_count 8
 set ::clock_tree_built 1
 load_stage $build/5_cts.odb
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -86,6 +87,22 @@ check_supply_pins
 
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 \
   -droute_end_iter 64 -verbose 1
+
+# The detailed wires differ from the global ones, so long nets break the
+# antenna rule again. Each round takes the fill out to make room for the
+# diodes and routes the changed nets again.
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas -report_file $reports/antenna_route_$round.rpt]
+  puts "antenna violations before round $round: $violations"
+  if {!$violations} break
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  detailed_placement -max_displacement {500 100}
+  check_placement -verbose
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $reports/route_drc_antenna_$round.rpt -verbose 1
+}
 check_antennas -report_file $reports/antenna_route.rpt
 
 write_stage 6_route
