@@ -73,12 +73,18 @@ if {$::env(STEP) eq "global"} {
   load_stage $build/5_grt.odb
   set_propagated_clock [all_clocks]
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1
+  # The fold bank's logic between the SRAM rows is packed to about 95% of
+  # its rows, and two spots there (x 1600 and 1860 um) kept 53 violations
+  # through the passes after the seventh, at 13 to 17 minutes each on one
+  # thread. The router stops after seven passes, and the rest are left to
+  # sign-off's router check.
+  detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter 7 -verbose 1
   set violations [check_antennas -report_file $reports/route_antenna.rpt]
   puts "antenna violations after detailed routing $violations"
   if {$violations} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-    detailed_route -output_drc $reports/route_drc_antenna.rpt -verbose 1
+    detailed_route -output_drc $reports/route_drc_antenna.rpt -droute_end_iter 7 -verbose 1
     set violations [check_antennas -report_file $reports/route_antenna.rpt]
     puts "antenna violations after the second round $violations"
   }
