@@ -17,7 +17,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The top's TopMetal1 straps take the channels' pitch and lie on the
 # channels' own straps, so that each supply is one net from the spine
 # through the strips to the column. The offset comes from u_channel0's
-# first VSS strap.
+# first VSS strap; pdngen takes it as a strap's centre line.
 set pitch 75.60
 set core [$block getCoreArea]
 set channel [$block findInst u_channel0]
@@ -29,11 +29,12 @@ foreach mpin [[[$channel getMaster] findMTerm VSS] getMPins] {
     if {$first_vss eq "" || $x < $first_vss} { set first_vss $x }
   }
 }
-set offset [expr {fmod(double($first_vss - [$core xMin]) / $dbu, $pitch)}]
+set width 2.20
+set offset [expr {fmod(double($first_vss - [$core xMin]) / $dbu + $width / 2, $pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch $pitch -offset $offset -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM supply pins run upright on Metal4: Metal5 straps cross them
@@ -89,6 +90,30 @@ foreach index {0 1 2} {
     }
   }
 }
+# A strap of the top's own over each strap of the channels, so that the
+# chip's TopMetal2 straps land on the top's supply pins everywhere and the
+# channels' abstract leaves TopMetal1 open for them.
+foreach index {0 1 2 3} {
+  set channel [$block findInst u_channel$index]
+  set origin_x [[$channel getBBox] xMin]
+  set origin_y [[$channel getBBox] yMin]
+  foreach net {VDD VSS} {
+    foreach mpin [[[$channel getMaster] findMTerm $net] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $topmetal1} continue
+        set x1 [expr {$origin_x + [$box xMin]}]
+        set y1 [expr {$origin_y + [$box yMin]}]
+        set x2 [expr {$origin_x + [$box xMax]}]
+        set y2 [expr {$origin_y + [$box yMax]}]
+        odb::dbSBox_create $wires($net) $topmetal1 $x1 $y1 $x2 $y2 STRIPE
+        set pin [odb::dbBPin_create [lindex [[$block findNet $net] getBTerms] 0]]
+        odb::dbBox_create $pin $topmetal1 $x1 $y1 $x2 $y2
+        $pin setPlacementStatus FIRM
+      }
+    }
+  }
+}
+
 set pair [expr {round(0.42 * $dbu)}]
 foreach crossing $crossings {
   lassign $crossing net x y

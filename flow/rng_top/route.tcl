@@ -43,6 +43,16 @@ foreach index {0 1 2 3} {
     }
   }
 }
+
+# the chip's wires to the top's own inputs are not known here
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  lassign [$bterm getFirstPinLocation] ok x y
+  if {!$ok} continue
+  add_diode $net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
 puts "boundary diodes: $diodes"
 global_connect
 detailed_placement -max_displacement {500 100}

@@ -1,0 +1,138 @@
+set project [file dirname [file dirname [file normalize [info script]]]]
+set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$project/build/top/final.odb"}]
+set output [expr {[info exists ::env(POWER_TOML)] ? $::env(POWER_TOML) : "$project/signoff/rng_top.power.toml"}]
+
+proc fail {message} {
+  puts stderr "power_sources: $message"
+  exit 1
+}
+
+# One point on the centre line of each upright box where it runs under a
+# strap, at the middle of the overlap.
+proc crossings {boxes straps} {
+  set points {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$y2 - $y1 <= $x2 - $x1} continue
+    foreach strap $straps {
+      lassign $strap low high
+      set bottom [expr {max($y1, $low)}]
+      set top [expr {min($y2, $high)}]
+      if {$bottom > $top} continue
+      lappend points [list [expr {($x1 + $x2) / 2}] [expr {($bottom + $top) / 2}]]
+    }
+  }
+  return [lsort -integer -index 0 [lsort -integer -index 1 [lsort -unique $points]]]
+}
+
+if {![file exists $odb]} { fail "$odb not found" }
+read_db $odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
+
+# channel strips
+set strips {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rng_channel"} continue
+  lappend strips [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+}
+set strips [lsort -integer -index 0 $strips]
+if {[llength $strips] < 2} { fail "$odb holds fewer than two rng_channel strips" }
+set channel_pitch [expr {[lindex $strips 1 0] - [lindex $strips 0 0]}]
+foreach lower [lrange $strips 0 end-1] upper [lrange $strips 1 end] {
+  if {[lindex $upper 0] - [lindex $lower 0] != $channel_pitch} { fail "the channel strips are not evenly spaced" }
+}
+
+# chip straps
+# Three pairs to a channel pitch, one pair over the middle of each strip, so
+# that every channel lies under the straps in the same way. Straps wider
+# than 5 um need 5 um of space beside a long parallel run (TM2.bR).
+if {$channel_pitch % 3} { fail "the channel pitch of $channel_pitch dbu does not divide by three" }
+set pitch [expr {$channel_pitch / 3}]
+set width [expr {round(10.0 * $dbu)}]
+set gap [expr {round(5.0 * $dbu)}]
+set half_pair [expr {$gap / 2 + $width}]
+set centre [expr {([lindex $strips 0 0] + [lindex $strips 0 1]) / 2}]
+while {$centre - $pitch - $half_pair >= [$die yMin]} { set centre [expr {$centre - $pitch}] }
+set straps(VSS) {}
+set straps(VDD) {}
+for {} {$centre + $half_pair <= [$die yMax]} {incr centre $pitch} {
+  lappend straps(VSS) [list [expr {$centre - $half_pair}] [expr {$centre - $gap / 2}]]
+  lappend straps(VDD) [list [expr {$centre + $gap / 2}] [expr {$centre + $half_pair}]]
+}
+
+# sources on the top's own straps
+set summary {}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { fail "$odb has no net $name" }
+
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $topmetal1} continue
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne $topmetal1} continue
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set boxes [lsort -unique $boxes]
+  if {![llength $boxes]} { fail "$name has no TopMetal1 strap in $odb" }
+
+  set points($name) [crossings $boxes $straps($name)]
+  if {![llength $points($name)]} { fail "no TopMetal2 strap of $name crosses a TopMetal1 strap of $name" }
+  lappend summary "$name: [llength $points($name)] sources under [llength $straps($name)] straps at [expr {$pitch / double($dbu)}] um"
+
+  # Signoff accepts a source only on the top's own wires and pins. A
+  # crossing over a channel's pin with no top strap on it gets no source,
+  # and the channel's current reaches it through the top's joins instead.
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    set pins {}
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {$layer ne $topmetal1} continue
+      lappend pins [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+    set missed 0
+    foreach point [crossings $pins $straps($name)] {
+      lassign $point x y
+      set covered 0
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { set covered 1; break }
+      }
+      if {!$covered} { incr missed }
+    }
+    if {$missed} {
+      lappend summary "warning: $missed crossings of $name over [[$iterm getInst] getName] have no top-level strap and get no source"
+    }
+  }
+}
+
+# toml
+set shown [string map [list "$project/" ""] $odb]
+set stream [open $output.tmp w]
+puts $stream "# generated by scripts/power_sources.tcl from $shown, do not edit"
+puts $stream {[power]}
+foreach name {VDD VSS} {
+  puts $stream "sources.$name = \["
+  foreach point $points($name) {
+    lassign $point x y
+    puts $stream [format {  ["TopMetal1", %.3f, %.3f],} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  puts $stream "\]"
+}
+close $stream
+file rename -force $output.tmp $output
+
+puts [join $summary \n]
+puts "wrote $output"
