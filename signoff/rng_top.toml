@@ -1,4 +1,4 @@
-include = "signoff/rng_top.limits.toml"
+include = ["signoff/rng_top.limits.toml", "signoff/rng_top.power.toml"]
 design = "designs/rng_top.json"
 patience = 8
 
@@ -29,6 +29,11 @@ name = "rng_channel"
 lef = "build/channel/rng_channel.lef"
 gds = "build/channel/final.gds"
 lib = { slow = "build/channel/rng_channel_slow.lib", fast = "build/channel/rng_channel_fast.lib", typical = "build/channel/rng_channel_typ.lib" }
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clock tree to the next"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

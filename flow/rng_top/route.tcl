@@ -67,7 +67,12 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_route.rpt -verbose
+# With the 50 diodes at the top's inputs, 50 extra iterations left two
+# gcells in the column one track over, and 100 left ten. Overflow that is
+# left, here and after each repair, is reported and passed on to the
+# detailed router.
+global_route -congestion_iterations 50 -allow_congestion \
+  -congestion_report_file $reports/congestion_route.rpt -verbose
 
 # repair on global-route parasitics
 estimate_parasitics -global_routing
@@ -75,7 +80,7 @@ report_stage_timing global_route_before_repair
 repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {500 100}
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 hold_record_port 1
@@ -83,7 +88,7 @@ repair_timing -hold -hold_margin 0.08 -max_buffer_percent 30
 hold_record_port 0
 global_route -start_incremental
 detailed_placement -max_displacement {500 100}
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 report_stage_timing global_route
 
