@@ -1,6 +1,7 @@
 include = "signoff/rng_channel.limits.toml"
 design = "designs/rng_channel.json"
 patience = 4
+related_clocks = [["clk_fast", "clk_half"], ["clk_fast", "clk_quarter"], ["clk_half", "clk_quarter"]]
 
 [files]
 synth = "build/channel/1_synth.v"
@@ -29,6 +30,12 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clock tree to the next"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-stage reset synchronizer in each clock domain"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

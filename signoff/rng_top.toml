@@ -35,6 +35,39 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clock tree to the next"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_channel*.rst_n"]
+reason = "each channel releases rst_n through its own reset synchronizers, checked in the channel's own run"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-stage reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_reset.stage2"]
+to = ["scan_out"]
+reason = "the ring reset synchronizer ends a scan chain; scan_out is read only in shift mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_segment.access_request", "u_register_file.core_ack", "u_quarter_reset.stage2", "u_ring_reset.stage2"]
+reason = "four-phase request and acknowledge between the ring and the register file, and each side's reset state, through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_segment.access_address", "u_ring_segment.access_write_data", "u_ring_segment.access_write"]
+reason = "held by the ring segment from request to acknowledge, and taken by the register file after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.core_read_data", "u_register_file.core_error", "u_register_file.core_refused"]
+reason = "held by the register file while it acknowledges, and taken by the ring segment after the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -110,13 +110,17 @@ module rng_record_monitor (
     last_rise = $realtime;
   end
 
+  // A netlist that starts from random register values can show a falling
+  // edge before the first rising one, which is not a pulse.
   always @(negedge rec_clk) begin
     real high;
-    high = $realtime - last_rise;
-    if (high < shortest_high_ns)
-      shortest_high_ns = high;
-    if (high < fast_period_ns / 2.0 - 0.01 || high > fast_period_ns / 2.0 + 0.01)
-      fail($sformatf("rec_clk high for %.3f ns", high));
+    if (last_rise >= 0.0) begin
+      high = $realtime - last_rise;
+      if (high < shortest_high_ns)
+        shortest_high_ns = high;
+      if (high < fast_period_ns / 2.0 - 0.01 || high > fast_period_ns / 2.0 + 0.01)
+        fail($sformatf("rec_clk high for %.3f ns", high));
+    end
   end
 
   always @(posedge clk_fast) begin

@@ -5,6 +5,19 @@ set ::clock_tree_built 1
 load_stage $build/6_route.odb
 set_propagated_clock [all_clocks]
 
+# The fanout buffers of the clock and scan nets share their names with
+# their output nets, which a Verilog reader refuses, so the buffers are
+# renamed before the netlist is written.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] eq "NULL"} continue
+  $inst rename ${name}_buffer
+  incr renamed
+}
+puts "buffers renamed: $renamed"
+
 # the routed database as signoff reads it, with its DEF and netlist
 global_connect
 check_supply_pins
