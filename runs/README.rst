@@ -189,3 +189,30 @@ standard-cell area unless marked.
      - 0
      - 53 after pass 7
      - 475,585
+   * - 14-channel-bounded-route
+     - rng_channel
+     - detailed route, seven passes and one antenna round; finish stage (written SPEF, both corners)
+     - -1.693
+     - -54.5
+     - 0.029 (fast)
+     - 0
+     - 91 (router), 9 antenna nets
+     - 476,353
+   * - 15-channel-signoff (sign-off run 2)
+     - rng_channel
+     - sign-off, every mode and corner
+     - -2.515
+     - see record
+     - -0.033 (slow)
+     - 0
+     - 36 (router check), 5 (DRC deck)
+     - 476,353
+   * - 16-channel-port-fence (trial, rejected)
+     - rng_channel
+     - placement
+     - -4.711
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded

@@ -92,7 +92,10 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 estimate_parasitics -global_routing
 report_stage_timing global_route
 
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# No antenna repair on the global routes: with the routed channels' views,
+# which block Metal2 to Metal5 over the strips, its incremental routing
+# stopped on congestion in the column (GRT-0232). Diodes go in after
+# detailed routing instead.
 check_placement -verbose
 
 # fill before detailed routing, no decap cells
@@ -111,7 +114,12 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "antenna violations before round $round: $violations"
   if {!$violations} break
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30} message]} {
+    puts "antenna repair stopped in round $round: $message"
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    break
+  }
   detailed_placement -max_displacement {500 100}
   check_placement -verbose
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
