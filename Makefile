@@ -19,6 +19,9 @@ channel_views := $(channel)/rng_channel.lef $(channel)/rng_channel_slow.lib \
 
 all: channel-timing channel-check top-timing top-check
 
+# a recipe that fails leaves no target behind
+.DELETE_ON_ERROR:
+
 # A stage's .sum holds the checksums of its inputs and changes only when one
 # of them does, so a stage reruns on content and never on a file date.
 define checksum

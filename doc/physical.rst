@@ -284,6 +284,21 @@ blocks Metal1 to Metal5 over the whole partition. TopMetal1 holds only the
 partition's supply straps, which are pins, so its blockage is removed from
 the abstract and the top's straps lie on them.
 
+Over the strips the top can therefore route only on TopMetal1, which runs
+upright, so every net between the spine and the column crosses in the plain
+channels or the margins. With the routed channel's abstract, global routing
+of the top leaves two gcells in the column one track over, which the
+detailed router clears.
+
+Antenna repair runs on the global routes of the channel and after detailed
+routing at both levels. At the top only the round after detailed routing
+is kept, because the repair's incremental global route stopped on the
+column's congestion.
+
+The channel's detailed router stops after seven passes. Between the SRAM
+rows the fold bank's rows are filled to about 95%, and further passes took
+13 to 17 minutes each on one thread without removing the last markers.
+
 Scan
 ----
 

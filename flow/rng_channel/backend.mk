@@ -48,6 +48,6 @@ channel-final: $(channel)/final.odb $(channel)/final.gds
 channel-views: $(channel_views)
 
 # the README's picture of the routed channel
-runs/rng_channel_layout.png: $(channel)/final.gds flow/rng_channel/layout_picture.py
+runs/rng_channel_layout.png: $(channel)/final.gds flow/layout_picture.py
 	klayout -zz -rd gds=$(channel)/final.gds -rd lyp=$(sg13g2)/sg13g2.lyp -rd png=$@ \
-	  -r flow/rng_channel/layout_picture.py
+	  -rd width=1800 -rd height=300 -r flow/layout_picture.py

@@ -20,7 +20,8 @@ $(top)/6_route.odb: $(top)/route.sum
 	$(call stage,rng_top,$(top),$(PROJECT)/flow/rng_top/route.tcl,route)
 
 # The GDS waits for the channel's own: the top is never streamed with an
-# empty channel.
+# empty channel. The SRAMs' LEFs also define their bit-cell kits, which have
+# no GDS cell and are never placed.
 $(top)/final.sum: $(top)/6_route.odb $(channel)/final.gds $(top_backend_tcl) flow/rng_top/finish.tcl FORCE
 	$(checksum)
 $(top)/final.odb $(top)/final.def $(top)/final.v $(top)/final.spef &: $(top)/final.sum
@@ -31,7 +32,7 @@ $(top)/final.gds: $(top)/final.def $(channel)/final.gds
 	  --lef-files $(top_platform)/lef/sg13g2_tech.lef $(top_platform)/lef/sg13g2_stdcell.lef \
 	  $(foreach sram,$(top_srams),$(top_sram_views)/lef/$(sram).lef) $(channel)/rng_channel.lef \
 	  --map-files $(top_platform)/sg13g2.map > $(top)/logs/gds.log 2>&1
-	klayout -zz -rd design_name=rng_top -rd in_def=$(top)/final.def \
+	GDS_ALLOW_EMPTY='RM_IHPSG13_(1P|2P)_BITKIT_.*' klayout -zz -rd design_name=rng_top -rd in_def=$(top)/final.def \
 	  -rd in_files="$(top_platform)/gds/sg13g2_stdcell.gds $(foreach sram,$(top_srams),$(top_sram_views)/gds/$(sram).gds) $(channel)/final.gds" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(top)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(top)/logs/gds.log 2>&1 || { tail -25 $(top)/logs/gds.log; exit 1; }
@@ -64,3 +65,8 @@ handoff: $(top_views) $(top)/final.gds $(channel)/final.v $(channel)/final.spef
 	cp $(channel)/final.spef build/handoff/rng_channel.spef
 	cp constraints/rng_top.func.sdc constraints/rng_top.shift.sdc build/handoff/
 	cd build/handoff && sha256sum * > SHA256SUMS
+
+# the README's picture of the routed top, channels included
+runs/rng_top_layout.png: $(top)/final.gds flow/layout_picture.py
+	klayout -zz -rd gds=$(top)/final.gds -rd lyp=$(top_platform)/sg13g2.lyp -rd png=$@ \
+	  -rd width=1200 -rd height=600 -r flow/layout_picture.py

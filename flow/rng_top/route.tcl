@@ -106,29 +106,32 @@ check_supply_pins
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 \
   -droute_end_iter 64 -verbose 1
 
+check_antennas -report_file $reports/antenna_route_detail.rpt
+write_stage 6_route
+
 # The detailed wires differ from the global ones, so long nets break the
-# antenna rule again. Each round takes the fill out to make room for the
-# diodes and routes the changed nets again.
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas -report_file $reports/antenna_route_$round.rpt]
-  puts "antenna violations before round $round: $violations"
-  if {!$violations} break
+# antenna rule again. One round takes the fill out to make room for the
+# diodes and routes the changed nets again. Its incremental global route
+# can leave guides that the detailed router refuses as congested
+# (DRT-0352); the database written above then stands.
+set violations [check_antennas]
+if {$violations} {
   remove_fillers
-  if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30} message]} {
-    puts "antenna repair stopped in round $round: $message"
+  set failed [catch {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    detailed_placement -max_displacement {500 100}
+    check_placement -verbose
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    break
+    detailed_route -output_drc $reports/route_drc_antenna.rpt -verbose 1
+  } message]
+  if {$failed} {
+    puts "antenna round stopped: $message"
+    exit
   }
-  detailed_placement -max_displacement {500 100}
-  check_placement -verbose
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  detailed_route -output_drc $reports/route_drc_antenna_$round.rpt -verbose 1
+  check_antennas -report_file $reports/antenna_route.rpt
+  write_stage 6_route
 }
-check_antennas -report_file $reports/antenna_route.rpt
-
-write_stage 6_route
 
 # parasitics from the routed wires, one rule set for both corners
 define_process_corner -ext_model_index 0 X
