@@ -86,13 +86,33 @@ if {[regexp {Warning|Error} $spef_log]} { fail "a SPEF names nets or pins that t
 
 # Every loaded net must carry parasitics. A SPEF read under the wrong
 # instance leaves a whole copy without wires and would pass unnoticed.
+# A driver with no load, such as a clock tree's dummy load (clkload*), is
+# left out.
 set annotation [captured {report_parasitic_annotation -report_unannotated}]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   fail "report_parasitic_annotation gave no count"
 }
-puts "drivers without parasitics: $unannotated"
+set unannotated 0
+set unloaded 0
+set names {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} { set pin [get_ports -quiet $name] }
+  if {![llength $pin]} { fail "unparsed line in the annotation report: $name" }
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    incr unloaded
+    continue
+  }
+  incr unannotated
+  lappend names $name
+}
+if {$unannotated + $unloaded != $listed} { fail "annotation report lists $listed drivers, $unannotated + $unloaded read" }
+puts "drivers without parasitics: $unannotated ($unloaded more drive no net)"
 if {$unannotated} {
-  puts [join [lrange [split $annotation \n] 0 12] \n]
+  puts [join [lrange $names 0 11] \n]
 }
 
 # constraints of the mode, with clocks propagated through the trees
@@ -119,10 +139,22 @@ file mkdir $reports
 
 if {[info exists load_only]} return
 
+# A port that carries a generated clock (rec_clk) is the reference of its
+# interface, not an endpoint, and is the one name let through.
+set clock_ports {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} continue
+  foreach source [get_property $clock sources] {
+    if {[llength [get_ports -quiet [get_full_name $source]]]} { lappend clock_ports [get_full_name $source] }
+  }
+}
 set setup_log [captured {check_setup -verbose}]
-set constraint_faults [regexp -all -line {^Warning} $setup_log]
-if {$constraint_faults} {
-  puts -nonewline $setup_log
+set constraint_faults 0
+foreach block [regexp -all -inline -line {^Warning:.*(?:\n  .*)*} $setup_log] {
+  set objects [lmap line [lrange [split $block \n] 1 end] {string trim $line}]
+  if {[llength $objects] && [llength [lmap object $objects {expr {$object in $clock_ports ? [continue] : $object}}]] == 0} continue
+  incr constraint_faults
+  puts $block
 }
 
 # slack by path group: setup at the slow corner, hold at both
