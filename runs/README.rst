@@ -216,3 +216,21 @@ standard-cell area unless marked.
      - not run
      - not run
      - not recorded
+   * - 17-top-route-routed-views
+     - rng_top
+     - detailed route, finish stage (written SPEF, both corners)
+     - +0.235 (clk_fast)
+     - 0
+     - 0.002 (fast)
+     - 2 gcells
+     - 0 (router), 165 antenna nets
+     - not recorded
+   * - 18-top-signoff (sign-off, and flat timing on its netlists)
+     - rng_top
+     - sign-off, every mode and corner; flat timing
+     - top passes; flat -2.785
+     - flat -505.6 (clk_half)
+     - -1.748 (shift), -0.020 (func)
+     - 0
+     - 0 markers, 1 short; DRC deck not finished
+     - not recorded

@@ -11,74 +11,90 @@ predict table, the range-clock loop shared by the four channels, the
 estimator that turns each completed bank into a range record, the result FIFO
 and the register-ring segment.
 
-![rng_top routed, channels shown as their abstracts](runs/rng_top_layout.png)
+![rng_top routed, with the four channel GDS and the SRAMs merged](runs/rng_top_layout.png)
 
-**Status: not signed off.** Both levels are placed at full size on the
-designed floorplan. rng_top has its clock tree and is routed in detail with
-0 router violations, but against the views of the placed channel, so its
-timing figures are estimates. rng_channel has its clock tree and a clean
-global route; its detailed routing had 53 router violations left after
-seven passes and was cut in pass 8 by the end of the session (record
-Channel detailed routing). No GDS,
-routed channel view or full `signoff run` exists yet.
+**Status: not signed off.** Both levels are routed, streamed to GDS and run through the full sign-off command in both modes at every corner, and the project's flat timing and clock scripts have run on sign-off's netlists and parasitics. Every miss stands in signoff/pending with its figure. The misses of both levels trace back mainly to the channel's placement (the fold bank between the SRAM rows and the port registers along the strip), the top's test-clock tree in shift mode, and gate-level runs of the top from random starts, which are not yet traced.
+
+The RTL is frozen at f8b537e (specification, section RTL freeze). The
+outline at the 56% starting utilization is rng_channel 2809.92 x 408.24 um
+and rng_top 3454.92 x 1727.46 um (2:1).
 
 ## Targets and results
 
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| Testbench, 11 runs (RTL) | BENCH PASS | pass at both levels | CI on a clean clone, commit 9be96ff |
-| IF throughput | 100% | 100 | workload run, same |
-| Bank throughput | 100% | 100 | workload run, same |
-| Coverage, lines and branches | 90% | 99.0%, 97.8% (rng_top) | CI on a clean clone, commit 149e516 |
-| Mutants caught | 26 of 30, 14 of 20 | top 26 and 15, channel 28 and 19 | same CI run |
-| Channel setup WNS, placed, ideal clocks | within 5% of each period | clk_fast -0.172, clk_half -0.254 ns | record Both levels placed (RTL f9fffb3, flow ca3e2ed) |
-| Channel setup WNS after the tree, placement parasitics | 0 ns | clk_fast +0.027, clk_half -0.088 ns | record Channel clock tree (flow 6d8a34f) |
-| Channel setup WNS after global route and repair | 0 ns | clk_fast -0.506, clk_half -0.004 ns | record Channel global routing (flow 6d8a34f) |
-| Channel hold after global route, fast corner | 0 ns | clk_half -0.197 ns (13 endpoints) | same |
-| Top setup WNS, routed, placed-channel views (estimate) | 0 ns | clk_fast 0.000, clk_quarter +0.060, rst_n bound -0.053 ns | record Top, first route stage (flow 6d8a34f) |
-| Top hold, routed, fast corner (estimate) | 0 ns | clk_quarter -0.010 ns | same |
-| Skew within each domain, channel, slow corner | 0.7 ns | clk_fast 0.44, clk_half 0.62 ns | record Channel clock tree (flow 6d8a34f) |
-| Mismatch between the channel's trees at crossing registers | 0.35 ns budget | 0.083 slow, 0.142 fast | same |
-| Insertion after the root gates | 3.0 ns budget | channel clk_half up to 2.89 ns inside the channel alone | record Channel clock tree (6d8a34f); flat report not run |
-| Skew clk_fast to divided clocks at crossing registers, flat | 0.7 ns | not run (needs signoff's netlists and SPEF) | |
-| Insertion delay, pin to any flop or SRAM, flat | 5.1 ns | not run | |
-| Cross-ratio clock spread, extracted, both corners | 0.7 ns | not run | |
-| Starting utilization, partition | 56% | 56% by construction of the outline | record Both levels placed (RTL f9fffb3, flow ca3e2ed) |
-| Starting utilization, top logic | 56% | 41.4% | record Both levels placed (ca3e2ed); in signoff/pending |
-| Plain channels between partitions | 30 um | 26.46 um | same |
-| Outline | 2:1 | 3454.92 x 1727.46 um | same |
-| Antennas, top | 0 | 125 net and 164 pin violations after routing | record Top, first route stage (flow 6d8a34f) |
-| Static IR drop per rail | 1.5% per level | not run | |
-| DRC, LVS | clean | not run (no GDS) | |
-| Cells, channel (estimate 16,000) | | 22,744 after synthesis, 25,199 placed | record Both levels placed (RTL f9fffb3, flow ca3e2ed) |
-| Cells, top logic (estimate 14,000) | | 15,114 after synthesis, 16,897 placed | same |
+Channel figures come from record Channel sign-off (second run, flow
+86d8486 with the configuration of a4c0dbb). Top figures come from record Top sign-off (flow 563d89d, configuration and scripts of cd411d4), flat figures from the project's scripts on that run's netlists and SPEF.
 
-Sources name the run record in runs/ by its title; the table of runs is in
-runs/README.rst.
+| Target | Limit | rng_channel | rng_top |
+|---|---|---|---|
+| Testbench, 11 runs, RTL | pass | 16 of 16 | 16 of 16 |
+| Gate-level runs, synthesized and final netlists, 3 random starts and all ones | pass | 22 of 22 | 3 of 22 (fails from random starts) |
+| IF and bank throughput | 100% | 100, 100 | 100, 100 (CI) |
+| Coverage, lines and branches | 90% | 100%, 98.6% | pass |
+| Mutants caught | 85% and 70% | 93.3%, 95.0% | pass |
+| Setup, slow corner, 5% OCV | 0 ns | -2.515 ns (clk_half, 106 endpoints) | pass in every mode |
+| Hold, slow and fast corners | 0 ns | -0.033 ns (1 endpoint) | -0.020 ns func (fast), -1.748 ns shift (slow, 50 endpoints) |
+| Recovery | 0 ns | -0.029 ns (4 endpoints) | pass |
+| Slew, capacitance | Liberty and SDC limits | 3.59 ns (146 pins), 535 fF (102 pins) | 3.56 ns (305 pins), 416 fF (48 pins); clk_fast has no input buffer |
+| Clock slew | 150 ps | 240.5 ps (15 pins) | pass (test_clk port skew 2.095 ns against 1.2 in shift fails) |
+| Skew within a domain | 0.7 ns | 0.742 ns (sign-off's clock_skew_ns; the clocks check passed) | 1.116 ns flat (slow), 0.507 ns flat (fast) |
+| Flat timing across the hierarchy | 0 ns | | setup -2.785 ns (clk_half in the channels), -0.495 ns (clk_fast); hold -0.030 ns (func, fast), -1.793 ns (shift, slow) |
+| Launch-to-capture clock spread, cross-ratio paths | 0.7 ns | | 1.295 ns (slow), 0.450 ns (fast) |
+| Insertion delay, pin to flop or SRAM | 5.1 ns | 2.566 ns inside the channel | 4.161 ns (slow), 1.715 ns (fast); budget after the root gates 3.745 ns against 3.0 |
+| Router check, DRC deck | 0 | 36 markers, 22 shorts; 5 DRC | 0 markers, 1 short (VDD to VSS); DRC see record |
+| LVS | clean | 6 shorts | 1 short (VDD to VSS) |
+| Antennas | 0 | 9 nets | 165 nets |
+| Static IR drop per rail | 1.5% per level, 3% in all | 0.445% | 0.14% VDD, 0.16% VSS (from the chip-strap feed points) |
+| Power on the workload | | 34.8 mW | see record |
+| Scan shift through every chain, final netlist | pass | 4 chains of 838 | 20 chains (928, 928, 928, 925, 16 of 838) |
+| Four-state reset check (Icarus) | no unknown control output | pass (CI) | pass (CI) |
+| Starting utilization | 56% | 56% by construction | 41.4% (in signoff/pending) |
+| Plain channels between partitions | 30 um | | 26.46 um |
+| Cells | estimate 16,000 and 14,000 | 22,740 synthesized, 28,292 placed | 15,114 synthesized |
+
+Every miss stands in signoff/pending with its figure. The runs and their
+records are listed in runs/README.rst.
 
 ## Open items
 
-- The channel's detailed routing, its GDS and routed views, the top's
-  rebuild on those views, GDS at both levels and the full `signoff run` of
-  each level have not run to the end. `make signoff` runs all of them.
+- The channel's fold bank logic lies over the 1.4 mm between its SRAM
+  pairs and is packed to about 95% at two spots, where detailed routing
+  left 36 markers and 22 shorts (the DRC and LVS misses come from the same
+  spots). Its nets came out of routing with slews of up to 2.3 ns, which
+  global-route parasitics did not show, so clk_half misses setup by
+  2.5 ns at the slow corner. A repair stage on the routed database stopped
+  on congestion. The cure is a new channel placement with a density limit
+  between the SRAM rows.
+- The channel's port registers lie along the strip instead of beside the
+  east pins, which gives the slew, capacitance and antenna misses. Fencing
+  all of u_channel_port east made the NCOs 4.7 ns worse (record Channel port
+  registers fenced east); only the registers that drive east pins should be
+  fenced.
+- The top fails gate-level runs from some random starts (channel 1's first
+  record, one ring read), though the RTL runs and the all-ones start pass.
+  Not yet traced.
+- In shift mode test_clk reaches the ring segment's tree 2.1 ns before the
+  core trees, which gives the top's shift hold and port skew misses.
+- At the slow corner the flat clock report misses skew (1.116 ns), skew at
+  crossing registers (1.360 ns), spread (1.295 ns), the 3.0 ns budget after
+  the root gates (3.745 ns) and the 0.35 ns mismatch budget (0.863 ns); the
+  fast corner passes all of them.
+- One VDD to VSS short at the top, where a Metal5 supply pair along a plain
+  channel crosses a via stack of the other net.
+- The top's antenna repair after detailed routing stopped on congested
+  guides (165 nets left).
 - The top logic's starting utilization is 41.4% against 56%. The die is a
   2:1 rectangle whose height is set by the four-strip partition stack, and
   the east column must be at least 0.55 mm wide for the 512x32 SRAMs with
-  their halos, so the column is larger than the top logic needs.
-- The channel tree takes up to 2.89 ns of clk_half insertion, which leaves
-  about 0.1 ns of the 3.0 ns budget after the root gates for the top's gates
-  and trunks. That budget will be missed unless the channel tree shrinks.
-- The channel's port registers lie along the strip instead of in the east
-  zone, so about 400 east-pin nets cross the SRAM cluster on Metal5. This
-  slows detailed routing and needs a placement or RTL fix.
-- The top's antenna violations after routing need a second repair round in
-  the route stage.
-- The clk_fast to clk_quarter path from u_station_time (spine) to its epoch
-  count (column) spans 2.8 mm in one 5.555 ns cycle; it met after routing
-  but needs a pipeline stage.
-- The design is larger than estimated: 4 x 25,199 + 16,897 = 117,693 placed
-  cells against about 78,000. HALFBAND_TAPS is already at its smallest
-  accepted value (11). No function was cut and nothing was added.
+  their halos.
+- The design is larger than estimated: 4 x 22,740 + 15,114 = 106,074 cells
+  after synthesis against about 78,000. HALFBAND_TAPS is at its smallest
+  accepted value (11).
+- Duplicated code: the stage-report procedures in flow/report_timing.tcl,
+  flow/backend.tcl, flow/rng_top/stages.tcl and scripts/flat_timing.tcl, and
+  the headers of both levels' floorplan and power-grid scripts.
+- The top's fanout buffers share their names with their output nets
+  (flow/rng_top/stages.tcl); the finish stage renames them before the
+  netlist is written.
 
 ## Using the repository
 
@@ -90,12 +106,16 @@ Test command (run by CI through `.ci/run`):
 
     make ci
 
-Build targets: `make channel-place`, `make top-place`, `make all`
-(placement, timing reports and floorplan checks at both levels). The build
-folder `build/` is not part of the repository.
+Build targets: `make channel-place` and `make top-place` (placement, timing
+reports and floorplan checks), `make channel-final` and `make top-final`
+(GDS), `make channel-views` (the channel's abstract and timing views),
+`make handoff` (GDS, LEF, Liberty at each corner, netlists, SPEF and SDC in
+build/handoff/), and `make signoff`, which builds both levels from a clean
+checkout to GDS and runs the sign-off command and the project's own
+scripts. The build folder `build/` is not part of the repository.
 
 ## Documents
 
 The documents in doc/ are reStructuredText: Aragonite-RNG specification,
 Interface, Channel partition, Top level, Physical design, Verification,
-Sign-off and Design review.
+Sign-off, Integration notes and Design review.
