@@ -90,8 +90,11 @@ records are listed in runs/README.rst.
   after synthesis against about 78,000. HALFBAND_TAPS is at its smallest
   accepted value (11).
 - Duplicated code: the stage-report procedures in flow/report_timing.tcl,
-  flow/backend.tcl, flow/rng_top/stages.tcl and scripts/flat_timing.tcl, and
-  the headers of both levels' floorplan and power-grid scripts.
+  flow/backend.tcl, flow/rng_top/stages.tcl and scripts/flat_timing.tcl, the
+  headers of both levels' floorplan and power-grid scripts, and the
+  constraint and parasitics reading of flow/abstract.tcl and
+  flow/rng_top/views.tcl. Merging them into flow/setup.tcl would rerun every
+  stage of both levels, so it waits for the next rebuild.
 - The top's fanout buffers share their names with their output nets
   (flow/rng_top/stages.tcl); the finish stage renames them before the
   netlist is written.
