@@ -9,8 +9,8 @@ chip's TopMetal2 straps cross the top's supply pins.
 
 ::
 
-  (no verdict: the DRC deck was still running when this record was
-  written, 35 minutes into the run; every other check had reported)
+  (no verdict: the DRC deck was still running after about an hour, and the
+  end of the session cut the run; every other check had reported)
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,7 @@ chip's TopMetal2 straps cross the top's supply pins.
      - 1 short, VDD to VSS
      - the same cause
    * - DRC deck
-     - not finished when this record was written
+     - not finished; the run was cut by the end of the session
      -
    * - antennas
      - 165 nets, ratio up to 280
@@ -66,7 +66,9 @@ scripts/flat_timing.tcl and scripts/clock_report.tcl read the netlists and
 SPEF that the two sign-off runs wrote (134,282 instances, 28,296 in each
 channel). The script's first run flagged the clock trees' 1,297 dummy
 loads, which drive no net, and the forwarded rec_clk port; both are left
-out since cd411d4.
+out since cd411d4. The script was seen to fail on a bad input: given a
+channel SPEF cut after its header, it stopped with FLAT FAIL on the SPEF's
+syntax error.
 
 .. list-table:: Flat timing (ns)
    :header-rows: 1

@@ -6,6 +6,10 @@ Rows up to placement use ideal clocks and placement parasitics; later rows
 say which parasitics and which channel views they rest on. Area is
 standard-cell area unless marked.
 
+runs/signoff.csv is written by ``signoff run signoff/rng_channel.toml
+--record`` (record 15-channel-signoff); it holds only the channel's figures,
+because the top's run was cut before it could write its own.
+
 .. list-table::
    :header-rows: 1
 
@@ -233,4 +237,13 @@ standard-cell area unless marked.
      - -1.748 (shift), -0.020 (func)
      - 0
      - 0 markers, 1 short; DRC deck not finished
+     - not recorded
+   * - 19-top-antenna-rounds (trial on the top of record 13)
+     - rng_top
+     - antenna repair after detailed routing, two rounds
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 125, then 16, then 4 antenna nets
      - not recorded

@@ -13,7 +13,55 @@ and the register-ring segment.
 
 ![rng_top routed, with the four channel GDS and the SRAMs merged](runs/rng_top_layout.png)
 
-**Status: not signed off.** Both levels are routed, streamed to GDS and run through the full sign-off command in both modes at every corner, and the project's flat timing and clock scripts have run on sign-off's netlists and parasitics. Every miss stands in signoff/pending with its figure. The misses of both levels trace back mainly to the channel's placement (the fold bank between the SRAM rows and the port registers along the strip), the top's test-clock tree in shift mode, and gate-level runs of the top from random starts, which are not yet traced.
+**Status: not signed off.** Both levels are routed and streamed to GDS. rng_channel has a complete sign-off run in both modes at every corner. rng_top's run reported every check but its DRC deck, which was still running when the session ended and was cut, so the top has no verdict yet. The project's flat timing, clock and scan scripts have run on sign-off's netlists and parasitics. Every miss stands in signoff/pending with its figure. The misses of both levels trace back mainly to the channel's placement (the fold bank between the SRAM rows and the port registers along the strip), the top's test-clock tree in shift mode, and gate-level runs of the top from random starts, which are not yet traced.
+
+The RTL is frozen at f8b537e (specification, section RTL freeze). The
+outline at the 56% starting utilization is rng_channel 2809.92 x 408.24 um
+and rng_top 3454.92 x 1727.46 um (2:1).
+
+## Targets and results
+
+Sources name the run record in runs/ and the commit of the flow or
+configuration that made the figure. Channel sign-off figures are from
+record 15-channel-signoff (second run; flow 86d8486, configuration
+a4c0dbb). Top sign-off figures are from record 18-top-signoff (flow
+563d89d, configuration a4c0dbb); that run was cut by the end of the session
+while its DRC deck was still running, so it has no verdict. Flat and clock
+figures are from the project's scripts on that run's netlists and SPEF
+(scripts at cd411d4), also in record 18.
+
+| Target | Limit | rng_channel | rng_top | Source |
+|---|---|---|---|---|
+| Testbench, 11 runs, RTL | pass | 16 of 16 | 16 of 16 | records 15, 18 |
+| Gate-level runs, synthesized and final netlists, 3 random starts and all ones | pass | 22 of 22 | 3 of 22 (fails from some random starts) | records 15, 18 |
+| IF and bank throughput | 100% | 100, 100 | 100, 100 | record 15; CI on a clean clone at e7c3eeb |
+| Coverage, lines and branches | 90% | 100%, 98.6% | check passed (figures not written: run cut) | records 15, 18 |
+| Mutants caught | 85% and 70% | 93.3%, 95.0% | check passed (figures not written: run cut) | records 15, 18 |
+| Setup, slow corner, 5% OCV | 0 ns | -2.515 ns (clk_half, 106 endpoints) | passes in every mode | records 15, 18 |
+| Hold, slow and fast corners | 0 ns | -0.033 ns (1 endpoint) | -0.020 ns func (fast), -1.748 ns shift (slow, 50 endpoints) | records 15, 18 |
+| Recovery | 0 ns | -0.029 ns (4 endpoints) | passes | records 15, 18 |
+| Slew, capacitance | Liberty and SDC limits | 3.59 ns (146 pins), 535 fF (102 pins) | 3.56 ns (305 pins), 416 fF (48 pins); clk_fast has no input buffer | records 15, 18 |
+| Clock slew | 150 ps | 240.5 ps (15 pins) | passes | records 15, 18 |
+| Port skew | 1.2 ns | passes | test_clk 2.095 ns in shift (86 port registers) | records 15, 18 |
+| Skew within a domain, flat | 0.7 ns | 0.742 ns (sign-off's clock_skew_ns, check passed) | 1.116 ns (slow), 0.507 ns (fast) | records 15, 18 |
+| Skew between clk_fast and a divided clock at crossing registers, flat | 0.7 ns | | 1.360 ns (slow), 0.485 ns (fast) | record 18 |
+| Launch-to-capture clock spread, cross-ratio paths, flat | 0.7 ns | | 1.295 ns (slow), 0.450 ns (fast) | record 18 |
+| Insertion delay, pin to flop or SRAM, flat | 5.1 ns | 2.566 ns inside the channel | 4.161 ns (slow), 1.715 ns (fast) | records 15, 18 |
+| Insertion after the root gates, mismatch at crossing registers | 3.0 ns, 0.35 ns budgets | | 3.745 and 0.863 ns (slow), 1.534 and 0.258 ns (fast) | record 18 |
+| Flat timing across the hierarchy | 0 ns | | setup -2.785 ns (clk_half in the channels), -0.495 ns (clk_fast); hold -0.030 ns (func, fast), -1.793 ns (shift, slow) | record 18 |
+| Router check | 0 | 36 markers, 22 shorts | 0 markers, 1 short (VDD to VSS) | records 15, 18 |
+| DRC deck | clean | 5 | not finished (run cut) | records 15, 18 |
+| LVS | clean | 6 shorts | 1 short (VDD to VSS) | records 15, 18 |
+| Antennas | 0 | 9 nets | 165 nets | records 15, 18 |
+| Static IR drop per rail | 1.5% per level, 3% in all | 0.445% | 0.14% VDD, 0.16% VSS (chip-strap feed points); split script not run | records 15, 18 |
+| Power on the workload | | 34.8 mW | not written (run cut); each channel counted at 34.8 mW | records 15, 18 |
+| Scan shift through every chain, final netlists | pass | 4 chains of 838 | 20 chains (928, 928, 928, 925, 16 of 838) | records 15, 18 |
+| Four-state reset check (Icarus) | no unknown control output | pass | pass | CI on a clean clone at e7c3eeb |
+| Starting utilization | 56% | 56% by construction | 41.4% (in signoff/pending) | record 07-placed-both-levels (flow ca3e2ed) |
+| Plain channels between partitions | 30 um | | 26.46 um | record 07-placed-both-levels (flow ca3e2ed) |
+| Cells after synthesis | estimate 16,000 and 14,000 | 22,740 | 15,114 | record 15; record 07-placed-both-levels |
+
+Every miss stands in signoff/pending with its figure. The misses of both levels trace back mainly to the channel's placement (the fold bank between the SRAM rows and the port registers along the strip), the top's test-clock tree in shift mode, and gate-level runs of the top from random starts, which are not yet traced.
 
 The RTL is frozen at f8b537e (specification, section RTL freeze). The
 outline at the 56% starting utilization is rng_channel 2809.92 x 408.24 um
