@@ -5,9 +5,7 @@ set ::clock_tree_built 1
 load_stage $build/6_route.odb
 set_propagated_clock [all_clocks]
 
-# The fanout buffers of the clock and scan nets share their names with
-# their output nets, which a Verilog reader refuses, so the buffers are
-# renamed before the netlist is written.
+# an instance named as a net is refused by the Verilog reader
 set block [ord::get_db_block]
 set renamed 0
 foreach inst [$block getInsts] {

@@ -58,6 +58,7 @@ set top_via [$tech findVia TopVia1EWNS]
 set wires(VDD) [odb::dbSWire_create [$block findNet VDD] ROUTED]
 set wires(VSS) [odb::dbSWire_create [$block findNet VSS] ROUTED]
 set crossings {}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 foreach index {0 1 2} {
   set upper [$block findInst u_channel$index]
@@ -65,9 +66,11 @@ foreach index {0 1 2} {
   set y1 [[$lower getBBox] yMax]
   set y2 [[$upper getBBox] yMin]
   set middle [expr {($y1 + $y2) / 2}]
-  foreach net {VSS VDD} side {-1 1} {
-    set tie_y1 [expr {$middle + $side * round(1.0 * $dbu) - ($side < 0 ? round(2.0 * $dbu) : 0)}]
-    set tie_y2 [expr {$tie_y1 + round(2.0 * $dbu)}]
+  set row_index [expr {($middle - [$core yMin]) / $row_height}]
+  foreach net {VSS VDD} step {-1 0} {
+    set tie_y [expr {[$core yMin] + ($row_index + $step) * $row_height + $row_height / 2}]
+    set tie_y1 [expr {$tie_y - round(1.0 * $dbu)}]
+    set tie_y2 [expr {$tie_y + round(1.0 * $dbu)}]
     odb::dbSBox_create $wires($net) $metal5 [$core xMin] $tie_y1 [$core xMax] $tie_y2 STRIPE
     set tie_y [expr {($tie_y1 + $tie_y2) / 2}]
     foreach mpin [[[$upper getMaster] findMTerm $net] getMPins] {
@@ -113,6 +116,46 @@ foreach index {0 1 2 3} {
     }
   }
 }
+
+# A tie over a Metal1 rail of the other net meets that rail's stack up to
+# the TopMetal1 straps on Metal5, a VDD to VSS short, so the ties lie
+# between rails and nothing of the other net may touch them.
+set spacing [expr {round(0.42 * $dbu)}]
+set touching 0
+foreach net {VDD VSS} other {VSS VDD} {
+  foreach tie [$wires($net) getWires] {
+    if {[$tie isVia] || [$tie getTechLayer] ne $metal5 || [$tie getDX] < [$tie getDY]} continue
+    foreach swire [[$block findNet $other] getSWires] {
+      foreach wire [$swire getWires] {
+        set boxes {}
+        if {![$wire isVia]} {
+          if {[$wire getTechLayer] eq $metal5} {
+            lappend boxes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+          }
+        } else {
+          # a via's shapes count from its centre
+          set via [$wire getTechVia]
+          if {$via eq "NULL"} { set via [$wire getBlockVia] }
+          set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+          set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] ne $metal5} continue
+            lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        }
+        foreach box $boxes {
+          lassign $box x1 y1 x2 y2
+          if {$x2 + $spacing <= [$tie xMin] || $x1 - $spacing >= [$tie xMax]} continue
+          if {$y2 + $spacing <= [$tie yMin] || $y1 - $spacing >= [$tie yMax]} continue
+          puts "$other Metal5 at [expr {$x1 / $dbu}] [expr {$y1 / $dbu}] touches a $net tie"
+          incr touching
+        }
+      }
+    }
+  }
+}
+if {$touching} { error "$touching shapes touch a supply tie of the other net" }
 
 set pair [expr {round(0.42 * $dbu)}]
 foreach crossing $crossings {

@@ -74,7 +74,7 @@ proc limit_fanout {net master} {
       incr group
       set members [lrange $loads $first [expr {$first + 7}]]
       set name [string map {/ _ \\ {} [ _ ] _ . _} [$net getName]]_fanout_${pass}_$group
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
       set output [odb::dbNet_create $block $name]
       $output setSigType [$net getSigType]
       set sum_x 0
