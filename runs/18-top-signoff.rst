@@ -7,10 +7,13 @@ a4c0dbb), with the channel's views, GDS and sign-off run of record Channel
 sign-off. The IR check was fed at the 552 VDD and 556 VSS points where the
 chip's TopMetal2 straps cross the top's supply pins.
 
-::
+The first run was cut by the end of a session while its DRC deck ran. The
+same command ran again, to its end, on the same databases from a clean
+checkout of commit 3783f1a (1 h 58 min at -j 8, the DRC deck 7,088 s of
+it)::
 
-  (no verdict: the DRC deck was still running after about an hour, and the
-  end of the session cut the run; every other check had reported)
+  SIGNOFF OPEN rng_top (not signed off): 20 passed; open: gatesim, routing,
+  antenna, drc, lvs, slack, clocks, electrical, levels
 
 .. list-table::
    :header-rows: 1
@@ -42,9 +45,9 @@ chip's TopMetal2 straps cross the top's supply pins.
    * - LVS
      - 1 short, VDD to VSS
      - the same cause
-   * - DRC deck
-     - not finished; the run was cut by the end of the session
-     -
+   * - DRC deck, 862 rules
+     - 7 of 10 items fail: TM1.a 552, TV1.a 183, TV1.b 1; M2.b 8, M4.b 4, M5.b 4, M5.e 4
+     - the TopMetal1 and TopVia1 markers at the plain-channel supply joins; the metal spacing markers inside the four channels at x 1665 to 1693 um of each strip, the channel's own
    * - antennas
      - 165 nets, ratio up to 280
      - Metal4 into the SRAMs' data buffers and other long nets
@@ -125,3 +128,17 @@ scripts/scan_shift.sh passed on the final netlists of both levels: 20
 chains, 928, 928, 928 and 925 flops in the top's and 838 in each of the
 channels'. scripts/ir_split.py reads both levels' report.json, and the
 top's is written only at the end of the run, so it has not run.
+
+The completed run wrote report.json, so the IR split could run
+(scripts/ir_split.py on this report and the channel's of record Channel
+sign-off): VDD 0.4451% + 0.1407% = 0.5858%, VSS 0.1299% + 0.1642% =
+0.2941%, both within 3%, IR SPLIT PASS. runs/signoff.csv now holds the
+top's figures from this run.
+
+The TopMetal1 markers lie where the two TopVia1 cuts of a join stood side
+by side: their 1.5 um TopMetal1 landings reached 0.07 um past each side of
+the 2.2 um strap. The TopVia1 markers lie where a tie covered a rail of its
+own net, so that pdngen's via stack from that rail met the join's cuts.
+Both are addressed in flow/rng_top/pdn.tcl (joins stacked along the strap,
+ties between rails), which has run through the top's power-grid and
+clock-tree stages on the previous channel views but not yet to GDS.

@@ -157,13 +157,21 @@ foreach net {VDD VSS} other {VSS VDD} {
 }
 if {$touching} { error "$touching shapes touch a supply tie of the other net" }
 
+# The two cuts of a join stand one above the other, along the strap. Side
+# by side their TopMetal1 landings (1.5 um) stuck out of the 2.2 um strap
+# and broke TM1.a at every join. A strap met from both of the loops above
+# is joined once.
 set pair [expr {round(0.42 * $dbu)}]
+set joined {}
 foreach crossing $crossings {
   lassign $crossing net x y
-  odb::dbSBox_create $wires($net) $top_via [expr {$x - $pair}] $y STRIPE
-  odb::dbSBox_create $wires($net) $top_via [expr {$x + $pair}] $y STRIPE
+  set key "$net [expr {round($x / (0.1 * $dbu))}] $y"
+  if {[dict exists $joined $key]} continue
+  dict set joined $key 1
+  odb::dbSBox_create $wires($net) $top_via $x [expr {$y - $pair}] STRIPE
+  odb::dbSBox_create $wires($net) $top_via $x [expr {$y + $pair}] STRIPE
 }
-puts "plain channel joins: [llength $crossings] via pairs"
+puts "plain channel joins: [dict size $joined] via pairs of [llength $crossings] crossings"
 
 # cells are not placed yet; the placement stage checks them too
 foreach net {VDD VSS} {
