@@ -144,6 +144,16 @@ room for repair. The SRAMs need 0.75 to 1.05 ns of input hold at the slow
 corner, about two delay cells (16 um2 each) on each of some 50 inputs a
 macro. The bank logic may also extend west of the cluster.
 
+In the first routed channel the placer had packed the gap to 85-98% of its
+rows, with the range NCO and the half-band filter there as well as the
+bank logic, and global routing overflowed in front of each column's address
+and control pins, 250 to 430 um from the macro's west edge. Global
+placement therefore sees a partial blockage that holds the gap to 65% of
+the placement density. It is removed before repair and the clock tree,
+which add their buffers where the nets need them. Global routing then
+leaves three gcell edges one track over in front of the Q column's pins,
+which are passed to the detailed router.
+
 The east zone of 120 um gives 48,000 um2 of rows to the port registers
 (20,500 um2 at synthesis) and their hold buffers at the 56% target.
 
@@ -254,6 +264,12 @@ two TopVia1 cuts at every crossing of a strap of the same net. Each supply
 is then one net from the spine through the strips to the column, which
 check_power_grid confirms in the power-grid and placement stages.
 
+Each Metal5 line of a pair lies halfway between two Metal1 rails. Over a
+rail of the other net it met that rail's via stack to a TopMetal1 strap,
+which shorted VDD to VSS once in the first routed top. The power-grid
+script stops if any Metal5 shape of the other net comes within 0.42 um of
+a line.
+
 The 3% static drop is shared: 1.5% (18 mV) inside a partition and 1.5% at
 the top, measured from the points where the chip's TopMetal2 straps cross
 the block's TopMetal1 pins. Along a rail, the drop between two straps fed
@@ -295,9 +311,17 @@ routing at both levels. At the top only the round after detailed routing
 is kept, because the repair's incremental global route stopped on the
 column's congestion.
 
-The channel's detailed router stops after seven passes. Between the SRAM
-rows the fold bank's rows are filled to about 95%, and further passes took
-13 to 17 minutes each on one thread without removing the last markers.
+The channel's detailed router stops after seven passes. In the first routed
+channel further passes took 13 to 17 minutes each on one thread without
+removing the last markers between the SRAM rows.
+
+Timing-driven placement, repair and the clock tree read wire capacitance
+from flow/parasitics.tcl: the platform's values scaled to sign-off's
+extraction of the first routed channel, by 1.44 for placement estimates and
+1.22 for global routes. Repair buffers every net above 40% of the slew
+limit, since the limit of 2.5 ns let a single small gate drive a select
+across the fold bank's datapath (1.9 ns on one sg13g2_nand3_1), and keeps a
+20% capacitance margin after global routing.
 
 Scan
 ----
@@ -352,6 +376,12 @@ Their structure is fixed here.
 * Insertion after the root gates is at most 3.0 ns and the physical mismatch
   at crossing registers at most 0.35 ns, at both corners.
 * The kit's fanout limit of 8 binds the tree too: leaf clusters of 8 at most.
+* ring_clk's tree is padded at its root, after its mux, to the core trees'
+  arrival as test_clk reaches both in scan shift. Unpadded, the ring's port
+  registers were clocked 2.1 ns ahead of the core's in shift, which broke
+  hold into the register file's synchronizers and the port skew budget. In
+  functional mode the padding only moves the ring's port budgets, which
+  count from the tree's mean arrival.
 
 Channel boundary budgets
 ------------------------

@@ -6,11 +6,46 @@ load_stage $build/3_pdn.odb
 set utilization [expr {[standard_cell_area] / [placement_row_area]}]
 puts "utilization over all rows [format %.3f $utilization]"
 
+# Between the two SRAM rows the placer packed the fold bank, the range NCO
+# and the half-band filter to 85-98% of the rows once repair and the tree
+# were in, and the shorts and DRC errors of the first routed channel sat
+# there. A partial blockage holds the gap to 65% of the placement density
+# while the cells spread, and goes again before repair.
+set gap_blockage {}
+if {$level eq "rng_channel"} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+  set gap_x1 {}; set gap_x2 {}; set gap_y1 {}; set gap_y2 {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    lappend gap_x1 [expr {[$box xMin] - [$halo xMin]}]
+    lappend gap_x2 [expr {[$box xMax] + [$halo xMax]}]
+    if {[$box yMax] < $middle} {
+      lappend gap_y1 [expr {[$box yMax] + [$halo yMax]}]
+    } else {
+      lappend gap_y2 [expr {[$box yMin] - [$halo yMin]}]
+    }
+  }
+  set gap_x1 [tcl::mathfunc::min {*}$gap_x1]
+  set gap_x2 [tcl::mathfunc::max {*}$gap_x2]
+  set gap_y1 [tcl::mathfunc::max {*}$gap_y1]
+  set gap_y2 [tcl::mathfunc::min {*}$gap_y2]
+  set gap_blockage [odb::dbBlockage_create $block $gap_x1 $gap_y1 $gap_x2 $gap_y2]
+  $gap_blockage setMaxDensity 65
+  puts [format "gap between the SRAM rows %.2f %.2f %.2f %.2f um" \
+    [expr {double($gap_x1) / $dbu}] [expr {double($gap_y1) / $dbu}] \
+    [expr {double($gap_x2) / $dbu}] [expr {double($gap_y2) / $dbu}]]
+}
+
 # Global placement. The density target leaves room for repair and the tree
 # above the starting utilization. Cells are not padded: a site each side
 # spread the carrier NCO's adders and cost clk_fast 0.6 ns.
 global_placement -timing_driven -routability_driven -skip_io \
   -density [expr {min(0.9, $utilization + 0.19)}]
+if {$gap_blockage ne ""} { odb::dbBlockage_destroy $gap_blockage }
 
 source $project/flow/stitch.tcl
 global_connect
@@ -21,7 +56,11 @@ check_constraints
 # ports get their own buffers, then slew, capacitance and fanout repair
 estimate_parasitics -placement
 buffer_ports
-repair_design
+
+# The slew limit of 2.5 ns lets a small gate drive a wide select: the fold
+# bank's forwarding match took 1.9 ns on one nand3_1. Repair buffers every
+# net above 40% of the limit.
+repair_design -slew_margin 60
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 

@@ -38,34 +38,46 @@ if {$::env(STEP) eq "global"} {
 
   # Global routing. Metal5 is the only layer that runs over the SRAMs, and
   # the nets of the east pins cross them to port registers spread along the
-  # strip, so Metal5 keeps its whole capacity and Metal3 nearly all of it.
-  # Reserving 0.5 of Metal3 and 0.15 above left 12,190 overflows over the
+  # strip, so Metal3 and Metal5 keep their whole capacity: with 0.05 on
+  # Metal3 the gap between the SRAM rows overflowed by 198, and
+  # reserving 0.5 of Metal3 and 0.15 above left 12,190 overflows over the
   # SRAMs. Half of Metal2 is kept for pin access, which moves vertical runs
   # to Metal4: with 0.2 the first detailed pass left 4,188 Metal2 shorts.
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   set_global_routing_layer_adjustment Metal2 0.5
-  set_global_routing_layer_adjustment Metal3 0.05
+  set_global_routing_layer_adjustment Metal3 0.0
   set_global_routing_layer_adjustment Metal4 0.05
   set_global_routing_layer_adjustment Metal5 0.0
   pin_access
-  global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+
+  # With the gap held to 65% the router left four gcell edges one track
+  # over in front of the Q column's address pins, where 100 iterations did
+  # no better than 50. They are reported and passed to the detailed router.
+  global_route -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose
   estimate_parasitics -global_routing
   report_slack route_global
 
-  # repair on global-route parasitics: slew and capacitance, setup without
-  # new buffers, hold with a smaller margin than after the tree
+  # Repair on global-route parasitics: slew and capacitance with the
+  # placement's slew margin and a capacitance margin for the detours of
+  # detailed routing, setup without new buffers, hold with a smaller margin
+  # than after the tree. The repairs run outside incremental routing, which
+  # stops on the edges left over (GRT-0232), and the changed nets are routed
+  # again after each legalization.
+  repair_design -slew_margin 60 -cap_margin 20
   global_route -start_incremental
-  repair_design
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair_design.rpt
+  estimate_parasitics -global_routing
   repair_timing -setup -skip_last_gasp -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
+  global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
   estimate_parasitics -global_routing
   report_slack route_repaired
 
-  # IHP's antenna rules count from global routing; diodes go in before the
-  # detailed router sees the nets
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  # No antenna repair on the global routes: its incremental routing stops on
+  # the edges left over (GRT-0232). Diodes go in after detailed routing.
   check_placement -verbose
   global_connect
   write_stage 5_grt
@@ -73,22 +85,31 @@ if {$::env(STEP) eq "global"} {
   load_stage $build/5_grt.odb
   set_propagated_clock [all_clocks]
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  # The fold bank's logic between the SRAM rows is packed to about 95% of
-  # its rows, and two spots there (x 1600 and 1860 um) kept 53 violations
-  # through the passes after the seventh, at 13 to 17 minutes each on one
-  # thread. The router stops after seven passes, and the rest are left to
-  # sign-off's router check.
+  # In the first routed channel two spots between the SRAM rows kept 53
+  # violations through the passes after the seventh, at 13 to 17 minutes
+  # each on one thread. The router stops after seven passes, and the rest
+  # are left to sign-off's router check.
   detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
     -droute_end_iter 7 -verbose 1
   set violations [check_antennas -report_file $reports/route_antenna.rpt]
   puts "antenna violations after detailed routing $violations"
+  write_stage 6_route
+
+  # One antenna round. Its incremental global route can stop on congestion
+  # (GRT-0232); the database written above then stands.
   if {$violations} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-    detailed_route -output_drc $reports/route_drc_antenna.rpt -droute_end_iter 7 -verbose 1
+    set failed [catch {
+      repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+      detailed_route -output_drc $reports/route_drc_antenna.rpt -droute_end_iter 7 -verbose 1
+    } message]
+    if {$failed} {
+      puts "antenna round stopped: $message"
+      exit
+    }
     set violations [check_antennas -report_file $reports/route_antenna.rpt]
     puts "antenna violations after the second round $violations"
+    write_stage 6_route
   }
-  write_stage 6_route
 
   # slack on extracted parasitics, after the database is written because
   # extraction drops the router's patches

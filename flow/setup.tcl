@@ -82,7 +82,7 @@ proc load_stage {odb {sdc ""}} {
   read_corner_libraries
   read_db $odb
   read_constraints $sdc
-  source $platform/setRC.tcl
+  source $::project/flow/parasitics.tcl
 }
 
 proc write_stage {name} {

@@ -200,8 +200,18 @@ module rng_fold_bank (
     end
   end
 
-  assign total_i = {base_i[31], base_i} + 33'(add_in_phase);
-  assign total_q = {base_q[31], base_q} + 33'(add_quadrature);
+  // the bank's sums as parallel-prefix adders, as in the carrier NCO
+  rng_prefix_adder #(.WIDTH(33)) u_total_i_adder (
+    .a   ({base_i[31], base_i}),
+    .b   (33'(add_in_phase)),
+    .sum (total_i)
+  );
+
+  rng_prefix_adder #(.WIDTH(33)) u_total_q_adder (
+    .a   ({base_q[31], base_q}),
+    .b   (33'(add_quadrature)),
+    .sum (total_q)
+  );
   assign saturate_i = total_i[32] ^ total_i[31];
   assign saturate_q = total_q[32] ^ total_q[31];
   assign result_i = saturate_i ? {total_i[32], {31{~total_i[32]}}} : total_i[31:0];

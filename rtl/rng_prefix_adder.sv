@@ -8,8 +8,8 @@ module rng_prefix_adder #(
 
   localparam int LEVELS = $clog2(WIDTH);
 
-  logic [WIDTH-1:0] group_generate [LEVELS+1];
-  logic [WIDTH-1:0] group_propagate [LEVELS+1];
+  (* keep *) logic [WIDTH-1:0] group_generate [LEVELS+1];
+  (* keep *) logic [WIDTH-1:0] group_propagate [LEVELS+1];
   logic [WIDTH-1:0] half_sum;
 
   assign half_sum = a ^ b;
