@@ -30,7 +30,7 @@ use ideal clocks.
      - Global-route overflow
    * - calibrated RC, gap at 75%, no slew margin
      - placement
-     - -0.254 and worse
+     - -0.562
      - -1.045 (fold bank)
      - 419,224
      -

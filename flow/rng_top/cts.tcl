@@ -6,11 +6,11 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Clock nets are estimated as Metal4 and Metal5 wire, the layers meant for
-# the trunks, since the platform's clock wire is nearly four times as
-# resistive. The router is not yet held to them: it drew the trunks on
-# Metal2 and Metal3, and the column then came 0.6 ns later than estimated.
-set_wire_rc -clock -layers {Metal4 Metal5}
+# Clock nets are estimated with the platform's clock wire, close to Metal2.
+# Held to Metal4 and Metal5 the trunks overflowed the column, and the
+# router drew them on Metal2 and Metal3: estimated as Metal4 and Metal5,
+# the routed column came 0.45 ns later and ring_clk 0.17 ns earlier than
+# the tree had balanced them.
 
 proc micron {value} {
   return [expr {double($value) / $::dbu}]
@@ -369,6 +369,63 @@ foreach round {1 2} {
 }
 report_branches "branch arrivals after balancing"
 puts "padding buffers: $pad_count"
+
+# In shift test_clk drives ring_clk's tree and the core trees from one
+# port, and the ring's short tree clocked its port registers 2.1 ns ahead of
+# the core's: a hold miss into the register file's synchronizers and a port
+# skew over budget. The ring tree is padded at its root to the mean arrival
+# of the top's other registers in shift, each counted from test_clk at its
+# clock's mux.
+create_clock -name shift_probe -period 40.0 [get_ports test_clk]
+set_propagated_clock [get_clocks shift_probe]
+sta::find_timing_cmd 1
+set test_ring [clock_arrival u_clock_gen/u_ring_mux/u_mux/A1 shift_probe slow]
+set test_core {}
+foreach clock $clocks {
+  lappend test_core [clock_arrival u_clock_gen/u_${clock}_mux/u_mux/A1 shift_probe slow]
+}
+delete_clock [get_clocks shift_probe]
+sta::find_timing_cmd 1
+set core_times {}
+foreach clock $clocks test $test_core {
+  set root [clock_arrival u_clock_gen/u_${clock}_mux/u_mux/X clk_$clock slow]
+  foreach pin [all_registers -clock [get_clocks clk_$clock] -clock_pins -edge_triggered] {
+    set core_arrival [clock_arrival [get_full_name $pin] clk_$clock slow]
+    if {$core_arrival ne ""} { lappend core_times [expr {$test + $core_arrival - $root}] }
+  }
+}
+set ring_root [clock_arrival u_clock_gen/u_ring_mux/u_mux/X ring_clk slow]
+set ring_times {}
+foreach pin [all_registers -clock [get_clocks ring_clk] -clock_pins -edge_triggered] {
+  set ring_arrival [clock_arrival [get_full_name $pin] ring_clk slow]
+  if {$ring_arrival ne ""} { lappend ring_times [expr {$test_ring + $ring_arrival - $ring_root}] }
+}
+set core_mean [expr {[tcl::mathop::+ {*}$core_times] / [llength $core_times]}]
+set ring_mean [expr {[tcl::mathop::+ {*}$ring_times] / [llength $ring_times]}]
+set ring_short [expr {$core_mean - $ring_mean}]
+puts [format "shift arrivals: core %.3f ns over %d registers, ring %.3f ns over %d" \
+  $core_mean [llength $core_times] $ring_mean [llength $ring_times]]
+set ring_mux [$block findInst u_clock_gen/u_ring_mux/u_mux]
+lassign [pin_xy [$ring_mux findITerm X]] x y
+set root [[$ring_mux findITerm X] getNet]
+set loads [lmap iterm [$root getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+set count [expr {int(round($ring_short / 0.1))}]
+set net $root
+for {set step 1} {$step <= $count} {incr step} {
+  set next [add_net ring_clock_pad_$step]
+  add_buffer ring_clock_pad_$step $pad_master [expr {$x + 4.0}] $y $net $next
+  set net $next
+}
+if {$count > 0} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_connect
+  detailed_placement -max_displacement {500 100}
+  estimate_parasitics -placement
+}
+puts "ring root padding buffers: [expr {max(0, $count)}]"
 
 # Port budgets follow the tree: the SDC is read again with the tree built,
 # so that each port delay counts from its clock's mean arrival.

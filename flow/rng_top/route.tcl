@@ -6,7 +6,6 @@ set ::clock_tree_built 1
 load_stage $build/5_cts.odb
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layers {Metal4 Metal5}
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
