@@ -95,21 +95,9 @@ if {$::env(STEP) eq "global"} {
   puts "antenna violations after detailed routing $violations"
   write_stage 6_route
 
-  # One antenna round. Its incremental global route can stop on congestion
-  # (GRT-0232); the database written above then stands.
-  if {$violations} {
-    set failed [catch {
-      repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-      detailed_route -output_drc $reports/route_drc_antenna.rpt -droute_end_iter 7 -verbose 1
-    } message]
-    if {$failed} {
-      puts "antenna round stopped: $message"
-      exit
-    }
-    set violations [check_antennas -report_file $reports/route_antenna.rpt]
-    puts "antenna violations after the second round $violations"
-    write_stage 6_route
-  }
+  # No antenna round here. On the second channel its detailed routing took
+  # the 586 violations left after seven passes to 2,195 after six more. The
+  # nets are left to sign-off's antenna check.
 
   # slack on extracted parasitics, after the database is written because
   # extraction drops the router's patches

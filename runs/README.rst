@@ -6,9 +6,9 @@ Rows up to placement use ideal clocks and placement parasitics; later rows
 say which parasitics and which channel views they rest on. Area is
 standard-cell area unless marked.
 
-runs/signoff.csv is written by ``signoff run signoff/rng_channel.toml
---record`` (record 15-channel-signoff); it holds only the channel's figures,
-because the top's run was cut before it could write its own.
+runs/signoff.csv is written by ``signoff run CONFIG --record``: the
+channel's rows by record 15-channel-signoff, the top's by the completed run
+of record 18-top-signoff.
 
 .. list-table::
    :header-rows: 1
@@ -236,8 +236,8 @@ because the top's run was cut before it could write its own.
      - flat -505.6 (clk_half)
      - -1.748 (shift), -0.020 (func)
      - 0
-     - 0 markers, 1 short; DRC deck not finished
-     - not recorded
+     - 0 markers, 1 short; DRC 7 of 10 items fail (TM1.a 552, TV1.a 183, TV1.b 1, channel spacing 20)
+     - 403,111 (sign-off)
    * - 19-top-antenna-rounds (trial on the top of record 13)
      - rng_top
      - antenna repair after detailed routing, two rounds
@@ -247,3 +247,30 @@ because the top's run was cut before it could write its own.
      - not run
      - 125, then 16, then 4 antenna nets
      - not recorded
+   * - 20-top-gatesim-trace
+     - rng_top
+     - gate-level runs repeated and traced
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+   * - 21-flow-parasitics-calibrated
+     - rng_channel
+     - wire capacitance of the routed channel, four sources
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+   * - 22-channel-second-pass (placement, clock tree, global route)
+     - rng_channel
+     - global route, repaired
+     - -0.532 (clk_half)
+     - -3.294
+     - 0.051 (fast)
+     - 4 edges
+     - not run
+     - 506,662
