@@ -141,3 +141,71 @@ checksum files were brought up to date by hand.
      - 0.615, 0.222
 
 31,142 nets, 506,662 um2 of standard cells, 144 antenna nets.
+
+Sign-off
+--------
+
+``signoff run signoff/rng_channel.toml -j 8 --record`` on this channel
+(commit 0cd3deb) took 15 minutes::
+
+  SIGNOFF FAIL rng_channel (not signed off): 21 passed; failed: crossings,
+  electrical; open: routing, antenna, drc, lvs, slack, clocks
+
+The electrical check fails only because its pending row no longer has
+anything to cover; the row is gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First pass (record Channel sign-off)
+     - Second pass
+   * - setup, slow corner
+     - -2.515 ns, 106 endpoints
+     - -0.357 ns, 3 endpoints (fold bank to stat_saturated)
+   * - hold
+     - -0.033 ns, 1 endpoint
+     - -0.040 ns at the fast corner, 11 endpoints (readout address to an SRAM)
+   * - recovery
+     - -0.029 ns, 4 endpoints
+     - passes
+   * - slew, capacitance
+     - 3.59 ns on 146 pins, 535 fF on 102 pins
+     - pass
+   * - clock slew, typical corner
+     - 240.5 ps, 15 pins
+     - 190.4 ps, 5 pins
+   * - clock skew, port skew
+     - 0.742 ns, pass
+     - 0.482 ns, 0.293 ns, pass
+   * - router check
+     - 36 markers, 22 shorts
+     - 554 markers, 265 shorts
+   * - DRC deck
+     - 5
+     - 90
+   * - LVS
+     - 6 shorts
+     - 24 shorts
+   * - antennas
+     - 9 nets
+     - 144 nets
+   * - crossings
+     - pass
+     - fails: u_core_reset_sync_fast.stage1 feeds a lockup latch
+   * - static IR drop
+     - 0.445%
+     - 0.469% (VDD), 0.129% (VSS)
+   * - power on the workload
+     - 34.8 mW
+     - 35.65 mW
+   * - gate-level runs, bench, coverage, mutants
+     - 22 of 22, 16 of 16, 100% and 98.6%, 93.3% and 95.0%
+     - the same
+
+Timing and the electrical checks now pass or nearly pass, while the
+routing got worse at one spot, in front of the Q column at x 2200 to
+2300 um, where Metal2 pin access is crowded. The next placement should
+pad or thin the cells there rather than the whole gap, and the scan
+stitching must keep a synchronizer's first stage off the end of a clock's
+run before a lockup latch (flow/stitch.tcl; not changed yet).
