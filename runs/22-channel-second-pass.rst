@@ -209,3 +209,7 @@ routing got worse at one spot, in front of the Q column at x 2200 to
 pad or thin the cells there rather than the whole gap, and the scan
 stitching must keep a synchronizer's first stage off the end of a clock's
 run before a lockup latch (flow/stitch.tcl; not changed yet).
+
+scripts/scan_shift.sh rng_channel on this run's final netlist::
+
+  SCAN PASS: 4 chains, lengths 838 838 838 838
