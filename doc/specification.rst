@@ -245,6 +245,9 @@ starting utilization of 56%: rng_channel 2809.92 x 408.24 um and rng_top
 3454.92 x 1727.46 um (2:1). A later change to rtl/ needs a reason from a
 timing or sign-off report, a review finding or a failing test, and that
 reason is given in its commit message and in the document Design review.
+One such change has been made: rng_prefix_adder keeps its prefix levels
+through synthesis and the fold bank's sums use it (design review T1). The
+function is unchanged.
 
 Signal processing
 -----------------
