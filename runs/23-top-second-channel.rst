@@ -1,0 +1,94 @@
+Top on the second channel
+=========================
+
+``make top-final`` rebuilt the top from synthesis to GDS on the views of
+the channel's second pass (record Channel second pass), at commit 0cd3deb
+with the top's flow changes of that session: the plain-channel supply
+ties between rails, the joins stacked along the straps, ring_clk padded at
+its root for scan shift, and clock estimates from the platform's clock
+wire. It took 30 minutes.
+
+Stage figures:
+
+* power grid: 276 plain-channel joins, no shape of the other net near a
+  tie;
+* clock tree: 19 padding buffers on the branches; in shift the core's
+  registers came at 3.882 ns and the ring's at 2.650 ns from test_clk, and
+  12 buffers went on ring_clk's root;
+* routing: 1,717 boundary and port diodes, global routing without
+  overflow, detailed routing to 0 violations; the antenna round after it
+  stopped on congested guides (DRT-0352), so the database before it
+  stands, with 132 antenna nets;
+* finish: 67 instances renamed whose names equal their nets (trunk and
+  padding buffers, named as their output nets).
+
+.. list-table:: Finish stage, OpenRCX parasitics, slow corner setup and fast corner hold (ns)
+   :header-rows: 1
+
+   * - Group
+     - Setup
+     - Hold (fast)
+   * - clk_fast
+     - +0.172
+     - +0.024
+   * - clk_quarter
+     - +0.616
+     - -0.001
+   * - ring_clk
+     - +7.251
+     - +0.162
+   * - rec_clk
+     - +5.892
+     - -1.693 (the record port, several corners in one session)
+
+Routed ring_clk registers arrive at 2.195 ns from the ring_clk pin, the
+column's clk_quarter registers at 3.514 ns on average, against 0.950 and
+3.668 ns in the first top.
+
+Sign-off checks without DRC
+---------------------------
+
+``signoff run signoff/rng_top.toml --only
+slack,clocks,electrical,routing,antenna,crossings,lvs -j 8 --out
+build/so/top2_quick`` took 12 minutes. The DRC deck, the function checks
+and the IR check were not run on this top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top of record Top sign-off
+     - This top
+   * - hold in shift, slow corner
+     - -1.748 ns, 50 endpoints
+     - -0.070 ns, 1 endpoint (ring access_request to the register file's synchronizer)
+   * - output hold in shift
+     - -1.058 ns on ring_out_data
+     - -0.185 ns on rec_clk
+   * - hold in func, fast corner
+     - -0.020 ns, 2 endpoints
+     - -0.020 ns, 2 endpoints (result FIFO SRAM data)
+   * - setup
+     - passes
+     - passes
+   * - test_clk port skew in shift, clock slew
+     - 2.095 ns against 1.2 ns
+     - pass (the clocks check passes whole)
+   * - slew, capacitance
+     - 3.56 ns on 305 pins, 416 fF on 48 pins
+     - 0.724 ns on 3 SRAM inputs (limit 0.595 ns), 317 fF on one register (limit 300 fF)
+   * - router check
+     - 1 short, VDD to VSS
+     - passes
+   * - LVS
+     - 1 short, VDD to VSS
+     - no short; the channel macro is not shown clean
+   * - antennas
+     - 165 nets
+     - 132 nets
+   * - crossings
+     - pass
+     - pass
+
+The clocks and routing checks failed only on their pending rows, which had
+nothing left to cover; both rows are gone.
