@@ -92,3 +92,46 @@ and the IR check were not run on this top.
 
 The clocks and routing checks failed only on their pending rows, which had
 nothing left to cover; both rows are gone.
+
+Flat timing and clock report
+----------------------------
+
+scripts/flat_timing.tcl and scripts/clock_report.tcl ran on this top's
+sign-off netlist and SPEF (build/so/top2_quick) with the channel's of
+record Channel second pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Record Top sign-off
+     - This top
+   * - flat setup, func, slow
+     - -2.785 ns (clk_half in the channels), clk_fast -0.495 ns
+     - -0.626 ns (clk_half, the fold bank in each channel), clk_fast +0.066 ns, path delay -0.108 ns
+   * - flat hold, func
+     - -0.030 ns (fast)
+     - -0.043 ns (slow), -0.072 ns (fast), the readout address into an SRAM
+   * - flat hold, shift
+     - -1.793 ns (slow)
+     - -0.118 ns (slow), -0.083 ns (fast)
+   * - skew within a domain, slow / fast
+     - 1.116 / 0.507 ns
+     - 1.073 / 0.458 ns
+   * - skew at crossing registers, slow / fast
+     - 1.360 / 0.485 ns
+     - 1.059 / 0.384 ns
+   * - launch-to-capture spread, slow / fast
+     - 1.295 / 0.450 ns
+     - 1.124 / 0.392 ns
+   * - insertion, slow / fast
+     - 4.161 / 1.715 ns
+     - 4.077 / 1.652 ns
+   * - after the root gates, mismatch (slow)
+     - 3.745, 0.863 ns
+     - 3.677, 0.702 ns
+
+The fast corner passes every clock figure; the slow corner misses skew,
+crossing skew, spread and both budgets. Flat setup inside the channels is
+0.27 ns worse than the channel's own run (-0.357 ns); the difference was
+not traced.
