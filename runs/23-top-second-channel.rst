@@ -135,3 +135,7 @@ The fast corner passes every clock figure; the slow corner misses skew,
 crossing skew, spread and both budgets. Flat setup inside the channels is
 0.27 ns worse than the channel's own run (-0.357 ns); the difference was
 not traced.
+
+scripts/scan_shift.sh rng_top on this top's sign-off netlist::
+
+  SCAN PASS: 20 chains, lengths 928 928 928 925 838 838 838 838 838 838 838 838 838 838 838 838 838 838 838 838

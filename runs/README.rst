@@ -274,3 +274,22 @@ of record 18-top-signoff.
      - 4 edges
      - not run
      - 506,662
+   * - 22-channel-second-pass (sign-off run 3)
+     - rng_channel
+     - sign-off, every mode and corner
+     - -0.357 (clk_half)
+     - -0.599
+     - -0.040 (fast)
+     - 4 edges
+     - 554 markers, 265 shorts; DRC 90
+     - 506,662
+   * - 23-top-second-channel (checks without DRC; flat timing)
+     - rng_top
+     - sign-off checks without DRC, function and IR; flat timing
+     - top passes; flat -0.626
+     - flat -6.587 (clk_half)
+     - -0.070 (shift), -0.020 (func)
+     - 0
+     - passes; DRC not run
+     - not recorded
+
