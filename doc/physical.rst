@@ -151,7 +151,7 @@ and control pins, 250 to 430 um from the macro's west edge. Global
 placement therefore sees a partial blockage that holds the gap to 65% of
 the placement density. It is removed before repair and the clock tree,
 which add their buffers where the nets need them. Global routing then
-leaves three gcell edges one track over in front of the Q column's pins,
+leaves four gcell edges one track over in front of the Q column's pins,
 which are passed to the detailed router.
 
 The east zone of 120 um gives 48,000 um2 of rows to the port registers
@@ -306,10 +306,12 @@ channels or the margins. With the routed channel's abstract, global routing
 of the top leaves two gcells in the column one track over, which the
 detailed router clears.
 
-Antenna repair runs on the global routes of the channel and after detailed
-routing at both levels. At the top only the round after detailed routing
-is kept, because the repair's incremental global route stopped on the
-column's congestion.
+Neither level repairs antennas on its global routes, because the repair's
+incremental global route stopped on the edges that global routing left
+over (GRT-0232). The top runs one round after detailed routing and keeps
+the database written before it if the round stops. The channel runs none:
+on the second channel the round took the router's 586 markers to 2,195.
+Both levels' antenna misses are listed in signoff/pending.
 
 The channel's detailed router stops after seven passes. In the first routed
 channel further passes took 13 to 17 minutes each on one thread without
