@@ -139,3 +139,16 @@ not traced.
 scripts/scan_shift.sh rng_top on this top's sign-off netlist::
 
   SCAN PASS: 20 chains, lengths 928 928 928 925 838 838 838 838 838 838 838 838 838 838 838 838 838 838 838 838
+
+Clock-tree trial on the first channel's views
+---------------------------------------------
+
+Before the rebuild, the top's stages up to the clock tree ran in a scratch
+build on the first channel's views. The padding measured from the old
+clock estimate (Metal4 and Metal5 wire) put the core at 3.124 ns and the
+ring at 2.628 ns in shift, five buffers, while the first top's routed
+trees had the column 0.45 ns later and ring_clk 0.17 ns earlier than that
+estimate. With the platform's clock wire the column's clk_quarter mean
+moved from 3.285 to 3.969 ns, and the padding target was changed from the
+capped branch target to the mean of every core register in shift: 3.891
+against 2.651 ns, twelve buffers. The rebuild used that script.

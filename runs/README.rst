@@ -292,4 +292,13 @@ of record 18-top-signoff.
      - 0
      - passes; DRC not run
      - not recorded
+   * - 24-mutant-survivors (function checks, both levels)
+     - both
+     - bench, coverage, mutants, equivalence on the RTL of 0f466a3
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
 

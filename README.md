@@ -24,6 +24,7 @@ Each figure names the run record in runs/ that made it:
 - 22 is the channel's second pass: sign-off run 3 at commit 0cd3deb.
 - 15 is the channel's first pass: sign-off run 2, flow 86d8486, configuration a4c0dbb.
 - 18 is the top's sign-off, completed on the first channel's views at 3783f1a. Its flow and clock figures come from the project's scripts on that run's netlists and SPEF (scripts at cd411d4).
+- The top's coverage and mutant figures were the same again in a run of those checks on the RTL of 0f466a3 (record 24-mutant-survivors).
 - 23 is the top rebuilt on the second channel at 0cd3deb. Its figures come from sign-off checks without DRC, in their own output folder, and from the project's scripts on their netlist and SPEF (7d288b7).
 
 | Target | Limit | rng_channel, second pass (22) | rng_channel, first pass (15) | rng_top (18) | rng_top rebuilt (23) |
@@ -31,8 +32,8 @@ Each figure names the run record in runs/ that made it:
 | Testbench, 11 runs, RTL | pass | 16 of 16 | 16 of 16 | 16 of 16 | not run |
 | Gate-level runs, 3 random starts and all ones | pass | 22 of 22 | 22 of 22 | 3 of 22 (tool limit, see Open items) | not run |
 | IF and bank throughput | 100% | 100, 100 | 100, 100 | 100, 100 | not run |
-| Coverage, lines and branches | 90% | 100%, 98.6% | 100%, 98.6% | 99.0%, 97.8% (function run at 0f466a3) | not run |
-| Mutants caught, all and control | 85% and 70% | 93.3%, 95.0% | 93.3%, 95.0% | 86.7%, 75.0% (function run at 0f466a3) | not run |
+| Coverage, lines and branches | 90% | 100%, 98.6% | 100%, 98.6% | 99.0%, 97.8% | not run |
+| Mutants caught, all and control | 85% and 70% | 93.3%, 95.0% | 93.3%, 95.0% | 86.7%, 75.0% | not run |
 | Setup, slow corner, 5% OCV | 0 ns | -0.357 ns (3 endpoints) | -2.515 ns (106 endpoints) | passes in every mode (+0.087 ns) | passes |
 | Hold, slow and fast corners | 0 ns | -0.040 ns (fast, 11 endpoints) | -0.033 ns (1 endpoint) | -0.020 ns func (fast), -1.748 ns shift (slow, 50 endpoints) | -0.020 ns func (fast), -0.070 ns shift (slow, 1 endpoint); output hold -0.185 ns on rec_clk in shift |
 | Recovery | 0 ns | passes | -0.029 ns | passes | passes |
@@ -53,7 +54,7 @@ Each figure names the run record in runs/ that made it:
 | Static IR drop per rail | 1.5% per level, 3% in all | 0.469% VDD, 0.129% VSS | 0.445% VDD, 0.130% VSS | 0.141% VDD, 0.164% VSS; split with record 15: 0.586% and 0.294%, pass | not run |
 | Power on the workload | | 35.65 mW | 34.8 mW | 147.3 mW | not run |
 | Scan shift through every chain, final netlists | pass | 4 chains of 838 (scripts/scan_shift.sh on the sign-off netlist of record 22) | 4 chains of 838 | 20 chains (928, 928, 928, 925, 16 of 838) | 20 chains (928, 928, 928, 925, 16 of 838) |
-| Four-state reset check (Icarus) | no unknown control output | pass (CI) | pass (CI) | pass (CI) | pass (CI) |
+| Four-state reset check (Icarus) | no unknown control output | pass (CI at f02f7ed) | pass (CI at e7c3eeb) | pass (CI at e7c3eeb) | pass (CI at f02f7ed) |
 | Starting utilization | 56% | 56% by construction | 56% | 41.4% (in signoff/pending) | 41.4% |
 | Plain channels between partitions | 30 um | | | 26.46 um (record 07) | 26.46 um |
 | Cells after synthesis | estimate 16,000 and 14,000 | 25,850 | 22,740 | 15,119 | 15,119 |
@@ -75,7 +76,7 @@ Each figure names the run record in runs/ that made it:
 - rng_top, rebuilt: hold -0.070 ns in shift and -0.185 ns of output hold on rec_clk, slew on 3 SRAM inputs and capacitance on 3 pins, 132 antenna nets (its antenna round stopped on congested guides), and the slow-corner figures of the clock report (skew 1.073 ns, crossing skew 1.059 ns, spread 1.124 ns, 3.677 ns after the root gates, mismatch 0.702 ns).
 - The top logic's starting utilization is 41.4% against 56%. The 2:1 die has its height set by the four-strip stack, and the east column must be at least 0.55 mm wide for the 512x32 SRAMs.
 - The design is larger than estimated: 4 x 25,850 + 15,119 cells after synthesis against about 78,000.
-- Mutant survivors: 3 in the channel and 9 in the top. Each is either invisible at the ports under the stimulus that the documents allow, or changes something that the documents leave open. A check written for one of them (range NCO late_ready) did not catch it and was not kept. doc/verification.rst, section on mutants, gives each one's reason.
+- Mutant survivors: 3 in the channel and 9 in the top. Each is either invisible at the ports under the stimulus that the documents allow, or changes something that the documents leave open. A check written for one of them (range NCO late_ready) did not catch it and was not kept. doc/verification.rst, section on mutants, gives each one's reason (record 24-mutant-survivors).
 - Duplicated code: the stage-report procedures in flow/report_timing.tcl, flow/backend.tcl, flow/rng_top/stages.tcl and scripts/flat_timing.tcl, and the view-reading code of flow/abstract.tcl and flow/rng_top/views.tcl. Merging them into flow/setup.tcl would rerun every stage of both levels.
 - `make signoff` from a clean checkout has not run end to end. The stages ran through make, apart from three cases: the channel's detailed stage kept the database that was written before its removed antenna round, with its checksums updated by hand (record 22); the first top's route stage ran by hand; and one full pass of both levels and both sign-off runs takes longer than a session.
 
