@@ -19,6 +19,13 @@ initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x1 $core_y1 $core_x2 $core_y2]
 source $project/flow/tracks.tcl
+# The core as initialize_floorplan snapped it to the site grid: the nominal
+# east edge lies 0.36 um east of the last site, and an SRAM placed against
+# the nominal edge overhung the core by 0.30 um.
+set core_box [$block getCoreArea]
+set core_east [expr {double([$core_box xMax]) / $dbu}]
+set core_north [expr {double([$core_box yMax]) / $dbu}]
+puts "core snapped to [expr {double([$core_box xMin]) / $dbu}] [expr {double([$core_box yMin]) / $dbu}] $core_east $core_north"
 
 # channel strips: u_channel0 at the north, all in R0 so that the four see
 # the same clock and IF wiring from the spine
@@ -51,13 +58,13 @@ foreach inst $srams {
   set name [$inst getName]
   set width [expr {double([[$inst getMaster] getHeight]) / $dbu}]
   set height [expr {double([[$inst getMaster] getWidth]) / $dbu}]
-  set x [expr {$core_x1 + 0.48 * floor(($core_x2 - $width - $core_x1) / 0.48)}]
+  set x [expr {$core_x1 + 0.48 * floor(($core_east - $width - $core_x1) / 0.48)}]
   if {[string match *fifo* $name]} {
     set y [expr {$core_y1 + $row_height * round((($core_y1 + $core_y2 - $height) / 2 - $core_y1) / $row_height)}]
     set fifo_y $y
     set fifo_top [expr {$y + $height}]
   } elseif {[string match *carrier* $name]} {
-    set y [expr {$core_y2 - $height}]
+    set y [expr {$core_north - $height}]
     set carrier_y $y
   } else {
     set y $core_y1
