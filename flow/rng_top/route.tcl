@@ -83,7 +83,19 @@ global_route -congestion_iterations 50 -allow_congestion \
 # at 80.9 fF (limit 64 fF) and a record register at 317 fF (limit 300 fF).
 estimate_parasitics -global_routing
 report_stage_timing global_route_before_repair
-repair_design -slew_margin 30 -cap_margin 20
+
+# scan_en and scan_mode are held by case analysis in this mode, and
+# repair_design leaves such nets alone: their fanout trees from the tree
+# stage kept groups of eight spread over a band, and sign-off read 2.734 ns
+# against 2.507 ns on nine scan_en pins at the slow corner (record Top
+# sign-off on the turned column). The case analysis is lifted while the
+# design is repaired, and set again for timing repair.
+proc repair_design_all_nets {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin 30 -cap_margin 20
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+repair_design_all_nets
 global_route -start_incremental
 detailed_placement -max_displacement {1000 400}
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_design.rpt
@@ -95,7 +107,7 @@ hold_record_port 0
 
 # Hold buffers are weak drivers: before this second pass three SRAM data
 # inputs behind them saw 0.68 to 0.72 ns edges (limit 0.595 ns).
-repair_design -slew_margin 30 -cap_margin 20
+repair_design_all_nets
 global_route -start_incremental
 detailed_placement -max_displacement {1000 400}
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
