@@ -49,8 +49,16 @@ if {[llength $flops] < $chain_count} { error "only [llength $flops] scan flops" 
 # within a clock, a serpentine over bands 40 um tall keeps neighbours close
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set band [expr {40 * $dbu}]
+# ring_clk's flops lead: a chain's last flop drives its scan_out pin, which
+# the functional mode times on clk_fast, so a ring_clk flop there is a
+# crossing from the asynchronous ring (record Top sign-off on the turned
+# column). At the head of the first chain they feed only scan data pins.
 set ordered {}
-foreach clock [lsort -unique [lmap flop $flops {lindex $flop 0}]] {
+set clocks [lsort -unique [lmap flop $flops {lindex $flop 0}]]
+if {"ring_clk" in $clocks} {
+  set clocks [concat ring_clk [lsearch -all -inline -not -exact $clocks ring_clk]]
+}
+foreach clock $clocks {
   set keyed {}
   foreach flop $flops {
     lassign $flop flop_clock inst

@@ -123,4 +123,27 @@ set_io_pin_constraint -pin_names [get_ports rec_*] -region right:[expr {$range_t
 set_io_pin_constraint -pin_names [get_ports ring_*] -region right:[expr {$fifo_top + $top_sram_halo}]-[expr {$carrier_y - $top_sram_halo}]
 place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
 
+# The placement stage's buffer_ports leaves clock ports alone, so the
+# clk_fast pin met the root gates, test muxes and divider directly, which
+# sign-off's electrical check fails (record Top sign-off on the turned
+# column). The pin gets a buffer of its own, fixed beside it, ahead of every
+# clk_fast load, so that all three trees move together.
+# It stands in the clk_fast gate's row, east of that row's test mux.
+set y [expr {$core_y1 + $root_row * 3.78}]
+set orientation R0
+foreach row [$block getRows] {
+  if {abs([lindex [$row getOrigin] 1] - round($y * $dbu)) < 10} { set orientation [$row getOrient] }
+}
+set port_net [[$block findBTerm clk_fast] getNet]
+set buffered [odb::dbNet_create $block clk_fast_buffered]
+$buffered setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $buffered
+}
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_fast_port_buffer]
+[$buffer findITerm A] connect $port_net
+[$buffer findITerm X] connect $buffered
+place_inst -name clk_fast_port_buffer -location [list [expr {$core_x1 + 24.0}] $y] -orientation $orientation -status FIRM
+
 write_stage 2_floorplan
