@@ -66,8 +66,15 @@ check_placement -verbose
 # 0.65, 0.5 and 0.15 the router overflowed beside the FIFO, so Metal2 and
 # Metal3 give up less. Clock nets stay on Metal4 and above, the wire the
 # tree was built for.
+# On the turned column, detailed routing converged slowly at one spot
+# below the FIFO, where 234 of 281 markers were Metal2 (record Release
+# sign-off), while global routing used Metal5 at 12%. Metal2 gives up half
+# its tracks: on a probe placement of the same floorplan global routing
+# still left no overflow and Metal2's demand fell by 21% (74,583 to 58,674
+# tracks, wire 6% longer); at 0.65 it overflowed (record Closure on the
+# turned column).
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
-set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
 pin_access
