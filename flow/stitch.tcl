@@ -49,16 +49,9 @@ if {[llength $flops] < $chain_count} { error "only [llength $flops] scan flops" 
 # within a clock, a serpentine over bands 40 um tall keeps neighbours close
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set band [expr {40 * $dbu}]
-# ring_clk's flops lead: a chain's last flop drives its scan_out pin, which
-# the functional mode times on clk_fast, so a ring_clk flop there is a
-# crossing from the asynchronous ring (record Top sign-off on the turned
-# column). At the head of the first chain they feed only scan data pins.
 set ordered {}
-set clocks [lsort -unique [lmap flop $flops {lindex $flop 0}]]
-if {"ring_clk" in $clocks} {
-  set clocks [concat ring_clk [lsearch -all -inline -not -exact $clocks ring_clk]]
-}
-foreach clock $clocks {
+set runs {}
+foreach clock [lsort -unique [lmap flop $flops {lindex $flop 0}]] {
   set keyed {}
   foreach flop $flops {
     lassign $flop flop_clock inst
@@ -68,9 +61,53 @@ foreach clock $clocks {
     set x [expr {$row % 2 ? -[$box xMin] : [$box xMin]}]
     lappend keyed [list $row $x $clock $inst]
   }
+  set run {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lrange $item 2 3]
+    lappend run [lrange $item 2 3]
   }
+  dict set runs $clock $run
+}
+
+# ring_clk's run goes inside another clock's run, after that run's flop
+# nearest to the ring's first flop, with a lockup latch at either side.
+# Last in the order, a ring flop drove a scan_out pin, which the
+# functional mode times on clk_fast: a crossing from the asynchronous ring
+# (record Top sign-off on the turned column). First, scan_in[0] on the
+# west edge reached the ring flops in the east column through 2.2 ns of
+# wire, over the 5.555 ns bound between the ring and the core clocks
+# (record Closure on the turned column). Inside a run of the column's
+# clk_quarter flops, its neighbours in the chain stand beside it. The ring
+# run is kept clear of the points where one chain ends and the next
+# begins.
+set ring_run {}
+if {[dict exists $runs ring_clk] && [dict size $runs] > 1} {
+  set ring_run [dict get $runs ring_clk]
+  dict unset runs ring_clk
+}
+dict for {clock run} $runs { lappend ordered {*}$run }
+if {[llength $ring_run]} {
+  proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [centre [lindex $ring_run 0 1]] ring_x ring_y
+  set total [expr {[llength $ordered] + [llength $ring_run]}]
+  set chain_length [expr {int(ceil(double($total) / $chain_count))}]
+  set best ""
+  for {set position 0} {$position < [llength $ordered] - 1} {incr position} {
+    lassign [lindex $ordered $position] clock inst
+    if {[lindex $ordered $position+1 0] ne $clock} continue
+    # positions from this flop to the one after the ring run share a chain
+    set after [expr {$position + [llength $ring_run] + 1}]
+    if {$position / $chain_length != $after / $chain_length} continue
+    lassign [centre $inst] x y
+    set distance [expr {abs($x - $ring_x) + abs($y - $ring_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $position] }
+  }
+  if {$best eq ""} { error "no run can take ring_clk's [llength $ring_run] flops" }
+  set position [lindex $best 1]
+  set ordered [concat [lrange $ordered 0 $position] $ring_run [lrange $ordered $position+1 end]]
+  puts "ring_clk run after [[lindex $ordered $position 1] getName], [format %.0f [expr {[lindex $best 0] / double($dbu)}]] um from its first flop"
 }
 
 # A synchronizer's first stage may sample a metastable value, so it never
