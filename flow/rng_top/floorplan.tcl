@@ -146,4 +146,28 @@ set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] c
 [$buffer findITerm X] connect $buffered
 place_inst -name clk_fast_port_buffer -location [list [expr {$core_x1 + 24.0}] $y] -orientation $orientation -status FIRM
 
+# The clk_quarter reset synchronizer stands at the west edge beside the
+# rst_n pin. Left to the placer it went to the column's south end, 3 mm
+# away, and rst_n missed its 5.555 ns bound to the synchronizer by 0.416 ns
+# at global route (record Closure on the turned column); its own output
+# has the rest of a clk_quarter period to reach the domain's registers.
+# (The placer's regions count every macro into a region's area, GPL-0302,
+# so the cells are placed and fixed here, one a row from the pin's row up.)
+set pin_box [[$block findBTerm rst_n] getBBox]
+set pin_y [expr {double([$pin_box yMin]) / $dbu}]
+set row_index [expr {int(($pin_y - $core_y1) / 3.78)}]
+set members 0
+foreach inst [$block getInsts] {
+  if {![string match u_quarter_reset/* [$inst getName]]} continue
+  set y [expr {$core_y1 + ($row_index + $members) * 3.78}]
+  set orientation R0
+  foreach row [$block getRows] {
+    if {abs([lindex [$row getOrigin] 1] - round($y * $dbu)) < 10} { set orientation [$row getOrient] }
+  }
+  place_inst -name [$inst getName] -location [list $core_x1 $y] -orientation $orientation -status FIRM
+  incr members
+}
+if {$members < 2} { error "u_quarter_reset has $members cells" }
+puts "quarter reset synchronizer: $members cells fixed beside rst_n from y [format %.2f [expr {$core_y1 + $row_index * 3.78}]]"
+
 write_stage 2_floorplan
