@@ -175,6 +175,7 @@ ci:
 	signoff run signoff/rng_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/top_function
 	scripts/xprop_check.sh
 	scripts/prove_epoch_multicycle.sh
+	scripts/monitor_check.sh
 	$(MAKE) --no-print-directory ci-flow top-synth
 	signoff run signoff/rng_channel.toml --early $(channel)/4_place.odb -j 8 --out build/ci/channel_early
 	signoff run signoff/rng_top.toml --early $(top)/1_synth.v -j 8 --out build/ci/top_early

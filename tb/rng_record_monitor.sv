@@ -95,6 +95,15 @@ module rng_record_monitor (
     stalled = 1'b0;
   end
 
+  // A netlist starts from random register values, and its outputs are
+  // judged only once reset has acted: rec_clk stops within three clk_fast
+  // cycles of rst_n falling, so the first reset has acted when rst_n has
+  // been low that long. A rise before then starts no period.
+  bit reset_acted = 0;
+  always @(posedge clk_fast)
+    if (!rst_n && $realtime - reset_fall >= 3.0 * fast_period_ns)
+      reset_acted = 1;
+
   // rec_clk stops within three clk_fast cycles of rst_n falling, then rests low
   always @(posedge rec_clk) begin
     real period;
@@ -107,7 +116,7 @@ module rng_record_monitor (
       if (period < 4.0 * fast_period_ns - 0.01)
         fail($sformatf("rec_clk period of %.3f ns", period));
     end
-    last_rise = $realtime;
+    last_rise = reset_acted ? $realtime : -1.0;
   end
 
   // A netlist that starts from random register values can show a falling
