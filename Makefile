@@ -166,7 +166,8 @@ outline: $(channel)/1_scan.odb $(top)/1_scan.odb
 ci-flow: channel-place channel-check
 
 # the README's test command: sign-off's quick groups at both levels, the
-# model's self-test, the four-state check, the channel through placement
+# model's self-test, the four-state check, the multicycle proof, the record
+# monitor's self-test, the channel through placement
 # with its floorplan check, and the early constraint checks of both levels
 ci:
 	python3 designs/make_designs.py --check

@@ -302,11 +302,19 @@ same runs. The bench reads the case files of tests/cases and writes no file.
    * - rng_ring_master
      - ring master: sends frames on ring_in, collects frames from ring_out, checks each answer's header
    * - rng_record_monitor
-     - drives rec_ready, takes words and records, checks the handshake and measures rec_clk
+     - drives rec_ready, takes words and records, checks the handshake and measures rec_clk; a rec_clk
+       period counts only from a rising edge after reset has acted (rst_n low for three clk_fast
+       periods), since a netlist that starts from random register values may run rec_clk at any
+       rate before then
    * - rng_case_player
      - runs a case of tests/cases, compares the records and computes the throughput figures
    * - rng_ring_test, rng_reset_test, rng_fifo_test, rng_enable_test, rng_delivery_test
      - the model-free runs ring, resets, fifo, enable and delivery
+
+tb/monitor/rng_monitor_check_tb.sv drives the record monitor alone, and
+scripts/monitor_check.sh (part of ``make ci``) runs it twice: rec_clk at
+half its period before reset and at its period after reset must give no
+failure, and at half its period after reset must give failures.
 
 clk_fast has the period given by ``+period_ns`` (5.555 ns if absent) and
 ring_clk a period of 20 ns, started 3.1 ns after time 0 so that its edges
