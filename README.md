@@ -15,17 +15,18 @@ and the register-ring segment.
 
 ![rng_channel of the release run (record 32, a3ad279)](runs/rng_channel_layout.png)
 
-**Status: not signed off.** The release run of `make signoff` (record 32-release-signoff) built rng_channel from a clean checkout at a3ad279 and ran its sign-off: SIGNOFF OPEN, 22 checks pass and every miss stands in signoff/pending. The top was rebuilt at f7e5c6e in the same build folder and stopped by hand in its fifteenth detailed-routing pass with 229 markers at one spot below the FIFO, so the top's sign-off, flat timing, the clock report and scan shift did not run on the release build. The same top floorplan with the previous clock trees routed to 0 markers in a scratch build, and its sign-off run (record 33-top-signoff-turned-column) gives the top's figures below.
+**Status: not signed off.** The release run of this session (record 34-closure-turned-column) ran `make signoff` from a clean checkout: rng_channel was built at a97f0f0 (its stages are unchanged since a3ad279) and its sign-off gives SIGNOFF OPEN with 22 checks passing and the figures of record 32, every miss in signoff/pending. The top was rebuilt in the same folder at 33d79b8, with the SRAMs on the snapped core edge, a port buffer on clk_fast, the scan_en nets repaired for slew, the ring flops inside a clk_quarter scan run, the clk_quarter reset synchronizer beside rst_n and Metal2 given up by half at global routing. Its detailed routing reached 0 markers in 22 passes (record 32's build had stalled at 229 at the same spot), and its antenna round (162 nets) was still routing when this README was written, so the top's sign-off, flat timing, the clock report and scan shift have not run on the release build yet. The top's figures below are those of the scratch build of record 33 (previous trees).
 
 The RTL was frozen at f8b537e (specification, section RTL freeze). One change came after it, with its reason in design review T1: rng_prefix_adder keeps its prefix levels through synthesis, and the fold bank's sums use it (0f466a3).
 
 ## Targets and results
 
-- 32 is the release run: rng_channel built at a3ad279, its sign-off run at f7e5c6e on those databases.
+- 34 is this session's release run: rng_channel's sign-off repeats record 32 exactly, on databases built again from a clean checkout; the top had routed and was in its antenna round.
+- 32 is the previous release run: rng_channel built at a3ad279, its sign-off run at f7e5c6e on those databases.
 - 33 is the sign-off of a scratch top on the turned column (floorplan of a3ad279, clock trees of record 27, channel views of record 27 at 819d8a6), with the project's scripts on its netlist and SPEF.
 - 27 is the previous clean-checkout run (channel at 819d8a6), for comparison.
 
-| Target | Limit | rng_channel (record 32, a3ad279) | rng_channel (record 27, 819d8a6) | rng_top (record 33, scratch build of a3ad279's floorplan) |
+| Target | Limit | rng_channel (records 32 and 34, a3ad279 and a97f0f0) | rng_channel (record 27, 819d8a6) | rng_top (record 33, scratch build of a3ad279's floorplan) |
 |---|---|---|---|---|
 | Testbench, RTL | pass | 16 of 16 | 16 of 16 | 16 of 16 |
 | Gate-level runs, 3 random starts and all ones | pass | 22 of 22 | 22 of 22 | 2 of 22 (tool limit on the synthesized netlist; final netlist not traced) |
@@ -50,25 +51,27 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 | Static IR drop | 1.5% per level | 0.329% | 0.318% | passes |
 | Power on the workload | | 36.39 mW | 31.36 mW | |
 | Outline goal | 1,155,000 and 5,800,000 um2 | 1,147,419 um2 | same | 5,761,100 um2 |
-| Starting utilization | 56% | 58.9% of the freeze's rows | same | 55.2% (the floorplan check fails on a 0.30 um SRAM overhang) |
+| Starting utilization | 56% | 58.9% of the freeze's rows | same | 55.2% (record 33, with a 0.30 um SRAM overhang); 55.3% and the floorplan check passes 50 of 50 on the release placement (record 34, 33d79b8) |
 
 ## Closed in this release
 
-- The top routes on the outline of design review F1: with the column SRAMs turned a quarter, global routing leaves no overflow (records 30 and 32) and detailed routing reaches 0 markers (scratch builds, records 32 and 33).
+- The top routes on the outline of design review F1: with the column SRAMs turned a quarter, global routing leaves no overflow (records 30 and 32) and detailed routing reaches 0 markers (scratch builds, records 32 and 33, and the release build of record 34 in 22 passes).
 - The channel's fanout misses at gated clock roots and its SRAM clock-pin slew (record 32, a3ad279).
 - The top's setup miss on epoch_held into clk_quarter, by a proved multicycle exception (record 30 against 32).
 - The faults of the top's hand-off timing model, on the previous outline's databases (record 31).
 - The top's supply-join DRC errors (TM1.a, TV1) and most of its antenna nets (record 33).
+- The top's floorplan check: the turned SRAMs stand against the site-snapped core edge, and the check passes 50 of 50 items on the release placement (record 34, 33d79b8).
+- The top's bound from rst_n to the clk_quarter reset synchronizer: with the synchronizer fixed beside the pin it reads +0.478 ns at global route, against -0.416 ns with the synchronizer in the column (record 34); the routed figure comes with the top's sign-off.
+- The bench's record monitor judged a rec_clk period before reset had acted, which stopped every gate-level run of the top's final netlist in record 33 at 13.9 ns; it now counts periods from reset on, and its self-test (scripts/monitor_check.sh, in `make ci`) fails on the previous monitor (record 34). The top's gate-level runs with it have not run yet.
 
 ## Open items
 
 - rng_channel routing: 1,285 router markers, 188 DRC and 35 LVS shorts at the fold bank's logic that joins the I and Q halves (x 1,750 to 2,000 um). Four attempts have missed, the last a corridor of rows between the I and Q columns (record 30).
 - rng_channel timing: setup -1.247 ns on the fold bank's saturation path, and hold misses from scan_in[1] into the halfband and in shift, which came with the longer tree of record 30.
 - rng_channel clocks and electrical: clock slew 271 ps on the readout address registers, port skew 0.533 ns, 333.7 fF on two buffers, 134 antenna nets.
-- rng_top: the release build stopped in detailed routing (229 markers below the FIFO, record 32). Its sign-off, the clock report with the new trees, flat timing, scan shift and the hand-off views were not run on the release.
+- rng_top: the release build of record 34 routed to 0 markers and was in its antenna round (162 nets) when this README was written. Its sign-off, the clock report with the new trees, flat timing, scan shift, the spread report and the hand-off views have not run on it.
 - Top clocks at the slow corner: 1.251 ns spread with the previous trees (record 33). The trees of the clock trials (record 28) are in the flow and pass at the tree stage, but were not measured routed.
-- rng_top on the scratch build: two crossings into scan_out, output hold in shift, scan_en fanout slew, one clock slew, 12 antenna nets, and a final-netlist gate-level failure that was not traced.
-- The top's floorplan check fails: the turned SRAMs end 0.30 um east of the site-snapped core, inside the die margin (record 33).
+- rng_top on the scratch build: two crossings into scan_out, output hold in shift, scan_en fanout slew, one clock slew and 12 antenna nets. Record 34 changes the flow for the crossings (the ring flops now sit inside a clk_quarter run of a chain), the scan_en slew (repaired with its case analysis lifted) and the bare clk_fast pin (a port buffer of its own); none of these has been judged by a sign-off run yet.
 - No ECO stage: the router refuses a routed database that is read back (DRT-1010, record 25).
 - Hand-off: `make handoff-check` passes on the previous outline's databases (record 31); the views of the new outline were not built.
 - rng_top gate-level runs from random starts on the synthesized netlist: a tool limit (record 20); the channel's own gate-level runs (22 of 22) stand in.
@@ -78,7 +81,7 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 
 ## Release
 
-Release 1.0 is the commit that carries this README. `make signoff` of record 32 ran on a clean clone: the channel at a3ad279, then at f7e5c6e in the same folder, where every channel stage was up to date by content and the top was rebuilt. The commits after f7e5c6e change the hand-off rules, documents, records and signoff/pending only, and no stage's inputs. Nothing is signed off: rng_channel is SIGNOFF OPEN with every miss in signoff/pending, and rng_top has no sign-off run on the release build. Its pending rows carry the scratch build's figures (record 33).
+Release 1.0 is the commit that carries this README. `make signoff` of record 34 ran on a clean clone, started at a97f0f0 and started again in the same folder at 8f5a59c, 9fd6e6d and 33d79b8 as the top's changes landed: every channel stage was up to date by content at each restart, and the channel's sign-off ran again each time with the same result. 0243b90 (the bench's record monitor) was pulled into the folder while the top was routing, so the top's sign-off reads that bench and the channel's sign-off read the one before. The commits after 33d79b8 change the bench's record monitor, documents, records and signoff/pending, and no stage's inputs. Nothing is signed off: rng_channel is SIGNOFF OPEN with every miss in signoff/pending, and rng_top had not reached its sign-off run on the release build when this README was written. Its pending rows carry the scratch build's figures (record 33) with the changes made against them.
 
 ## Using the repository
 
