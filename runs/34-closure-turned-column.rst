@@ -191,7 +191,19 @@ each pass:
 It reached 0 markers in the twenty-second pass at 01:21, 1 h 54 min after
 the route stage began (record Release sign-off had stalled at 229 in its
 fourteenth). check_antennas then found 162 nets, and the antenna round
-began.
+began: it removes the fill, adds diodes and routes the changed nets again,
+which starts the router's passes over. Markers after each of its passes:
+
+   14,417, 4,249, 3,865, 2,026, 1,495
+
+At that rate (six to seven minutes a pass, with CI running beside it) it
+would not have ended within the session, so it was stopped by hand at
+02:03 in its sixth pass. make deleted the route stage's database as a
+failed target; the copy of it written before the antenna round (0 markers,
+162 antenna nets, same checksum) was put back and ``make signoff`` started
+again at 02:03, from the finish stage. The top's sign-off therefore judges
+the route before antenna repair, and its antenna figures are those of that
+route.
 
 The 458 markers listed at the fifth pass had 223 at the
 spot of record Release sign-off, x 3,030 to 3,100 um and y 600 to 650 um

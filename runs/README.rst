@@ -395,7 +395,7 @@ databases of a3ad279), the top's by the completed run of record
      - not recorded
    * - 34-closure-turned-column (clean checkout, channel at a97f0f0, top at 33d79b8)
      - both
-     - channel as record 32 (SIGNOFF OPEN, same figures); top routed to 0 markers in 22 passes, antenna round under way at landing
+     - channel as record 32 (SIGNOFF OPEN, same figures); top routed to 0 markers in 22 passes, antenna round stopped for time, sign-off running at landing
      - -1.247 (channel); top -0.912 at global route (scan paths into the column)
      - -14.37 (channel)
      - -0.354 (channel, fast); top -0.125 at global route (fast)

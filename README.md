@@ -15,13 +15,13 @@ and the register-ring segment.
 
 ![rng_channel of the release run (record 32, a3ad279)](runs/rng_channel_layout.png)
 
-**Status: not signed off.** The release run of this session (record 34-closure-turned-column) ran `make signoff` from a clean checkout: rng_channel was built at a97f0f0 (its stages are unchanged since a3ad279) and its sign-off gives SIGNOFF OPEN with 22 checks passing and the figures of record 32, every miss in signoff/pending. The top was rebuilt in the same folder at 33d79b8, with the SRAMs on the snapped core edge, a port buffer on clk_fast, the scan_en nets repaired for slew, the ring flops inside a clk_quarter scan run, the clk_quarter reset synchronizer beside rst_n and Metal2 given up by half at global routing. Its detailed routing reached 0 markers in 22 passes (record 32's build had stalled at 229 at the same spot), and its antenna round (162 nets) was still routing when this README was written, so the top's sign-off, flat timing, the clock report and scan shift have not run on the release build yet. The top's figures below are those of the scratch build of record 33 (previous trees).
+**Status: not signed off.** The release run of this session (record 34-closure-turned-column) ran `make signoff` from a clean checkout: rng_channel was built at a97f0f0 (its stages are unchanged since a3ad279) and its sign-off gives SIGNOFF OPEN with 22 checks passing and the figures of record 32, every miss in signoff/pending. The top was rebuilt in the same folder at 33d79b8, with the SRAMs on the snapped core edge, a port buffer on clk_fast, the scan_en nets repaired for slew, the ring flops inside a clk_quarter scan run, the clk_quarter reset synchronizer beside rst_n and Metal2 given up by half at global routing. Its detailed routing reached 0 markers in 22 passes (record 32's build had stalled at 229 at the same spot). The antenna round that follows (162 nets) would not have ended within the session and was stopped by hand in its sixth pass; the route written before it was put back and `make signoff` continued from the finish stage, so the top is judged without antenna repair. Its sign-off, flat timing, the clock report and scan shift were running on the release build when this README was written. The top's figures below are those of the scratch build of record 33 (previous trees).
 
 The RTL was frozen at f8b537e (specification, section RTL freeze). One change came after it, with its reason in design review T1: rng_prefix_adder keeps its prefix levels through synthesis, and the fold bank's sums use it (0f466a3).
 
 ## Targets and results
 
-- 34 is this session's release run: rng_channel's sign-off repeats record 32 exactly, on databases built again from a clean checkout; the top had routed and was in its antenna round.
+- 34 is this session's release run: rng_channel's sign-off repeats record 32 exactly, on databases built again from a clean checkout; the top routed to 0 markers, and its antenna round was stopped for time.
 - 32 is the previous release run: rng_channel built at a3ad279, its sign-off run at f7e5c6e on those databases.
 - 33 is the sign-off of a scratch top on the turned column (floorplan of a3ad279, clock trees of record 27, channel views of record 27 at 819d8a6), with the project's scripts on its netlist and SPEF.
 - 27 is the previous clean-checkout run (channel at 819d8a6), for comparison.
@@ -69,7 +69,7 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 - rng_channel routing: 1,285 router markers, 188 DRC and 35 LVS shorts at the fold bank's logic that joins the I and Q halves (x 1,750 to 2,000 um). Four attempts have missed, the last a corridor of rows between the I and Q columns (record 30).
 - rng_channel timing: setup -1.247 ns on the fold bank's saturation path, and hold misses from scan_in[1] into the halfband and in shift, which came with the longer tree of record 30.
 - rng_channel clocks and electrical: clock slew 271 ps on the readout address registers, port skew 0.533 ns, 333.7 fF on two buffers, 134 antenna nets.
-- rng_top: the release build of record 34 routed to 0 markers and was in its antenna round (162 nets) when this README was written. Its sign-off, the clock report with the new trees, flat timing, scan shift, the spread report and the hand-off views have not run on it.
+- rng_top: the release build of record 34 routed to 0 markers; its antenna round (162 nets) was stopped for time, and the build continued from the route before it. Its sign-off, the clock report with the new trees, flat timing and scan shift were running when this README was written; the spread report and the hand-off views of the new outline have not run.
 - Top clocks at the slow corner: 1.251 ns spread with the previous trees (record 33). The trees of the clock trials (record 28) are in the flow and pass at the tree stage, but were not measured routed.
 - rng_top on the scratch build: two crossings into scan_out, output hold in shift, scan_en fanout slew, one clock slew and 12 antenna nets. Record 34 changes the flow for the crossings (the ring flops now sit inside a clk_quarter run of a chain), the scan_en slew (repaired with its case analysis lifted) and the bare clk_fast pin (a port buffer of its own); none of these has been judged by a sign-off run yet.
 - No ECO stage: the router refuses a routed database that is read back (DRT-1010, record 25).
@@ -81,7 +81,7 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 
 ## Release
 
-Release 1.0 is the commit that carries this README. `make signoff` of record 34 ran on a clean clone, started at a97f0f0 and started again in the same folder at 8f5a59c, 9fd6e6d and 33d79b8 as the top's changes landed: every channel stage was up to date by content at each restart, and the channel's sign-off ran again each time with the same result. 0243b90 (the bench's record monitor) was pulled into the folder while the top was routing, so the top's sign-off reads that bench and the channel's sign-off read the one before. The commits after 33d79b8 change the bench's record monitor, documents, records and signoff/pending, and no stage's inputs. Nothing is signed off: rng_channel is SIGNOFF OPEN with every miss in signoff/pending, and rng_top had not reached its sign-off run on the release build when this README was written. Its pending rows carry the scratch build's figures (record 33) with the changes made against them.
+Release 1.0 is the commit that carries this README. `make signoff` of record 34 ran on a clean clone, started at a97f0f0 and started again in the same folder at 8f5a59c, 9fd6e6d and 33d79b8 as the top's changes landed: every channel stage was up to date by content at each restart, and the channel's sign-off ran again each time with the same result. 0243b90 (the bench's record monitor) was pulled into the folder while the top was routing, so the top's sign-off reads that bench and the channel's sign-off read the one before. The commits after 33d79b8 change the bench's record monitor, documents, records and signoff/pending, and no stage's inputs. Nothing is signed off: rng_channel is SIGNOFF OPEN with every miss in signoff/pending, and rng_top's sign-off on the release build was running when this README was written. Its pending rows carry the scratch build's figures (record 33) with the changes made against them.
 
 ## Using the repository
 
