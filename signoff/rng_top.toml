@@ -55,12 +55,6 @@ modes = ["func"]
 reason = "asserted asynchronously and released through a two-stage reset synchronizer in each clock domain"
 
 [[crossing]]
-scheme = "other"
-from = ["u_ring_reset.stage2"]
-to = ["scan_out"]
-reason = "the ring reset synchronizer ends a scan chain; scan_out is read only in shift mode"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_segment.access_request", "u_register_file.core_ack", "u_quarter_reset.stage2", "u_ring_reset.stage2"]
 reason = "four-phase request and acknowledge between the ring and the register file, and each side's reset state, through two-stage synchronizers"
