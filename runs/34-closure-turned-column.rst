@@ -139,8 +139,8 @@ landed; each restart found every channel stage up to date by content (the
 channel's placement was run again for the changed stitch script and gave
 the same database), and the channel's sign-off ran again each time with the
 same result. 0243b90 (the bench's record monitor, no stage input) was
-pulled into the folder at 00:47 while the top was routing, so the top's
-sign-off reads that bench.
+pulled into the folder at 00:47 while the top was routing, so the
+sign-off runs of the last start (02:03) read that bench.
 
 rng_channel
 ~~~~~~~~~~~
@@ -218,3 +218,111 @@ A scratch run with two sites of padding beside every buf_16 (the tree's
 leaves) was started from the release placement at 00:47, for the spot
 above; it was stopped in its first detailed-routing pass when the release
 run reached 0 markers, and gave no figure.
+
+Top sign-off
+~~~~~~~~~~~~
+
+The finish stage and the GDS merge took under a minute from 02:03; the
+channel's sign-off ran again beside them, and ``signoff run
+signoff/rng_top.toml -j 8 --record`` ran from 02:17 to 02:50::
+
+   SIGNOFF FAIL rng_top (not signed off): 20 passed; failed: routing; open:
+   gatesim, crossings, antenna, drc, lvs, slack, clocks, electrical, levels
+
+.. list-table:: rng_top against record Top sign-off on the turned column
+   :header-rows: 1
+
+   * - Check
+     - Top sign-off on the turned column (scratch)
+     - This run (33d79b8)
+   * - setup, every mode and corner
+     - passes
+     - passes (0.000 ns on clk_fast at the slow corner)
+   * - hold, func
+     - -0.052 ns (fast, 9 endpoints into the FIFO SRAM)
+     - -0.008 ns (fast, 1 endpoint, u_estimator/record[127] into A_DIN[31]);
+       output hold on rec_data against rec_clk -0.102 ns (slow, 21 of 62),
+       -0.070 ns (typical), -0.075 ns (fast, 33)
+   * - hold, shift
+     - output hold -0.518 ns test_clk to rec_clk (slow); removal -0.006 ns
+     - -0.120 ns (fast, 48 endpoints) and -0.068 ns (typical, 39), the ring
+       segment into the register file; output hold -0.006 ns on
+       ring_out_data[2] (fast); rec_clk and the removal pass
+   * - electrical
+     - scan_en slew 2.734 ns; bare clk_fast pin
+     - 309.2 fF against 300 fF on one register output; scan_en and port
+       buffers pass
+   * - clocks
+     - 156 ps on scan_lockup_0_0/GATE_N
+     - 201 ps on scan_lockup_0_0/GATE_N; port skew 0.473 ns passes
+   * - crossings
+     - ring flops reach scan_out
+     - no crossing into scan_out; the configuration's entry for it now
+       matched nothing and failed (removed in bf0b7b1)
+   * - routing
+     - 0 markers
+     - clean; the pending row for it was empty and failed (removed in
+       bf0b7b1)
+   * - antennas
+     - 12 nets (round completed)
+     - 162 nets (round stopped for time)
+   * - DRC
+     - 668
+     - 752 (M2.b 396, M4.b 248, M3.b 96, M5.b 12), at locations inside the
+       merged channels
+   * - LVS
+     - the top compares; the channel is not shown clean
+     - the same
+   * - gate level
+     - the final netlist stopped at 13.9 ns on a rec_clk period (bench)
+     - 3 of 22: the final netlist now fails as the synthesized one does
+       (channel 1's first record differs from the model from seeds 1 and
+       2), the tool limit of the pending row
+   * - IR, power
+     - pass
+     - IR 0.28%, power 155.06 mW on the workload (145.57 mW in the SRAMs
+       and channels)
+   * - function
+     - pass
+     - bench 16 of 16, coverage 99.0% and 97.8%, mutants 86.7% and 75.0%,
+       equivalence and the RTL match pass
+
+With bf0b7b1, ``signoff run signoff/rng_top.toml --only crossings,routing``
+on the same build gives crossings 7 of 7 and routing 6 of 6 (SIGNOFF
+PARTIAL).
+
+The project's scripts on the release build, from ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - flat timing, func slow
+     - FLAT FAIL: setup -1.246 ns (the channels' fold bank), hold -0.102 ns
+       (rec_data)
+   * - flat timing, func fast
+     - FLAT FAIL: hold -0.156 ns (the channels' halfbands)
+   * - flat timing, shift slow
+     - FLAT PASS: setup +7.085 ns, hold +0.056 ns
+   * - flat timing, shift fast
+     - FLAT FAIL: hold -0.153 ns (the channels' halfbands)
+   * - clock report, slow
+     - CLOCKS FAIL: domain 1.196 ns, crossing 1.016 ns, spread 1.176 ns
+       (limit 0.7); insertion 4.028 ns passes (5.1); budgets: insertion
+       after the root gates 3.547 ns (3.0), mismatch 0.842 ns (0.35)
+   * - clock report, fast
+     - CLOCKS PASS: 0.635, 0.641, 0.616 ns; mismatch budget 0.464 ns
+   * - scan shift
+     - SCAN PASS: the channel's 4 chains (838 each) and all 20 chains at the
+       top (928, 928, 928, 925 and 16 of 838)
+   * - four-state check
+     - XPROP PASS: 8,054 samples, 0 unknown
+   * - floorplan checks
+     - rng_channel 36 of 36, rng_top 50 of 50
+   * - IR split (scripts/ir_split.py)
+     - IR SPLIT PASS: VDD 0.593%, VSS 0.413% against 3%
+
+scripts/power_sources.tcl rewrote signoff/rng_top.power.toml from this
+floorplan's grid: five TopMetal1 feed points at x 2,940.38 um are no longer
+on it. runs/signoff.csv carries the top's figures of this run.

@@ -8,8 +8,8 @@ standard-cell area unless marked.
 
 runs/signoff.csv is written by ``signoff run CONFIG --record``: the
 channel's rows by record 32-release-signoff (its run at f7e5c6e on the
-databases of a3ad279), the top's by the completed run of record
-18-top-signoff.
+databases of a3ad279, repeated unchanged by record 34), the top's by record
+34-closure-turned-column (33d79b8).
 
 .. list-table::
    :header-rows: 1
@@ -380,10 +380,10 @@ databases of a3ad279), the top's by the completed run of record
      - channel signed off as OPEN; top stopped in detailed routing (229 markers)
      - -1.247 (channel)
      - -14.37 (channel)
-     - -0.354 (channel, fast); top -0.125 at global route (fast)
+     - -0.354 (channel, fast); top -0.120 (shift, fast)
      - 123 (channel), 0 (top)
-     - 188 (channel)
-     - 500,290 (channel, routed)
+     - 188 (channel), 752 (top, inside the channels)
+     - 500,290 (channel, routed), 433,600 (top)
    * - 33-top-signoff-turned-column (scratch, a3ad279 floorplan, previous trees)
      - rng_top
      - sign-off run, SIGNOFF FAIL (crossings, clocks)
@@ -395,10 +395,10 @@ databases of a3ad279), the top's by the completed run of record
      - not recorded
    * - 34-closure-turned-column (clean checkout, channel at a97f0f0, top at 33d79b8)
      - both
-     - channel as record 32 (SIGNOFF OPEN, same figures); top routed to 0 markers in 22 passes, antenna round stopped for time, sign-off running at landing
-     - -1.247 (channel); top -0.912 at global route (scan paths into the column)
+     - channel as record 32 (SIGNOFF OPEN, same figures); top routed clean in 22 passes, antenna round stopped for time, SIGNOFF FAIL on an empty pending row (removed), setup passes
+     - -1.247 (channel); top passes (-0.912 at global route)
      - -14.37 (channel)
-     - -0.354 (channel, fast); top -0.125 at global route (fast)
+     - -0.354 (channel, fast); top -0.120 (shift, fast)
      - 123 (channel), 0 (top)
-     - 188 (channel)
-     - 500,290 (channel, routed)
+     - 188 (channel), 752 (top, inside the channels)
+     - 500,290 (channel, routed), 433,600 (top)
