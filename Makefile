@@ -199,6 +199,9 @@ signoff:
 	-for corner in slow fast; do \
 	  $(signoff_env) CORNER=$$corner sta -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl \
 	    > build/signoff/scripts/clocks_$$corner.log 2>&1; tail -1 build/signoff/scripts/clocks_$$corner.log; done
+	-for corner in slow fast; do \
+	  $(signoff_env) CORNER=$$corner sta -no_init -no_splash -threads 4 -exit scripts/spread_report.tcl \
+	    > build/signoff/scripts/spread_report_$$corner.log 2>&1; tail -1 build/signoff/scripts/spread_report_$$corner.log; done
 	-scripts/scan_shift.sh rng_channel
 	-scripts/scan_shift.sh rng_top
 	-scripts/xprop_check.sh

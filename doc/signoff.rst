@@ -169,8 +169,9 @@ launch and capture arrivals and its spread against 0.7 ns: the decimator
 output to the banks (clk_fast to clk_half), the dumps from the partitions
 to the top (clk_half to clk_quarter), the loop corrections and predict
 segments from the top to the partitions, the top's own crossings, and the
-soft reset of each channel into its reset synchronizers. ``make handoff``
-writes it at both corners.
+soft reset of each channel into its reset synchronizers. ``make signoff``
+writes it at both corners, after the clock report, to
+build/signoff/scripts/spread_report_CORNER.log.
 
 The run fails when a limit is exceeded, a driver has no parasitics, a clock
 reaches no sink, no crossing register pair is found, or one of the root

@@ -323,6 +323,17 @@ The project's scripts on the release build, from ``make signoff``:
    * - IR split (scripts/ir_split.py)
      - IR SPLIT PASS: VDD 0.593%, VSS 0.413% against 3%
 
+After ``make signoff`` ended (02:59), on the same build:
+
+- ``make handoff-check`` wrote the hand-off views, netlists, SPEF and SDC
+  of both levels at each mode and corner and read them back: HANDOFF PASS,
+  143 checks, the model within 0.025 ns of flat timing (03:02 to 03:16);
+- scripts/spread_report.tcl, run by hand at both corners with the command
+  that ``make signoff`` now runs after the clock report: SPREAD FAIL at the
+  slow corner, 1.176 ns against 0.7 ns (classes a to d), SPREAD PASS at the
+  fast corner, 0.616 ns. The sign-off document had said that ``make
+  handoff`` writes this report; no rule did.
+
 scripts/power_sources.tcl rewrote signoff/rng_top.power.toml from this
 floorplan's grid: five TopMetal1 feed points at x 2,940.38 um are no longer
 on it. runs/signoff.csv carries the top's figures of this run.

@@ -15,7 +15,7 @@ and the register-ring segment.
 
 ![rng_channel of the release run (record 32, a3ad279)](runs/rng_channel_layout.png)
 
-**Status: not signed off.** The release run of this session (record 34-closure-turned-column) ran `make signoff` from a clean checkout. rng_channel was built at a97f0f0 (its stages are unchanged since a3ad279); its sign-off gives SIGNOFF OPEN with 22 checks passing and the figures of record 32, every miss in signoff/pending. The top was rebuilt in the same folder at 33d79b8. It routes clean in 22 passes, and its setup passes in every mode. Its antenna round (162 nets) was stopped for time and the build continued from the route before it. Its sign-off gives SIGNOFF FAIL, with 20 checks passing: the failed item was a pending row with nothing under it, and bf0b7b1 removes that row together with a crossing entry that had come to match nothing (both then pass on the same build). The open items are hold on the record and ring ports, the slow-corner clock spread, antennas, DRC and LVS inside the channels, one capacitance, one clock slew and the gate-level tool limit. The project's scripts ran on the release build: scan shift of all 20 chains, the four-state check, both floorplan checks and the IR split pass; flat timing and the slow-corner clock report fail (signoff/pending). The hand-off views of the new outline were not built.
+**Status: not signed off.** The release run of this session (record 34-closure-turned-column) ran `make signoff` from a clean checkout. rng_channel was built at a97f0f0 (its stages are unchanged since a3ad279); its sign-off gives SIGNOFF OPEN with 22 checks passing and the figures of record 32, every miss in signoff/pending. The top was rebuilt in the same folder at 33d79b8. It routes clean in 22 passes, and its setup passes in every mode. Its antenna round (162 nets) was stopped for time and the build continued from the route before it. Its sign-off gives SIGNOFF FAIL, with 20 checks passing: the failed item was a pending row with nothing under it, and bf0b7b1 removes that row together with a crossing entry that had come to match nothing (both then pass on the same build). The open items are hold on the record and ring ports, the slow-corner clock spread, antennas, DRC and LVS inside the channels, one capacitance, one clock slew and the gate-level tool limit. The project's scripts ran on the release build: scan shift of all 20 chains, the four-state check, both floorplan checks and the IR split pass; flat timing, the slow-corner clock report and the slow-corner spread report fail (signoff/pending). `make handoff-check` on the release build gives HANDOFF PASS (143 checks, the model within 0.025 ns of flat timing).
 
 The RTL was frozen at f8b537e (specification, section RTL freeze). One change came after it, with its reason in design review T1: rng_prefix_adder keeps its prefix levels through synthesis, and the fold bank's sums use it (0f466a3).
 
@@ -58,7 +58,7 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 - The top routes on the outline of design review F1: with the column SRAMs turned a quarter, global routing leaves no overflow (records 30 and 32), and detailed routing reaches 0 markers (scratch builds of records 32 and 33, and the release build of record 34 in 22 passes, where sign-off's routing check passes).
 - The channel's fanout misses at gated clock roots and its SRAM clock-pin slew (record 32, a3ad279).
 - The top's setup miss on epoch_held into clk_quarter, by a proved multicycle exception (record 30 against 32).
-- The faults of the top's hand-off timing model, on the previous outline's databases (record 31).
+- The faults of the top's hand-off timing model (record 31); on the release build of the new outline `make handoff-check` passes 143 checks, the model within 0.025 ns of flat timing (record 34).
 - The top's supply-join DRC errors (TM1.a, TV1) and most of its antenna nets (record 33).
 - The top's crossings into scan_out: the ring flops now sit inside a clk_quarter run of a chain, and crossings passes (record 34 with bf0b7b1).
 - The top's scan_en fanout slew and its bare clk_fast pin: both pass at sign-off (record 34).
@@ -75,10 +75,8 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 - rng_top hold: rec_data output hold against rec_clk in func (-0.102 ns slow), which the flow leaves out of its hold repair; the ring segment into the register file in shift (-0.120 ns fast), which the flow does not time, since it repairs hold in the functional mode only; one FIFO SRAM data pin (-0.008 ns fast) (record 34).
 - rng_top antennas: 162 nets, since the antenna round after detailed routing was stopped for time (record 34; record 33 completed it and had 12).
 - rng_top: capacitance 309.2 fF on one register output, and 201 ps clock slew on the lockup latch between clk_fast and clk_quarter in chain 0 (record 34).
-- The hand-off views and the spread report of the new outline were not built (record 34).
 - Top clocks at the slow corner: spread 1.176 ns, domain skew 1.196 ns and crossing skew 1.016 ns against 0.7 ns with the trees of record 28, routed (record 34), against 1.251, 1.218 and 1.211 ns with the previous trees (record 33); the fast corner passes.
 - No ECO stage: the router refuses a routed database that is read back (DRT-1010, record 25).
-- Hand-off: `make handoff-check` passes on the previous outline's databases (record 31); the views of the new outline were not built.
 - rng_top gate-level runs from random starts on the synthesized netlist: a tool limit (record 20); the channel's own gate-level runs (22 of 22) stand in.
 - The top's DRC deck runs the kit's main rules only, as a release of over 10,000 cells does (signoff/rng_top.toml).
 - The design is larger than estimated: 4 x 25,850 + 15,119 cells after synthesis against about 78,000 (specification, section Planned size).
