@@ -25,7 +25,7 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 - 32 is the previous release run: rng_channel built at a3ad279, its sign-off run at f7e5c6e on those databases.
 - 33 is the sign-off of a scratch top on the turned column (floorplan of a3ad279, clock trees of record 27, channel views of record 27 at 819d8a6), with the project's scripts on its netlist and SPEF.
 
-| Target | Limit | rng_channel (records 32 and 34, a3ad279 and a97f0f0) | rng_top (record 34, release build at 33d79b8) | rng_top (record 33, scratch build, previous trees) |
+| Target | Limit | rng_channel (records 32 and 34, a3ad279 and a97f0f0) | rng_top (record 34, release build at 33d79b8) | rng_top (record 33, scratch build of a3ad279's floorplan, previous trees) |
 |---|---|---|---|---|
 | Testbench, RTL | pass | 16 of 16 | 16 of 16 | 16 of 16 |
 | Gate-level runs, 3 random starts and all ones | pass | 22 of 22 | 3 of 22 (the tool limit on both netlists) | 2 of 22 (tool limit; final netlist stopped by the bench's monitor) |
@@ -76,8 +76,11 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 - rng_top antennas: 162 nets, since the antenna round after detailed routing was stopped for time (record 34; record 33 completed it and had 12).
 - rng_top: capacitance 309.2 fF on one register output, and 201 ps clock slew on the lockup latch between clk_fast and clk_quarter in chain 0 (record 34).
 - Top clocks at the slow corner: spread 1.176 ns, domain skew 1.196 ns and crossing skew 1.016 ns against 0.7 ns with the trees of record 28, routed (record 34), against 1.251, 1.218 and 1.211 ns with the previous trees (record 33); the fast corner passes.
+- rng_top DRC and LVS: 752 DRC violations, all at locations inside the merged channel layout, and LVS cannot show the channel macro clean while its own run fails (record 34).
+- Flat timing across the hierarchy (record 34): setup -1.246 ns in the channels' fold bank, hold -0.102 ns on rec_data (func, slow) and -0.156 ns and -0.153 ns in the channels' halfbands (func and shift, fast); shift at the slow corner passes.
+- The spread report fails at the slow corner, 1.176 ns against 0.7 ns (record 34, run by hand; `make signoff` now runs it).
 - No ECO stage: the router refuses a routed database that is read back (DRT-1010, record 25).
-- rng_top gate-level runs from random starts on the synthesized netlist: a tool limit (record 20); the channel's own gate-level runs (22 of 22) stand in.
+- rng_top gate-level runs from random starts: a tool limit on the synthesized netlist (record 20) and, since the bench fix, on the final netlist too (3 of 22 items pass, record 34); the channel's own gate-level runs (22 of 22) stand in.
 - The top's DRC deck runs the kit's main rules only, as a release of over 10,000 cells does (signoff/rng_top.toml).
 - The design is larger than estimated: 4 x 25,850 + 15,119 cells after synthesis against about 78,000 (specification, section Planned size).
 - Mutant survivors: 3 in the channel and 9 in the top, each invisible at the ports under the stimulus that the documents allow (record 24).
