@@ -67,6 +67,8 @@ module rng_fold_bank (
   logic [31:0] written_i [3];
   logic [31:0] written_q [3];
 
+  logic [2:0]  forward_match;
+  logic [3:0]  forward_select;
   logic [31:0] base_i;
   logic [31:0] base_q;
   logic [32:0] total_i;
@@ -188,16 +190,30 @@ module rng_fold_bank (
   end
 
   // forwarding from the three writes still in flight, newest first, matched
-  // on bank and bin so that a swap never carries a sum into the other bank
-  always_comb begin
-    base_i = add_read_i;
-    base_q = add_read_q;
-    for (int stage = 2; stage >= 0; stage--) begin
-      if (written_valid[stage] & (written_bank[stage] == add_bank) & (written_bin[stage] == add_bin)) begin
-        base_i = written_i[stage];
-        base_q = written_q[stage];
-      end
+  // on bank and bin so that a swap never carries a sum into the other bank.
+  // The match is decided one cycle ahead, in the capture cycle, against the
+  // stages that become the writes in flight of the add cycle: the add stage
+  // becomes written stage 0, written stage 0 becomes 1 and 1 becomes 2. All
+  // of these registers load on every clk_half edge, so the registered select
+  // equals the match of the add cycle, and the add cycle starts from a
+  // register-driven multiplexer.
+  assign forward_match[0] = add_valid & (add_bank == capture_bank) & (add_bin == capture_bin);
+  assign forward_match[1] = written_valid[0] & (written_bank[0] == capture_bank) & (written_bin[0] == capture_bin);
+  assign forward_match[2] = written_valid[1] & (written_bank[1] == capture_bank) & (written_bin[1] == capture_bin);
+
+  always_ff @(posedge clk_half or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_select <= 4'b0001;
+    end else begin
+      forward_select <= {forward_match[0], ~forward_match[0] & forward_match[1], ~forward_match[0] & ~forward_match[1] & forward_match[2], ~(|forward_match)};
     end
+  end
+
+  // one-hot select: bit 3 written stage 0, bit 2 stage 1, bit 1 stage 2,
+  // bit 0 the SRAM's read data
+  always_comb begin
+    base_i = ({32{forward_select[3]}} & written_i[0]) | ({32{forward_select[2]}} & written_i[1]) | ({32{forward_select[1]}} & written_i[2]) | ({32{forward_select[0]}} & add_read_i);
+    base_q = ({32{forward_select[3]}} & written_q[0]) | ({32{forward_select[2]}} & written_q[1]) | ({32{forward_select[1]}} & written_q[2]) | ({32{forward_select[0]}} & add_read_q);
   end
 
   // the bank's sums as parallel-prefix adders, as in the carrier NCO
