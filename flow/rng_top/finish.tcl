@@ -2,19 +2,10 @@ source [file join [file dirname [info script]] .. setup.tcl]
 source [file join [file dirname [info script]] stages.tcl]
 
 set ::clock_tree_built 1
-load_stage $build/6_route.odb
+load_stage $build/6_eco.odb
 set_propagated_clock [all_clocks]
 
-# an instance named as a net is refused by the Verilog reader
-set block [ord::get_db_block]
-set renamed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet $name] eq "NULL"} continue
-  $inst rename ${name}_buffer
-  incr renamed
-}
-puts "buffers renamed: $renamed"
+rename_net_named_instances
 
 # the routed database as signoff reads it, with its DEF and netlist
 global_connect

@@ -8,6 +8,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+rename_net_named_instances
 
 # Antenna protection at the channel boundary. The channel's abstract has no
 # antenna values, so a diode goes beside each of its inputs, just outside
@@ -42,6 +43,32 @@ foreach index {0 1 2 3} {
     }
   }
 }
+
+# The record port's data is timed against rec_clk, which the tree balances
+# to the column's registers, so its hold margin is only the FIFO register's
+# clock-to-output and the port buffer, less the spread of the column's
+# branches: sign-off read -0.102 ns at the slow corner and -0.075 ns at the
+# fast on 21 and 33 of the 62 bits (record Closure on the turned column).
+# Hold repair leaves these ports out (hold_record_port), so each bit gets
+# one delay cell ahead of its port buffer: about 0.6 ns at the slow corner
+# and 0.25 ns at the fast, against a setup budget of 11.1 ns less the
+# output delay.
+set record_delays 0
+foreach bterm [$block getBTerms] {
+  if {![string match {rec_data*} [$bterm getName]] && [$bterm getName] ne "rec_valid"} continue
+  set buffer [[[$bterm getNet] getFirstOutput] getInst]
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  set delayed [odb::dbNet_create $block record_delay_[incr record_delays]]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] record_delay_${record_delays}_cell]
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $delayed
+  $input disconnect
+  $input connect $delayed
+  $cell setLocation [[$buffer getBBox] xMin] [[$buffer getBBox] yMin]
+  $cell setPlacementStatus PLACED
+}
+puts "record port delay cells: $record_delays"
 
 # the chip's wires to the top's own inputs are not known here
 foreach bterm [$block getBTerms] {
@@ -121,10 +148,21 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 estimate_parasitics -global_routing
 report_stage_timing global_route
 
-# No antenna repair on the global routes: with the routed channels' views,
-# which block Metal2 to Metal5 over the strips, its incremental routing
-# stopped on congestion in the column (GRT-0232). Diodes go in after
-# detailed routing instead.
+# Diodes on the global routes, with a 20% margin on the ratio, so that the
+# round after detailed routing has little left to do: with no repair here
+# that round met 162 nets, inserted 200 diodes, and its detailed routing
+# started again from 14,417 markers at about 10 minutes a pass (record
+# Closure on the turned column). The repair's incremental routing stopped
+# on congestion in the column (GRT-0232) while global routing left
+# overflow, so it runs only where the last global route left none.
+set file [open $reports/congestion_repair_timing.rpt]
+set overflow [regexp -all {violation type} [read $file]]
+close $file
+if {$overflow == 0} {
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+} else {
+  puts "antenna repair on the global routes left out: $overflow gcell edges over"
+}
 check_placement -verbose
 
 # fill before detailed routing, no decap cells
@@ -132,35 +170,20 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_supply_pins
 
+file delete -force $reports/route_drc.rpt
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 \
   -droute_end_iter 64 -verbose 1
 
-check_antennas -report_file $reports/antenna_route_detail.rpt
-write_stage 6_route
-
-# The detailed wires differ from the global ones, so long nets break the
-# antenna rule again. One round takes the fill out to make room for the
-# diodes and routes the changed nets again. Its incremental global route
-# can leave guides that the detailed router refuses as congested
-# (DRT-0352); the database written above then stands.
-set violations [check_antennas]
-if {$violations} {
-  remove_fillers
-  set failed [catch {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-    detailed_placement -max_displacement {1000 400}
-    check_placement -verbose
-    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    detailed_route -output_drc $reports/route_drc_antenna.rpt -verbose 1
-  } message]
-  if {$failed} {
-    puts "antenna round stopped: $message"
-    exit
-  }
-  check_antennas -report_file $reports/antenna_route.rpt
-  write_stage 6_route
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+  set file [open $reports/route_drc.rpt]
+  set markers [regexp -all {violation type} [read $file]]
+  close $file
 }
+puts "router markers after detailed routing $markers"
+set violations [check_antennas -report_file $reports/antenna_route_detail.rpt]
+puts "antenna violations after detailed routing $violations"
+write_stage 6_route
 
 # parasitics from the routed wires, one rule set for both corners
 define_process_corner -ext_model_index 0 X
@@ -170,3 +193,45 @@ read_spef $build/6_route.spef
 report_stage_timing route
 report_clock_sinks route
 report_design_area
+
+# The detailed wires differ from the global ones, so long nets can break the
+# antenna rule again. One round takes the fill out to make room for the
+# diodes and routes the changed nets again, on a clean route only and with
+# its passes bounded. Its database replaces the one written above only if
+# its route is clean; otherwise the route above stands with its antenna
+# report. Its incremental global route can leave guides that the detailed
+# router refuses as congested (DRT-0352); the route above then stands too.
+# The reports above come from the route before the round: the diodes
+# change no timing path.
+if {$violations && $markers == 0} {
+  remove_fillers
+  set failed [catch {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    detailed_placement -max_displacement {1000 400}
+    check_placement -verbose
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    file delete -force $reports/route_drc_antenna.rpt
+    detailed_route -output_drc $reports/route_drc_antenna.rpt -drc_report_iter_step 1 \
+      -droute_end_iter 12 -verbose 1
+  } message]
+  if {$failed} {
+    puts "antenna round stopped: $message"
+    exit
+  }
+  set markers 0
+  if {[file exists $reports/route_drc_antenna.rpt]} {
+    set file [open $reports/route_drc_antenna.rpt]
+    set markers [regexp -all {violation type} [read $file]]
+    close $file
+  }
+  set remaining [check_antennas -report_file $reports/antenna_route.rpt]
+  puts "antenna round: $markers router markers, $remaining antenna violations"
+  if {$markers == 0 && $remaining < $violations} {
+    write_stage 6_route
+  } else {
+    puts "antenna round not kept: the route before it stands"
+  }
+} elseif {$violations} {
+  puts "antenna round left out: $markers router markers"
+}

@@ -11,6 +11,21 @@ proc report_stage_timing {stage} {
     -digits 3 >> $reports/paths_$stage.txt
 }
 
+# An instance named as a net is refused by the Verilog reader, and the
+# SPEF reader cannot tell its pins from the net's nodes (STA-1652), which
+# leaves those clock nets without parasitics.
+proc rename_net_named_instances {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] eq "NULL"} continue
+    $inst rename ${name}_buffer
+    incr renamed
+  }
+  puts "buffers renamed: $renamed"
+}
+
 # The record port's data is timed against the forwarded rec_clk, whose
 # latency mixes the corners in a session that holds both: its fast-corner
 # hold reads about 2 ns short where a session with the fast corner alone
