@@ -169,9 +169,34 @@ check_supply_pins
 # The router's passes are bounded. A route that it leaves with markers is
 # not kept: the stage's database is then its input, unchanged, and the log
 # says so.
+# The router refuses some wires that it wrote itself once they are read
+# back from the database: 20 nets of the routed top, most of them at a
+# port or a macro pin, stopped it with DRT-1010 (non-orthogonal wire)
+# before its first pass. Those nets lose their wires and are routed again,
+# in up to three attempts.
 file delete -force $reports/eco_${mode}_drc.rpt
-detailed_route -output_drc $reports/eco_${mode}_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter 16 -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  set command [list detailed_route -output_drc $reports/eco_${mode}_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter 16 -verbose 1]
+  set failed [catch {tee -variable ::router_log $command} message]
+  if {!$failed} break
+  set names {}
+  foreach {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $::router_log] {
+    lappend names $name
+  }
+  set names [lsort -unique $names]
+  if {$attempt == 3 || ![llength $names]} {
+    error "eco $mode: detailed routing stopped: $message"
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} { error "eco $mode: net $name of DRT-1010 not found" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco $mode: [llength $names] nets refused by the router (DRT-1010) lose their wires"
+}
 set markers 0
 if {[file exists $reports/eco_${mode}_drc.rpt]} {
   set file [open $reports/eco_${mode}_drc.rpt]

@@ -215,7 +215,11 @@ foreach clock $clocks {
 
 # The tree builder gives macros a tree of their own, which clocked the
 # SRAMs 1.3 ns before the column's flops. Their clock pins are taken off
-# before the tree and hung on its register leaves after.
+# before the tree and hung on its register leaves after. The scan lockup
+# latches are no sinks to the tree builder either: one stayed on its tap's
+# root net, 875 um from the root buffer, and sign-off read a clock slew of
+# 201 ps against 150 ps on it at the typical corner (record Closure on the
+# turned column). Their clock pins go to a leaf the same way.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
@@ -226,6 +230,15 @@ foreach inst [$block getInsts] {
       $iterm disconnect
     }
   }
+}
+set tap_names [lmap net $tap_nets {$net getName}]
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} continue
+  set iterm [$inst findITerm GATE_N]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  if {[[$iterm getNet] getName] ni $tap_names} continue
+  lappend sram_clocks [list $iterm [$iterm getNet]]
+  $iterm disconnect
 }
 
 # clock gates below the taps need their own trees
@@ -251,7 +264,7 @@ clock_tree_synthesis -clk_nets [join [lmap net $tap_nets {$net getName}]] \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 300 -repair_clock_nets -apply_ndr none
 
-# each SRAM clock pin on the nearest leaf buffer of its own tap's tree
+# each SRAM and lockup clock pin on the nearest leaf buffer of its own tap's tree
 foreach entry $sram_clocks {
   lassign $entry iterm tap
   lassign [pin_xy $iterm] x y
