@@ -2,7 +2,7 @@
 # the GDS with the channel's own GDS merged in. The channel's views feed
 # every stage, so new views rerun the top from placement on.
 
-.PHONY: top-cts top-route top-eco top-final handoff handoff-check
+.PHONY: top-cts top-hold-shift top-route top-final handoff handoff-check
 
 top_backend_tcl = $(common_tcl) flow/rng_top/stages.tcl
 top_srams = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -14,24 +14,22 @@ $(top)/cts.sum: $(top)/4_place.odb $(channel_views) $(top_backend_tcl) flow/rng_
 $(top)/5_cts.odb: $(top)/cts.sum
 	$(call stage,rng_top,$(top),$(PROJECT)/flow/rng_top/cts.tcl,cts)
 
-$(top)/route.sum: $(top)/5_cts.odb $(channel_views) $(top_backend_tcl) flow/rng_top/route.tcl constraints/rng_top.func.sdc FORCE
+# hold in scan shift, in a session of its own with the shift constraints
+$(top)/hold_shift.sum: $(top)/5_cts.odb $(channel_views) $(top_backend_tcl) flow/rng_top/hold_shift.tcl \
+  constraints/rng_top.shift.sdc FORCE
+	$(checksum)
+$(top)/5_cts_shift.odb: $(top)/hold_shift.sum
+	$(call stage,rng_top,$(top),$(PROJECT)/flow/rng_top/hold_shift.tcl,hold_shift)
+
+$(top)/route.sum: $(top)/5_cts_shift.odb $(channel_views) $(top_backend_tcl) flow/rng_top/route.tcl constraints/rng_top.func.sdc FORCE
 	$(checksum)
 $(top)/6_route.odb: $(top)/route.sum
 	$(call stage,rng_top,$(top),$(PROJECT)/flow/rng_top/route.tcl,route)
 
-# ECO on the routed database: hold in scan shift, then in the functional
-# mode, each in a session of its own
-$(top)/eco.sum: $(top)/6_route.odb $(channel_views) $(top_backend_tcl) flow/eco.tcl \
-  constraints/rng_top.func.sdc constraints/rng_top.shift.sdc FORCE
-	$(checksum)
-$(top)/6_eco.odb: $(top)/eco.sum
-	$(call stage,rng_top,$(top),$(PROJECT)/flow/eco.tcl,eco_shift,MODE=shift)
-	$(call stage,rng_top,$(top),$(PROJECT)/flow/eco.tcl,eco_func,MODE=func)
-
 # The GDS waits for the channel's own: the top is never streamed with an
 # empty channel. The SRAMs' LEFs also define their bit-cell kits, which have
 # no GDS cell and are never placed.
-$(top)/final.sum: $(top)/6_eco.odb $(channel)/final.gds $(top_backend_tcl) flow/rng_top/finish.tcl FORCE
+$(top)/final.sum: $(top)/6_route.odb $(channel)/final.gds $(top_backend_tcl) flow/rng_top/finish.tcl FORCE
 	$(checksum)
 $(top)/final.odb $(top)/final.def $(top)/final.v $(top)/final.spef &: $(top)/final.sum
 	$(call stage,rng_top,$(top),$(PROJECT)/flow/rng_top/finish.tcl,finish)
@@ -47,8 +45,8 @@ $(top)/final.gds: $(top)/final.def $(channel)/final.gds
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(top)/logs/gds.log 2>&1 || { tail -25 $(top)/logs/gds.log; exit 1; }
 
 top-cts: $(top)/5_cts.odb
+top-hold-shift: $(top)/5_cts_shift.odb
 top-route: $(top)/6_route.odb
-top-eco: $(top)/6_eco.odb
 top-final: $(top)/final.odb $(top)/final.gds
 
 # Hand-off views for chip integration: the GDS of both levels, the top's

@@ -290,6 +290,26 @@ foreach entry $sram_clocks {
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $output] }
   }
+  # A latch that is the only sink of its tap, so that the tap has no
+  # leaves, goes beside the flop that launches into it, on that flop's
+  # clock net.
+  if {$best eq "" && [[$iterm getMTerm] getName] eq "GATE_N"} {
+    set latch [$iterm getInst]
+    set launch [[[$latch findITerm D] getNet] getFirstOutput]
+    while {$launch ne "NULL" && [[$launch getInst] findITerm CLK] eq "NULL" \
+        && [[$launch getInst] findITerm A] ne "NULL"} {
+      set launch [[[[$launch getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$launch eq "NULL" || [[$launch getInst] findITerm CLK] eq "NULL"} {
+      error "no launching flop for [$latch getName]"
+    }
+    set launch [$launch getInst]
+    set clock_net [[$launch findITerm CLK] getNet]
+    $latch setLocation {*}[$launch getLocation]
+    $iterm connect $clock_net
+    puts "[$latch getName]/GATE_N beside [$launch getName] on [$clock_net getName]"
+    continue
+  }
   if {$best eq ""} { error "no leaf of [$tap getName] for [[$iterm getInst] getName]" }
   $iterm connect [lindex $best 1]
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[lindex $best 1] getName], [format %.0f [lindex $best 0]] um away"

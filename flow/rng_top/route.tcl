@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] stages.tcl]
 
 set_thread_count 8
 set ::clock_tree_built 1
-load_stage $build/5_cts.odb
+load_stage $build/5_cts_shift.odb
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
