@@ -291,23 +291,18 @@ foreach entry $sram_clocks {
     if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $output] }
   }
   # A latch that is the only sink of its tap, so that the tap has no
-  # leaves, goes beside the flop that launches into it, on that flop's
-  # clock net.
+  # leaves, gets a repeater halfway along the wire from the tap's buffer,
+  # which it keeps. Moving it beside its launching flop instead put 2.3 ns
+  # of wire on its path into the next flop's scan input, and setup in the
+  # functional mode read -4.146 ns on a probe of the tree stage.
   if {$best eq "" && [[$iterm getMTerm] getName] eq "GATE_N"} {
     set latch [$iterm getInst]
-    set launch [[[$latch findITerm D] getNet] getFirstOutput]
-    while {$launch ne "NULL" && [[$launch getInst] findITerm CLK] eq "NULL" \
-        && [[$launch getInst] findITerm A] ne "NULL"} {
-      set launch [[[[$launch getInst] findITerm A] getNet] getFirstOutput]
-    }
-    if {$launch eq "NULL" || [[$launch getInst] findITerm CLK] eq "NULL"} {
-      error "no launching flop for [$latch getName]"
-    }
-    set launch [$launch getInst]
-    set clock_net [[$launch findITerm CLK] getNet]
-    $latch setLocation {*}[$launch getLocation]
-    $iterm connect $clock_net
-    puts "[$latch getName]/GATE_N beside [$launch getName] on [$clock_net getName]"
+    lassign [pin_xy [$tap getFirstOutput]] tap_x tap_y
+    set name [$latch getName]_clock
+    set repeated [add_net $name]
+    add_buffer ${name}_buffer sg13g2_buf_8 [expr {($tap_x + $x) / 2.0}] [expr {($tap_y + $y) / 2.0}] $tap $repeated
+    $iterm connect $repeated
+    puts "[$latch getName]/GATE_N on a repeater halfway from [$tap getName], [format %.0f [expr {abs($tap_x - $x) + abs($tap_y - $y)}]] um"
     continue
   }
   if {$best eq ""} { error "no leaf of [$tap getName] for [[$iterm getInst] getName]" }

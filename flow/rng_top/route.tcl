@@ -135,6 +135,10 @@ detailed_placement -max_displacement {1000 400}
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
+# As in the channel, hold into the SRAMs gets 0.2 ns more: sign-off read
+# -0.008 ns at the fast corner into the FIFO SRAM's A_DIN[31] (record
+# Closure on the turned column).
+set_clock_uncertainty -hold 0.20 [get_pins -hierarchical */u_macro/A_CLK]
 hold_record_port 1
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 30
 hold_record_port 0
