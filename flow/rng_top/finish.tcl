@@ -7,6 +7,9 @@ set_propagated_clock [all_clocks]
 
 rename_net_named_instances
 
+# fill after routing, as in the channel, without decap cells
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # the routed database as signoff reads it, with its DEF and netlist
 global_connect
 check_supply_pins

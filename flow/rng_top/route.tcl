@@ -169,8 +169,6 @@ if {$overflow == 0} {
 }
 check_placement -verbose
 
-# fill before detailed routing, no decap cells
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_supply_pins
 
@@ -199,21 +197,21 @@ report_clock_sinks route
 report_design_area
 
 # The detailed wires differ from the global ones, so long nets can break the
-# antenna rule again. One round takes the fill out to make room for the
-# diodes and routes the changed nets again, on a clean route only and with
-# its passes bounded. Its database replaces the one written above only if
-# its route is clean; otherwise the route above stands with its antenna
-# report. Its incremental global route can leave guides that the detailed
-# router refuses as congested (DRT-0352); the route above then stands too.
-# The reports above come from the route before the round: the diodes
-# change no timing path.
+# antenna rule again. One round adds diodes and routes the changed nets
+# again, on a clean route only and with its passes bounded. The fill goes
+# in at the finishing stage, as in the channel: with the fill placed before
+# routing, the round had to take it out and put it back, and its detailed
+# routing started again from 14,417 markers at about 10 minutes a pass
+# (record Closure on the turned column). The round's database replaces the
+# one written above only if its route is clean; otherwise the route above
+# stands with its antenna report. Its incremental global route can leave
+# guides that the detailed router refuses as congested (DRT-0352); the
+# route above then stands too. The reports above come from the route
+# before the round: the diodes change no timing path.
 if {$violations && $markers == 0} {
-  remove_fillers
   set failed [catch {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-    detailed_placement -max_displacement {1000 400}
     check_placement -verbose
-    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     file delete -force $reports/route_drc_antenna.rpt
     detailed_route -output_drc $reports/route_drc_antenna.rpt -drc_report_iter_step 1 \
