@@ -314,7 +314,14 @@ updates before it, and the last of them meets the read in one cycle. The
 adder takes its operand from the newest of those three writes that matches
 both bank and bin, and from the memory only when none matches. A swap
 therefore never carries a sum into the other bank, and the array is never
-read and written at one address in one cycle.
+read and written at one address in one cycle. The match is decided one
+cycle ahead, in cycle m + 1, against the update that is then being added
+and the two writes then in flight, which in cycle m + 2 are the three
+writes before it; the choice is held in a one-hot register, so that the
+adder's operand comes from a register-driven multiplexer. With the compare
+in cycle m + 2, the path from the pipeline's valid register through the
+compare, the 33-bit adder and the saturation flag into stat_saturated
+missed setup by 1.247 ns at the slow corner (record Release sign-off).
 
 The saturation flag of an interval is sticky over its updates and is
 cleared after its last update. Ping is used first after every reset.

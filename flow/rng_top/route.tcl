@@ -159,9 +159,13 @@ report_stage_timing global_route
 # Closure on the turned column). The repair's incremental routing stopped
 # on congestion in the column (GRT-0232) while global routing left
 # overflow, so it runs only where the last global route left none.
-set file [open $reports/congestion_repair_timing.rpt]
-set overflow [regexp -all {violation type} [read $file]]
-close $file
+# The router writes its congestion report only when edges are left over.
+set overflow 0
+if {[file exists $reports/congestion_repair_timing.rpt]} {
+  set file [open $reports/congestion_repair_timing.rpt]
+  set overflow [regexp -all {violation type} [read $file]]
+  close $file
+}
 if {$overflow == 0} {
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
 } else {
