@@ -38,6 +38,22 @@ the level's build folder.
      - flow/report_timing.tcl
      - reports/timing_MODE.txt
      - slack by clock and corner, worst paths, in each mode
+   * - clock tree
+     - flow/cts.tcl (channel), flow/rng_top/cts.tcl (top)
+     - 5_cts.odb
+     - trees, branch balancing, port budgets read again on the built tree, repair
+   * - hold in shift (top)
+     - flow/rng_top/hold_shift.tcl
+     - 5_cts_shift.odb
+     - the shift constraints in a session of their own, hold repaired on the paths that the ring segment launches
+   * - routing
+     - flow/route.tcl (channel), flow/rng_top/route.tcl (top)
+     - 5_grt.odb (channel), 6_route.odb
+     - global routing with repair and antenna diodes, detailed routing, one antenna round on a clean route
+   * - finishing
+     - flow/finish.tcl, flow/rng_top/finish.tcl
+     - final.odb, final.def, final.v, final.spef, final.gds
+     - fill, checks, extraction, GDS with the kit's cells, the SRAMs and (top) the channel merged
    * - views (channel)
      - flow/abstract.tcl
      - rng_channel.lef, rng_channel_CORNER.lib
@@ -336,12 +352,29 @@ channels or the margins. With the routed channel's abstract, global routing
 of the top leaves two gcells in the column one track over, which the
 detailed router clears.
 
-Neither level repairs antennas on its global routes, because the repair's
-incremental global route stopped on the edges that global routing left
-over (GRT-0232). The top runs one round after detailed routing and keeps
-the database written before it if the round stops. The channel runs none:
-on the second channel the round took the router's 586 markers to 2,195.
-Both levels' antenna misses are listed in signoff/pending.
+Each level repairs antennas on its global routes, with a 20% margin on the
+ratio, only where the last global route left no overflow, because the
+repair's incremental global route stopped on edges left over (GRT-0232).
+On a probe of the top's route stage on the placement of record Closure on
+the turned column, the repair found 172 nets and left 8 after three
+iterations and 134 diodes (record Hold repair before routing). After
+detailed routing each level runs one antenna round, only on a route
+without markers, with its passes bounded; the top keeps the round's
+database only if its route is clean. The top places its fill at the
+finishing stage, as the channel does: with the fill placed before routing,
+the round had to take it out and put it back, and its detailed routing
+started again from 14,417 markers. Both levels' antenna misses are listed
+in signoff/pending.
+
+No stage repairs timing on the routed database. A repair after detailed
+routing was tried twice (records Channel on the new outline and Hold
+repair before routing): the detailed router, reading back the wires that it
+wrote itself, stops with DRT-1010 (a non-orthogonal wire) where a segment
+ends at a pin with a zero extension. Removing the wires of the nets that it
+names and starting it again found 18 to 20 more nets each time, and 2,307
+of the top's nets carry such points. Hold in scan shift is therefore
+repaired before routing (stage hold in shift), and the functional mode's
+hold at global route, with 0.2 ns more into the SRAMs at both levels.
 
 The channel's detailed router stops after seven passes. In the first routed
 channel further passes took 13 to 17 minutes each on one thread without

@@ -112,9 +112,11 @@ pin_access
 global_route -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $reports/congestion_route.rpt -verbose
 
-# Repair on global-route parasitics. The 20% capacitance margin covers the
-# detours of detailed routing: without it the routed top had an SRAM output
-# at 80.9 fF (limit 64 fF) and a record register at 317 fF (limit 300 fF).
+# Repair on global-route parasitics. The capacitance margin covers the
+# detours of detailed routing: without one the routed top had an SRAM output
+# at 80.9 fF (limit 64 fF) and a record register at 317 fF (limit 300 fF),
+# and with 20% u_register_file/g_channel[3].int_len_value[10] still reached
+# 309.2 fF (record Closure on the turned column), so the margin is 30%.
 estimate_parasitics -global_routing
 report_stage_timing global_route_before_repair
 
@@ -126,7 +128,7 @@ report_stage_timing global_route_before_repair
 # design is repaired, and set again for timing repair.
 proc repair_design_all_nets {} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design -slew_margin 30 -cap_margin 20
+  repair_design -slew_margin 30 -cap_margin 30
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 repair_design_all_nets
