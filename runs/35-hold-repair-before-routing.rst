@@ -66,7 +66,7 @@ Changes that the probes chose
        routing, the round took it out and put it back, and its detailed
        routing started again from 14,417 markers at about 10 minutes a pass
 
-   * - (this commit)
+   * - b007f4d
      - the top's repairs at global route keep a 30% capacitance margin
        (was 20%)
      - record Closure on the turned column: 309.2 fF against 300 fF on

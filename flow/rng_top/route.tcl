@@ -161,13 +161,9 @@ report_stage_timing global_route
 # Closure on the turned column). The repair's incremental routing stopped
 # on congestion in the column (GRT-0232) while global routing left
 # overflow, so it runs only where the last global route left none.
-# The router writes its congestion report only when edges are left over.
-set overflow 0
-if {[file exists $reports/congestion_repair_timing.rpt]} {
-  set file [open $reports/congestion_repair_timing.rpt]
-  set overflow [regexp -all {violation type} [read $file]]
-  close $file
-}
+# The global router writes its congestion report only when edges are left
+# over, in the same form as the detailed router's.
+set overflow [router_markers $reports/congestion_repair_timing.rpt]
 if {$overflow == 0} {
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
 } else {
@@ -182,12 +178,7 @@ file delete -force $reports/route_drc.rpt
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 \
   -droute_end_iter 64 -verbose 1
 
-set markers 0
-if {[file exists $reports/route_drc.rpt]} {
-  set file [open $reports/route_drc.rpt]
-  set markers [regexp -all {violation type} [read $file]]
-  close $file
-}
+set markers [router_markers $reports/route_drc.rpt]
 puts "router markers after detailed routing $markers"
 set violations [check_antennas -report_file $reports/antenna_route_detail.rpt]
 puts "antenna violations after detailed routing $violations"
@@ -227,12 +218,7 @@ if {$violations && $markers == 0} {
     puts "antenna round stopped: $message"
     exit
   }
-  set markers 0
-  if {[file exists $reports/route_drc_antenna.rpt]} {
-    set file [open $reports/route_drc_antenna.rpt]
-    set markers [regexp -all {violation type} [read $file]]
-    close $file
-  }
+  set markers [router_markers $reports/route_drc_antenna.rpt]
   set remaining [check_antennas -report_file $reports/antenna_route.rpt]
   puts "antenna round: $markers router markers, $remaining antenna violations"
   if {$markers == 0 && $remaining < $violations} {
