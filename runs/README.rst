@@ -7,9 +7,8 @@ say which parasitics and which channel views they rest on. Area is
 standard-cell area unless marked.
 
 runs/signoff.csv is written by ``signoff run CONFIG --record``: the
-channel's rows by record 32-release-signoff (its run at f7e5c6e on the
-databases of a3ad279, repeated unchanged by record 34), the top's by record
-34-closure-turned-column (33d79b8).
+channel's rows by record 36-release-registered-forwarding (222dd00, pending
+rows of 583ca21), the top's by record 34-closure-turned-column (33d79b8).
 
 .. list-table::
    :header-rows: 1
@@ -402,3 +401,21 @@ databases of a3ad279, repeated unchanged by record 34), the top's by record
      - 123 (channel), 0 (top)
      - 188 (channel), 752 (top, inside the channels)
      - 500,290 (channel, routed), 433,600 (top)
+   * - 35-hold-repair-before-routing (probes on record 34's databases)
+     - both
+     - ECO stopped by DRT-1010; shift hold scope; lockup latch on a leaf; antenna repair on global routes (172 to 8 nets)
+     - not recorded
+     - not recorded
+     - -0.138 (top shift, fast, extracted)
+     - 0 (top)
+     - not run
+     - not recorded
+   * - 36-release-registered-forwarding (clean checkout, 222dd00 to 1385a19)
+     - both
+     - channel SIGNOFF OPEN (23 pass); top routed clean in 39 passes, antenna round cut at the end of the session, no top sign-off
+     - -0.677 (channel)
+     - -1.464 (channel)
+     - -0.168 (channel, fast)
+     - 45 (channel), 0 (top)
+     - 154 (channel)
+     - 491,739 (channel, routed)
