@@ -41,10 +41,8 @@ documents and records, and no stage's inputs.
      - 05:50
    * - rng_top detailed route, 0 markers after 39 passes
      - 08:41
-   * - rng_top antenna round (still going at the end of the session)
-     - not ended
-   * - rng_top finishing, sign-off, project scripts
-     - not reached
+   * - rng_top antenna round (not kept), finishing, sign-off, project scripts
+     - run to the end of make signoff
 
 The channel's sign-off in the run read the pending rows of 1385a19 and
 gave SIGNOFF FAIL with 22 checks passing: the electrical check failed only
@@ -134,20 +132,61 @@ The top's global route left no overflow, and its antenna repair on the
 global routes went from 147 nets to 5 with 107 diodes. The shift-mode hold
 stage inserted 116 buffers on 120 endpoints, and each record port got its
 delay cell (33). Detailed routing reached 0 markers after 39 passes
-(record Closure on the turned column: 22), ending at 08:41; the database
-written then (6_route.odb, sha256 ea28741e...) is kept in the folder. After
-detailed routing 102 nets broke the antenna rule (record Closure on the
-turned column: 162). The antenna round then inserted 124 diodes, and its
-routing started again from 10,312 markers although the fill no longer goes
-in before routing; it stood at 62 markers after 11 of its 12 passes when
-the session's time ran out. With markers left the stage keeps the route
-written before the round. The top's finishing, its sign-off and the
-project's scripts did not run on this build, so the top's figures of record
-Closure on the turned column stand in signoff/pending and the README.
+(record Closure on the turned column: 22), and 102 nets broke the antenna
+rule (was 162). The antenna round inserted 124 diodes, its routing started
+again from 10,312 markers although the fill no longer goes in before
+routing, and it ended its 12 passes at 61 markers, so the route before it
+stands (stage log: "antenna round not kept").
 
-The route stage's own timing on its extraction (one rule set, both corners
-in one session) read setup passing in every clock at the slow corner
-(clk_fast +0.018, clk_quarter +0.834 ns) and hold -0.166 ns (slow) and
--0.019 ns (fast) on clk_quarter; rec_clk's fast-corner figure of -2.029 ns
-is the mixing of corners in one session that the flow's comments describe.
-None of these is a sign-off figure.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Record Closure on the turned column (33d79b8)
+     - This run (1385a19)
+   * - setup
+     - passes
+     - passes in every mode and corner
+   * - hold
+     - rec_data -0.102 ns (slow); shift ring segment -0.120 ns (fast); FIFO SRAM -0.008 ns
+     - -0.014 ns, 6 endpoints, func and shift fast (epoch_count into estimator scan inputs)
+   * - clocks
+     - clock slew 201 ps on scan_lockup_0_0
+     - pass (16 of 17 items; the 17th is the stale pending row)
+   * - electrical
+     - 309.2 fF on one register output
+     - slew 2.718 ns on 2 pins, 317.3 and 304.8 fF on 2 pins
+   * - antenna nets
+     - 162
+     - 102
+   * - DRC
+     - 752
+     - 616
+   * - IR drop VDD, VSS
+     - 0.28%
+     - 0.262%, 0.285%
+   * - power
+     - 155.06 mW
+     - 153.19 mW
+   * - gate-level
+     - 3 of 22 (tool limit)
+     - 3 of 22 (the same failures: channel 1's first record, one ring read)
+
+The sign-off command's last line::
+
+    SIGNOFF FAIL rng_top (not signed off): 22 passed; failed: clocks; open: gatesim, antenna, drc, lvs, slack, electrical, levels
+
+The project's scripts, as make signoff ran them::
+
+    FLAT func slow setup_wns -0.676 hold_wns 0.107      FLAT FAIL: setup
+    FLAT func fast hold_wns -0.097                      FLAT FAIL: hold
+    FLAT shift slow setup_wns 6.943 hold_wns 0.107      FLAT PASS
+    FLAT shift fast hold_wns -0.093                     FLAT FAIL: hold
+    CLOCKS FAIL: DOMAIN_SKEW, CROSSING_SKEW, SPREAD     (slow)
+    CLOCKS PASS                                          (fast)
+    SPREAD FAIL slow 1.086 ns, limit 0.700 ns
+    SPREAD PASS fast 0.517 ns, limit 0.700 ns
+    SCAN PASS: 4 chains (rng_channel), SCAN PASS: 20 chains (rng_top)
+    XPROP PASS
+
+Both floorplan checks pass. make handoff-check was not run on this build.

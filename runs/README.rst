@@ -8,7 +8,7 @@ standard-cell area unless marked.
 
 runs/signoff.csv is written by ``signoff run CONFIG --record``: the
 channel's rows by record 36-release-registered-forwarding (222dd00, pending
-rows of 583ca21), the top's by record 34-closure-turned-column (33d79b8).
+rows of 583ca21), the top's by the same record (1385a19).
 
 .. list-table::
    :header-rows: 1
@@ -412,10 +412,10 @@ rows of 583ca21), the top's by record 34-closure-turned-column (33d79b8).
      - not recorded
    * - 36-release-registered-forwarding (clean checkout, 222dd00 to 1385a19)
      - both
-     - channel SIGNOFF OPEN (23 pass); top routed clean in 39 passes, antenna round cut at the end of the session, no top sign-off
+     - channel SIGNOFF OPEN (23 pass); top routed clean in 39 passes, SIGNOFF FAIL (22 pass) on a stale pending row, setup passes
      - -0.677 (channel)
      - -1.464 (channel)
-     - -0.168 (channel, fast)
+     - -0.168 (channel, fast); top -0.014 (fast)
      - 45 (channel), 0 (top)
-     - 154 (channel)
+     - 154 (channel), 616 (top)
      - 491,739 (channel, routed)

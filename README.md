@@ -11,11 +11,11 @@ predict table, the range-clock loop shared by the four channels, the
 estimator that turns each completed bank into a range record, the result FIFO
 and the register-ring segment.
 
-![rng_top of the release build (record 34, 33d79b8), with the channels' GDS and the SRAMs merged](runs/rng_top_layout.png)
+![rng_top of the release build (record 36, 1385a19), with the channels' GDS and the SRAMs merged](runs/rng_top_layout.png)
 
 ![rng_channel of the release run (record 36, 222dd00)](runs/rng_channel_layout.png)
 
-**Status: not signed off.** The release run of this session (record 36-release-registered-forwarding) ran `make signoff` from a clean checkout at 222dd00 and the top's flow commits up to 1385a19. rng_channel, with the fold bank's forwarding match registered a cycle ahead, gives SIGNOFF OPEN with 23 checks passing: setup -0.677 ns (was -1.247), hold -0.168 ns func and -0.127 ns shift (were -0.354 and -0.206), electrical and port skew now pass, clock slew 165.7 ps, and the routing spot at the fold bank remains (1,134 router markers, DRC 154, LVS 27 shorts, 125 antenna nets). The top routed clean (0 markers after 39 passes) with the shift-mode hold stage, the record-port delay cells and antenna repair on the global routes (102 antenna nets after detailed routing, against 162); its antenna round was still routing when the session's time ran out, so the top's finishing, sign-off and the project's scripts did not run on this build, and the top's figures below are those of record 34. No stage repairs the routed database: the router stops with DRT-1010 on its own wires read back (record 35).
+**Status: not signed off.** The release run of this session (record 36-release-registered-forwarding) ran `make signoff` from a clean checkout at 222dd00 with the top's flow commits up to 1385a19. rng_channel, with the fold bank's forwarding match registered a cycle ahead, gives SIGNOFF OPEN with 23 checks passing: setup -0.677 ns (was -1.247), hold -0.168 ns func and -0.127 ns shift (were -0.354 and -0.206), electrical and port skew pass, clock slew 165.7 ps, and the routing spot at the fold bank remains (1,134 router markers, DRC 154, LVS 27 shorts, 125 antenna nets). The top routed clean in 39 passes with the new shift-mode hold stage, record-port delay cells and antenna repair on the global routes; its antenna round was not kept. Its sign-off gives SIGNOFF FAIL with 22 checks passing: the failed item is the clocks row in pending, under which nothing fails any longer (removed after the run). Setup passes in every mode, hold misses by -0.014 ns on 6 scan endpoints, the clocks pass, and the open items are two slews and two capacitances, 102 antenna nets, DRC and LVS inside the channels, the gate-level tool limit and levels. The project's scripts: scan shift of all 20 chains, the four-state check and both floorplan checks pass; flat timing (setup -0.676 ns in the fold bank, hold -0.097 ns), the slow clock report and the slow spread report (1.086 ns) fail. `make handoff-check` was not run on this build. No stage repairs the routed database: the router stops with DRT-1010 on its own wires read back (record 35).
 
 The RTL was frozen at f8b537e (specification, section RTL freeze). One change came after it, with its reason in design review T1: rng_prefix_adder keeps its prefix levels through synthesis, and the fold bank's sums use it (0f466a3).
 
@@ -25,7 +25,7 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 - 32 is the previous release run: rng_channel built at a3ad279, its sign-off run at f7e5c6e on those databases.
 - 33 is the sign-off of a scratch top on the turned column (floorplan of a3ad279, clock trees of record 27, channel views of record 27 at 819d8a6), with the project's scripts on its netlist and SPEF.
 
-| Target | Limit | rng_channel (record 36, 222dd00) | rng_top (record 34, release build at 33d79b8; record 36's top did not reach sign-off) | rng_top (record 33, scratch build of a3ad279's floorplan, previous trees) |
+| Target | Limit | rng_channel (record 36, 222dd00) | rng_top (record 36, release build at 1385a19) | rng_top (record 33, scratch build of a3ad279's floorplan, previous trees) |
 |---|---|---|---|---|
 | Testbench, RTL | pass | 16 of 16 | 16 of 16 | 16 of 16 |
 | Gate-level runs, 3 random starts and all ones | pass | 22 of 22 | 3 of 22 (the tool limit on both netlists) | 2 of 22 (tool limit; final netlist stopped by the bench's monitor) |
@@ -33,22 +33,22 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 | Coverage, lines and branches | 90% | 100%, 98.6% | 99.0%, 97.8% | passes |
 | Mutants caught, all and control | 85% and 70% | 93.3%, 95.0% | 86.7%, 75.0% | passes |
 | Setup, slow corner, 5% OCV | 0 ns | -0.677 ns (3 endpoints, fold bank saturation path) | passes in every mode (0.000 ns) | passes in every mode |
-| Hold, every corner | 0 ns | -0.168 ns func fast (47 endpoints), -0.127 ns shift (46) | func: rec_data output hold -0.102 ns (slow), -0.008 ns into the FIFO SRAM (fast); shift: -0.120 ns ring segment into register file (fast) | -0.052 ns func fast; output hold -0.518 ns in shift |
-| Slew, capacitance | Liberty and SDC limits | passes (294.8 fF worst) | 309.2 fF on 1 register output | 2.734 ns on 9 scan_en fanout pins (limit 2.507) |
-| Clock slew, typical | 150 ps | 165.7 ps (8 pins) | 201 ps (1 lockup latch) | 156 ps (1 lockup latch) |
+| Hold, every corner | 0 ns | -0.168 ns func fast (47 endpoints), -0.127 ns shift (46) | -0.014 ns func and shift fast (6 scan endpoints, epoch_count into the estimator) | -0.052 ns func fast; output hold -0.518 ns in shift |
+| Slew, capacitance | Liberty and SDC limits | passes (294.8 fF worst) | slew 2.718 ns on 2 pins (limit 2.507), 317.3 fF on 2 register outputs | 2.734 ns on 9 scan_en fanout pins (limit 2.507) |
+| Clock slew, typical | 150 ps | 165.7 ps (8 pins) | passes | 156 ps (1 lockup latch) |
 | Port skew | 0.5 ns | passes (0.445 ns, clk_half) | 0.473 ns | |
-| Skew within a domain, flat | 0.7 ns | 1.042 ns inside the channel | 1.196 ns slow, 0.635 ns fast | 1.218 ns slow, 0.615 ns fast |
+| Skew within a domain, flat | 0.7 ns | 1.042 ns inside the channel | 1.054 ns slow, 0.545 ns fast | 1.218 ns slow, 0.615 ns fast |
 | Skew at crossing registers, flat | 0.7 ns | | 1.016 ns slow, 0.641 ns fast | 1.211 ns slow, 0.437 ns fast |
-| Launch-to-capture spread, flat | 0.7 ns | | 1.176 ns slow, 0.616 ns fast | 1.251 ns slow, 0.443 ns fast |
-| Insertion after the root gates, mismatch | 3.0 ns, 0.35 ns | | 3.547 and 0.842 ns (slow) | 3.550 and 0.925 ns (slow) |
-| Flat timing across the hierarchy | 0 ns | | setup -1.246 ns (fold bank); hold -0.102 ns (func slow, rec_data), -0.156 ns (func fast) and -0.153 ns (shift fast) in the halfbands | setup -0.847 ns (fold bank); hold -0.052 ns (func), -0.204 ns (shift) |
-| Crossings | pass | passes | passes (with bf0b7b1's configuration) | fails: two ring signals reach scan_out |
-| Router check | 0 | 1,134 router markers; 1,093 rule markers, 568 shorts | 0 markers, clean | 0 markers |
-| DRC deck | clean | 154 | 752, inside the merged channels | 668, inside the merged channels |
+| Launch-to-capture spread, flat | 0.7 ns | | 1.086 ns slow, 0.517 ns fast | 1.251 ns slow, 0.443 ns fast |
+| Insertion after the root gates, mismatch | 3.0 ns, 0.35 ns | | 3.413 and 0.764 ns (slow) | 3.550 and 0.925 ns (slow) |
+| Flat timing across the hierarchy | 0 ns | | setup -0.676 ns (fold bank); hold -0.097 ns (func fast), -0.093 ns (shift fast) | setup -0.847 ns (fold bank); hold -0.052 ns (func), -0.204 ns (shift) |
+| Crossings | pass | passes | passes | fails: two ring signals reach scan_out |
+| Router check | 0 | 1,134 router markers; 1,093 rule markers, 568 shorts | 0 markers after 39 passes | 0 markers |
+| DRC deck | clean | 154 | 616, in the channel strips | 668, inside the merged channels |
 | LVS | clean | 27 shorts | top compares, channel not clean | top compares, channel not clean |
-| Antennas | 0 | 125 nets | 162 nets (antenna round stopped for time) | 12 nets |
-| Static IR drop | 1.5% per level | 0.318% | 0.28%; both levels 0.593% (VDD) | passes |
-| Power on the workload | | 35.94 mW | 155.06 mW | |
+| Antennas | 0 | 125 nets | 102 nets (round not kept) | 12 nets |
+| Static IR drop | 1.5% per level | 0.318% | 0.262% VDD, 0.285% VSS | passes |
+| Power on the workload | | 35.94 mW | 153.19 mW | |
 | Scan shift, all chains | pass | 4 chains pass | 20 chains pass | |
 | Outline goal | 1,155,000 and 5,800,000 um2 | 1,147,419 um2 | 5,761,111 um2 | 5,761,100 um2 |
 | Starting utilization | 56% | 58.9% of the freeze's rows | 55.3%, floorplan check 50 of 50 | 55.2% (0.30 um SRAM overhang) |
@@ -72,15 +72,14 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 - rng_channel routing: 1,134 router markers, 154 DRC and 27 LVS shorts at the fold bank's logic between the SRAM rows (x 1,850 to 2,000 um). Five attempts have missed, the last the registered forwarding match (records 35 and 36).
 - rng_channel timing: setup -0.677 ns from the registered select through the adder and saturation flag into stat_saturated, and hold misses from scan_in[1] into the halfband (-0.168 ns) and in shift (-0.127 ns) (record 36).
 - rng_channel clocks: clock slew 165.7 ps on the readout address registers; 125 antenna nets (record 36).
-- rng_top hold: rec_data output hold against rec_clk in func (-0.102 ns slow), which the flow leaves out of its hold repair; the ring segment into the register file in shift (-0.120 ns fast), which the flow does not time, since it repairs hold in the functional mode only; one FIFO SRAM data pin (-0.008 ns fast) (record 34).
-- rng_top antennas: 162 nets, since the antenna round after detailed routing was stopped for time (record 34; record 33 completed it and had 12).
-- rng_top: capacitance 309.2 fF on one register output, and 201 ps clock slew on the lockup latch between clk_fast and clk_quarter in chain 0 (record 34).
+- rng_top hold: -0.014 ns on 6 scan endpoints at the fast corner (record 36); the rec_data, ring segment and FIFO misses of record 34 pass.
+- rng_top antennas: 102 nets; the antenna round after detailed routing restarts its routing from about 10,000 markers even with the fill placed at finishing, and was not kept (record 36).
+- rng_top electrical: slew 2.718 ns on a boundary diode's net and capacitance 317.3 fF on two link register outputs (record 36); the lockup latch's clock slew passes.
 - Top clocks at the slow corner: spread 1.176 ns, domain skew 1.196 ns and crossing skew 1.016 ns against 0.7 ns with the trees of record 28, routed (record 34), against 1.251, 1.218 and 1.211 ns with the previous trees (record 33); the fast corner passes.
 - rng_top DRC and LVS: 752 DRC violations, all at locations inside the merged channel layout, and LVS cannot show the channel macro clean while its own run fails (record 34).
 - Flat timing across the hierarchy (record 34): setup -1.246 ns in the channels' fold bank, hold -0.102 ns on rec_data (func, slow) and -0.156 ns and -0.153 ns in the channels' halfbands (func and shift, fast); shift at the slow corner passes.
 - The spread report fails at the slow corner, 1.176 ns against 0.7 ns (record 34, run by hand; `make signoff` now runs it).
 - No ECO stage: the router refuses a routed database that is read back (DRT-1010 on segments that end at a pin with a zero extension; removing the named nets' wires found 18 to 20 more each attempt, records 25 and 35). Shift-mode hold is repaired before routing instead.
-- The top's antenna round after detailed routing restarts its routing from about 10,000 markers even with the fill placed at finishing (record 36); the release build of record 36 did not finish for that reason.
 - rng_top gate-level runs from random starts: a tool limit on the synthesized netlist (record 20) and, since the bench fix, on the final netlist too (3 of 22 items pass, record 34); the channel's own gate-level runs (22 of 22) stand in.
 - The top's DRC deck runs the kit's main rules only, as a release of over 10,000 cells does (signoff/rng_top.toml).
 - The design is larger than estimated: 4 x 25,850 + 15,119 cells after synthesis against about 78,000 (specification, section Planned size).
@@ -88,7 +87,7 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 
 ## Release
 
-Release 1.0 is the commit that carries this README. `make signoff` of record 36 ran on a clean clone started at 222dd00, restarted in the same folder at cb49b35 and f82aee6 for their make rules, with the top's script commits up to 1385a19 pulled in before the top reached the stages that read them. rng_channel's databases and sign-off (SIGNOFF OPEN, 23 passed, with the pending rows of 583ca21) are of this run. The top of this run routed clean but did not reach sign-off within the session; the top's sign-off figures are those of record 34 (33d79b8). Nothing is signed off, and every miss stands in signoff/pending.
+Release 1.0 is the commit that carries this README. `make signoff` of record 36 ran on a clean clone started at 222dd00, restarted in the same folder at cb49b35 and f82aee6 for their make rules, with the top's script commits up to 1385a19 pulled in before the top reached the stages that read them; it ran to its end. The channel's sign-off was run again on the same databases with the pending rows of 583ca21 (SIGNOFF OPEN, 23 passed). The top's sign-off in the run gave SIGNOFF FAIL, 22 passed, on its stale clocks row, which was removed afterwards; the other top rows were rewritten from that run. The commits after 1385a19 change pending rows, documents, records and pictures, and no stage's inputs. Nothing is signed off, and every miss stands in signoff/pending.
 
 ## Using the repository
 
