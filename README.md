@@ -21,9 +21,8 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 
 ## Targets and results
 
-- 34 is this session's release run: rng_channel's sign-off repeats record 32 exactly, on databases built again from a clean checkout; the top at 33d79b8 routed clean, its antenna round was stopped for time, and its sign-off and the project's scripts ran on it.
-- 32 is the previous release run: rng_channel built at a3ad279, its sign-off run at f7e5c6e on those databases.
-- 33 is the sign-off of a scratch top on the turned column (floorplan of a3ad279, clock trees of record 27, channel views of record 27 at 819d8a6), with the project's scripts on its netlist and SPEF.
+- 36 is this session's release run (record 36-release-registered-forwarding): a clean clone built from 222dd00, with the top's script commits up to 1385a19; rng_channel's sign-off on its databases with the pending rows of 583ca21, rng_top's sign-off and the project's scripts as `make signoff` ran them. Every figure in the rng_channel and the first rng_top column comes from it; the outline figures are those of the unchanged floorplans (record 34).
+- 33 is the sign-off of a scratch top on the turned column (floorplan of a3ad279, clock trees of record 27, channel views of record 27 at 819d8a6), with the project's scripts on its netlist and SPEF, kept for comparison.
 
 | Target | Limit | rng_channel (record 36, 222dd00) | rng_top (record 36, release build at 1385a19) | rng_top (record 33, scratch build of a3ad279's floorplan, previous trees) |
 |---|---|---|---|---|
@@ -36,11 +35,11 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 | Hold, every corner | 0 ns | -0.168 ns func fast (47 endpoints), -0.127 ns shift (46) | -0.014 ns func and shift fast (6 scan endpoints, epoch_count into the estimator) | -0.052 ns func fast; output hold -0.518 ns in shift |
 | Slew, capacitance | Liberty and SDC limits | passes (294.8 fF worst) | slew 2.718 ns on 2 pins (limit 2.507), 317.3 fF on 2 register outputs | 2.734 ns on 9 scan_en fanout pins (limit 2.507) |
 | Clock slew, typical | 150 ps | 165.7 ps (8 pins) | passes | 156 ps (1 lockup latch) |
-| Port skew | 0.5 ns | passes (0.445 ns, clk_half) | 0.473 ns | |
+| Port skew | 0.5 ns | passes (0.445 ns, clk_half) | passes (0.116 ns worst in func, slow) | |
 | Skew within a domain, flat | 0.7 ns | 1.042 ns inside the channel | 1.054 ns slow, 0.545 ns fast | 1.218 ns slow, 0.615 ns fast |
-| Skew at crossing registers, flat | 0.7 ns | | 1.016 ns slow, 0.641 ns fast | 1.211 ns slow, 0.437 ns fast |
+| Skew at crossing registers, flat | 0.7 ns | | 0.801 ns slow, 0.518 ns fast | 1.211 ns slow, 0.437 ns fast |
 | Launch-to-capture spread, flat | 0.7 ns | | 1.086 ns slow, 0.517 ns fast | 1.251 ns slow, 0.443 ns fast |
-| Insertion after the root gates, mismatch | 3.0 ns, 0.35 ns | | 3.413 and 0.764 ns (slow) | 3.550 and 0.925 ns (slow) |
+| Insertion after the root gates, mismatch | 3.0 ns, 0.35 ns | | 3.413 and 0.764 ns (slow); mismatch 0.374 ns fast | 3.550 and 0.925 ns (slow) |
 | Flat timing across the hierarchy | 0 ns | | setup -0.676 ns (fold bank); hold -0.097 ns (func fast), -0.093 ns (shift fast) | setup -0.847 ns (fold bank); hold -0.052 ns (func), -0.204 ns (shift) |
 | Crossings | pass | passes | passes | fails: two ring signals reach scan_out |
 | Router check | 0 | 1,134 router markers; 1,093 rule markers, 568 shorts | 0 markers after 39 passes | 0 markers |
@@ -50,11 +49,16 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 | Static IR drop | 1.5% per level | 0.318% | 0.262% VDD, 0.285% VSS | passes |
 | Power on the workload | | 35.94 mW | 153.19 mW | |
 | Scan shift, all chains | pass | 4 chains pass | 20 chains pass | |
-| Outline goal | 1,155,000 and 5,800,000 um2 | 1,147,419 um2 | 5,761,111 um2 | 5,761,100 um2 |
-| Starting utilization | 56% | 58.9% of the freeze's rows | 55.3%, floorplan check 50 of 50 | 55.2% (0.30 um SRAM overhang) |
+| Outline goal | 1,155,000 and 5,800,000 um2 | 1,147,400 um2 (passes) | 5,761,100 um2 (passes) | 5,761,100 um2 |
+| Starting utilization | 56% | 58.9% of the freeze's rows (record 34) | 55.3% (record 34); floorplan checks pass in record 36 | 55.2% (0.30 um SRAM overhang) |
 
 ## Closed in this release
 
+Closed in this session (record 36):
+- rng_channel electrical checks (capacitance 333.7 fF before) and its clk_half port skew (0.533 ns before) pass; its setup miss fell from -1.247 to -0.677 ns with the registered forwarding match, but stays open.
+- rng_top: the rec_data output hold against rec_clk (delay cells ahead of the port buffers), the shift-mode hold from the ring segment into the register file (hold stage before routing), the FIFO SRAM hold, the lockup latch's clock slew (its clock pin on a leaf or a repeater) and the capacitance on u_register_file pass at sign-off; the top's clocks check passes.
+
+Closed earlier:
 - The top routes on the outline of design review F1: with the column SRAMs turned a quarter, global routing leaves no overflow (records 30 and 32), and detailed routing reaches 0 markers (scratch builds of records 32 and 33, and the release build of record 34 in 22 passes, where sign-off's routing check passes).
 - The channel's fanout misses at gated clock roots and its SRAM clock-pin slew (record 32, a3ad279).
 - The top's setup miss on epoch_held into clk_quarter, by a proved multicycle exception (record 30 against 32).
@@ -75,12 +79,12 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 - rng_top hold: -0.014 ns on 6 scan endpoints at the fast corner (record 36); the rec_data, ring segment and FIFO misses of record 34 pass.
 - rng_top antennas: 102 nets; the antenna round after detailed routing restarts its routing from about 10,000 markers even with the fill placed at finishing, and was not kept (record 36).
 - rng_top electrical: slew 2.718 ns on a boundary diode's net and capacitance 317.3 fF on two link register outputs (record 36); the lockup latch's clock slew passes.
-- Top clocks at the slow corner: spread 1.176 ns, domain skew 1.196 ns and crossing skew 1.016 ns against 0.7 ns with the trees of record 28, routed (record 34), against 1.251, 1.218 and 1.211 ns with the previous trees (record 33); the fast corner passes.
-- rng_top DRC and LVS: 752 DRC violations, all at locations inside the merged channel layout, and LVS cannot show the channel macro clean while its own run fails (record 34).
-- Flat timing across the hierarchy (record 34): setup -1.246 ns in the channels' fold bank, hold -0.102 ns on rec_data (func, slow) and -0.156 ns and -0.153 ns in the channels' halfbands (func and shift, fast); shift at the slow corner passes.
-- The spread report fails at the slow corner, 1.176 ns against 0.7 ns (record 34, run by hand; `make signoff` now runs it).
+- Top clocks at the slow corner (record 36): spread 1.086 ns, domain skew up to 1.054 ns and crossing skew 0.801 ns against 0.7 ns; insertion after the root gates 3.413 ns against 3.0 and mismatch 0.764 ns against 0.35; the fast corner passes the limits (its mismatch, 0.374 ns, is over the plan's budget).
+- rng_top DRC and LVS: 616 DRC violations, the locations listed in the channel strips, and LVS cannot show the channel macro clean while its own run is open (record 36).
+- Flat timing across the hierarchy (record 36): setup -0.676 ns in the channels' fold bank, hold -0.097 ns (func, fast) and -0.093 ns (shift, fast); shift at the slow corner passes.
+- The spread report fails at the slow corner, 1.086 ns against 0.7 ns, and passes at the fast corner, 0.517 ns (record 36).
 - No ECO stage: the router refuses a routed database that is read back (DRT-1010 on segments that end at a pin with a zero extension; removing the named nets' wires found 18 to 20 more each attempt, records 25 and 35). Shift-mode hold is repaired before routing instead.
-- rng_top gate-level runs from random starts: a tool limit on the synthesized netlist (record 20) and, since the bench fix, on the final netlist too (3 of 22 items pass, record 34); the channel's own gate-level runs (22 of 22) stand in.
+- rng_top gate-level runs from random starts: a tool limit on both netlists (records 20 and 34; 3 of 22 items pass in record 36, with the same failures); the channel's own gate-level runs (22 of 22, record 36) stand in.
 - The top's DRC deck runs the kit's main rules only, as a release of over 10,000 cells does (signoff/rng_top.toml).
 - The design is larger than estimated: 4 x 25,850 + 15,119 cells after synthesis against about 78,000 (specification, section Planned size).
 - Mutant survivors: 3 in the channel and 9 in the top, each invisible at the ports under the stimulus that the documents allow (record 24).
