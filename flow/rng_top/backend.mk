@@ -2,7 +2,7 @@
 # the GDS with the channel's own GDS merged in. The channel's views feed
 # every stage, so new views rerun the top from placement on.
 
-.PHONY: top-cts top-hold-shift top-route top-final handoff handoff-check
+.PHONY: top-cts top-hold-shift top-route top-eco top-final handoff handoff-check
 
 top_backend_tcl = $(common_tcl) flow/rng_top/stages.tcl
 top_srams = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -26,10 +26,22 @@ $(top)/route.sum: $(top)/5_cts_shift.odb $(channel_views) $(top_backend_tcl) flo
 $(top)/6_route.odb: $(top)/route.sum
 	$(call stage,rng_top,$(top),$(PROJECT)/flow/rng_top/route.tcl,route)
 
+# ECO on the routed database: a round in the functional mode (capacitance,
+# slew, hold and antennas), then one in scan shift (hold), each as an
+# extraction session and a repair session (flow/rng_top/eco.tcl)
+$(top)/eco.sum: $(top)/6_route.odb $(channel_views) $(top_backend_tcl) flow/rng_top/eco.tcl \
+  constraints/rng_top.func.sdc constraints/rng_top.shift.sdc FORCE
+	$(checksum)
+$(top)/6_eco.odb: $(top)/eco.sum
+	$(call stage,rng_top,$(top),$(PROJECT)/flow/rng_top/eco.tcl,eco_func_extract,ROUND=func STEP=extract)
+	$(call stage,rng_top,$(top),$(PROJECT)/flow/rng_top/eco.tcl,eco_func,ROUND=func STEP=repair)
+	$(call stage,rng_top,$(top),$(PROJECT)/flow/rng_top/eco.tcl,eco_shift_extract,ROUND=shift STEP=extract)
+	$(call stage,rng_top,$(top),$(PROJECT)/flow/rng_top/eco.tcl,eco_shift,ROUND=shift STEP=repair)
+
 # The GDS waits for the channel's own: the top is never streamed with an
 # empty channel. The SRAMs' LEFs also define their bit-cell kits, which have
 # no GDS cell and are never placed.
-$(top)/final.sum: $(top)/6_route.odb $(channel)/final.gds $(top_backend_tcl) flow/rng_top/finish.tcl FORCE
+$(top)/final.sum: $(top)/6_eco.odb $(channel)/final.gds $(top_backend_tcl) flow/rng_top/finish.tcl FORCE
 	$(checksum)
 $(top)/final.odb $(top)/final.def $(top)/final.v $(top)/final.spef &: $(top)/final.sum
 	$(call stage,rng_top,$(top),$(PROJECT)/flow/rng_top/finish.tcl,finish)
@@ -47,6 +59,7 @@ $(top)/final.gds: $(top)/final.def $(channel)/final.gds
 top-cts: $(top)/5_cts.odb
 top-hold-shift: $(top)/5_cts_shift.odb
 top-route: $(top)/6_route.odb
+top-eco: $(top)/6_eco.odb
 top-final: $(top)/final.odb $(top)/final.gds
 
 # Hand-off views for chip integration: the GDS of both levels, the top's

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] .. setup.tcl]
 source [file join [file dirname [info script]] stages.tcl]
 
 set ::clock_tree_built 1
-load_stage $build/6_route.odb
+load_stage $build/6_eco.odb
 set_propagated_clock [all_clocks]
 
 rename_net_named_instances
