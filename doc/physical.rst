@@ -132,10 +132,25 @@ it left the top at 41% (die 3,454.92 x 1,727.46 um).
 Channel floorplan
 -----------------
 
-The clk_fast datapath fills the west part of the strip, from the IF pins
-eastward. The four 2P SRAMs form a 2 x 2 cluster in the east part, with a
-120 um zone between the cluster and the east edge for the port registers and
-their hold buffers.
+The four 2P SRAMs form a 2 x 2 cluster at the west end of the strip, 10 um
+(their halo) from the core edge. The logic fills the strip east of the
+cluster, up to the port edge, and the bank logic the gap between the rows.
+
+Every interface port of the channel is on its east edge, and only the
+clocks, reset, IF data, phase and scan pins are on the west edge. Until
+record ECO on the routed databases the cluster stood 120 um from the east
+edge, with the clk_fast datapath west of it. The nets between the ports
+and the units west of the cluster could then cross it only through the
+119 um gap between the rows, where the bank logic and the SRAMs' pin fronts
+are, or on Metal5 over the SRAMs. In the release run with registered
+forwarding 165 long-wire buffers stood in 150 x 100 um of the gap beside
+the bank logic (x 1,850 to 2,000 um), and detailed routing kept 1,134
+markers there; five attempts on density, padding, a corridor of rows and
+the bank's own logic had missed. With the cluster at the west end only the
+bank's own nets and the few west-edge pins cross it. On the same scan
+netlist placement wire length fell from 1,640,156 to 1,367,418 um, global
+routing left no edge over (45 before), and detailed routing reached 0
+markers after five passes (record ECO on the routed databases).
 
 .. list-table:: Channel macros
    :header-rows: 1
@@ -167,7 +182,7 @@ the halos, 143,000 um2 under the cluster. The bank logic (39,000 um2 at
 synthesis, without scan) and the SRAMs' input hold buffers fit there with
 room for repair. The SRAMs need 0.75 to 1.05 ns of input hold at the slow
 corner, about two delay cells (16 um2 each) on each of some 50 inputs a
-macro. The bank logic may also extend west of the cluster.
+macro. The bank logic may also extend east of the cluster.
 
 In the first routed channel the placer had packed the gap to 85-98% of its
 rows, with the range NCO and the half-band filter there as well as the
@@ -180,8 +195,8 @@ above 70% of the slew limit: a 40% threshold put 976 wire buffers on nets
 over the SRAMs, and legalization pushed them into the gap (record Channel
 on the new outline).
 
-The east zone of 120 um gives 48,000 um2 of rows to the port registers
-(20,500 um2 at synthesis) and their hold buffers at the 56% target.
+The port registers (20,500 um2 at synthesis) and their hold buffers sit in
+the rows beside the east edge, with the rest of the logic.
 
 Top floorplan
 -------------

@@ -8,7 +8,6 @@ set channel_margin_y 3.78
 set sram_2p {702.83 136.97}
 set sram_halo 10.0
 set channel_gap_min 60.48
-set channel_east_zone 120.0
 
 # top
 set top_margin_x 9.60

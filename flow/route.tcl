@@ -89,9 +89,14 @@ if {$::env(STEP) eq "global"} {
   # with 13 edges one track over it was still in the maze router after
   # 13 minutes. With overflow left by the first global route, the round
   # after detailed routing takes every net.
-  set file [open $reports/route_congestion.rpt]
-  set overflow [regexp -all {violation type} [read $file]]
-  close $file
+  # The global router writes its congestion report only when it leaves
+  # edges over; the last route's report counts.
+  set overflow 0
+  if {[file exists $reports/route_congestion_repair.rpt]} {
+    set file [open $reports/route_congestion_repair.rpt]
+    set overflow [regexp -all {violation type} [read $file]]
+    close $file
+  }
   if {$overflow == 0} {
     repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
   } else {
@@ -106,12 +111,13 @@ if {$::env(STEP) eq "global"} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
   # The passes are bounded so that a spot the router cannot clear costs
-  # minutes, not hours. On the present outline the fold bank's I/Q join
-  # kept 1,772 markers after the eighth pass and 969 after the tenth, at 5
-  # to 12 minutes a pass from the seventh on; in the first two channels a
-  # spot in front of the Q column did the same.
+  # minutes, not hours. With the SRAM cluster 120 um from the east edge the
+  # fold bank's I/Q join kept 1,772 markers after the eighth pass and 969
+  # after the tenth, at 5 to 12 minutes a pass from the seventh on; with the
+  # cluster at the west end the route was clean after five passes (record
+  # ECO on the routed databases).
   detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter 8 -verbose 1
+    -droute_end_iter 24 -verbose 1
   set markers 0
   if {[file exists $reports/route_drc.rpt]} {
     set file [open $reports/route_drc.rpt]

@@ -19,10 +19,24 @@ source $project/flow/tracks.tcl
 
 # SRAM cluster: ping banks in the north row, pins facing south, pong banks
 # in the south row mirrored so that their pins face north; I beside Q, with
-# the bank logic in the gap between the rows
+# the bank logic in the gap between the rows.
+#
+# The cluster stands at the west end of the core. Every port of the channel
+# is on its east edge, and every other unit talks to the ports. With the
+# cluster 120 um from the east edge, the nets between the ports and the
+# units west of it (the NCOs, the mixer, the half-band filter, the
+# correlator, the channel port's registers) could cross it only through the
+# 119 um gap between the rows, where the bank logic and the SRAMs' pin
+# fronts are, or on Metal5 over the SRAMs; 165 long-wire buffers stood in
+# 150 x 100 um of the gap, and detailed routing kept 1,134 markers there in
+# five attempts (record Release run with registered forwarding). With the
+# cluster at the west end no net but the bank's own crosses it: placement
+# wire length fell from 1,640,156 to 1,367,418 um, global routing left no
+# edge over, and detailed routing reached 0 markers in five passes (record
+# ECO on the routed databases).
 lassign $sram_2p sram_width sram_height
-set east_x [expr {$core_x2 - $channel_east_zone - $sram_halo - $sram_width}]
-set west_x [expr {$east_x - 2 * $sram_halo - $sram_width}]
+set west_x [expr {$core_x1 + $sram_halo}]
+set east_x [expr {$west_x + 2 * $sram_halo + $sram_width}]
 set north_y [expr {$core_y2 - $sram_height}]
 set south_y $core_y1
 
