@@ -6,6 +6,49 @@ set_thread_count [expr {$::env(STEP) eq "global" ? 4 : 8}]
 set ::clock_tree_built 1
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# The clock pins of the registers that the east inputs reach through
+# buffers and other combinational cells, found forward from the ports in
+# the database, up to eight cells deep
+proc east_input_capture_clocks {} {
+  set block [ord::get_db_block]
+  set front {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(cfg_|pred_|loop_|bank_rd_valid|bank_rd_addr)} [$bterm getName]]} continue
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    lappend front [$bterm getNet]
+  }
+  set clocks [dict create]
+  set seen [dict create]
+  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL"} {
+          dict set clocks [$inst getName] 1
+          continue
+        }
+        if {[[$inst getMaster] isBlock]} continue
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+        }
+      }
+    }
+    set front $next
+  }
+  set pins {}
+  foreach name [dict keys $clocks] {
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} { lappend pins $pin }
+    }
+  }
+  return $pins
+}
+
 # global routing and its repairs, saved as 5_grt; detailed routing from there
 if {$::env(STEP) eq "global"} {
   load_stage $build/5_cts.odb
@@ -75,6 +118,17 @@ if {$::env(STEP) eq "global"} {
   # 0.04 ns on the address inputs (record Channel constraints against flat
   # timing). Hold into the SRAMs is repaired with that much more.
   set_clock_uncertainty -hold 0.20 [get_pins -hierarchical */u_memory/*_CLK]
+  # The registers that capture the east inputs get 0.25 ns more. On the
+  # channel with the SRAM cluster at the west end sign-off read -0.073 ns
+  # at the fast corner on 23 of them (loop_phase, loop_rate, pred_carrier
+  # and pred_range into the channel port's clk_half capture registers),
+  # which this repair had left at its margin or above; with 0.1 ns more it
+  # still read -0.052 ns on 21, so sign-off sees these paths at least
+  # 0.2 ns shorter than this stage does (record ECO on the routed
+  # databases).
+  set capture_clocks [east_input_capture_clocks]
+  puts "east input capture registers: [llength $capture_clocks]"
+  set_clock_uncertainty -hold 0.25 $capture_clocks
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
   repair_design -slew_margin 30 -cap_margin 20
   global_route -start_incremental
