@@ -50,6 +50,10 @@ the level's build folder.
      - flow/route.tcl (channel), flow/rng_top/route.tcl (top)
      - 5_grt.odb (channel), 6_route.odb
      - global routing with repair and antenna diodes, detailed routing, one antenna round on a clean route
+   * - ECO (top)
+     - flow/rng_top/eco.tcl
+     - 6_eco_func.odb, 6_eco.odb
+     - on the routed top, a functional and a shift round, each an extraction session and a repair session: slew and capacitance by driver, hold, antennas; only the changed nets routed again
    * - finishing
      - flow/finish.tcl, flow/rng_top/finish.tcl
      - final.odb, final.def, final.v, final.spef, final.gds
@@ -381,19 +385,48 @@ the round had to take it out and put it back, and its detailed routing
 started again from 14,417 markers. Both levels' antenna misses are listed
 in signoff/pending.
 
-No stage repairs timing on the routed database. A repair after detailed
-routing was tried twice (records Channel on the new outline and Hold
-repair before routing): the detailed router, reading back the wires that it
-wrote itself, stops with DRT-1010 (a non-orthogonal wire) where a segment
-ends at a pin with a zero extension. Removing the wires of the nets that it
-names and starting it again found 18 to 20 more nets each time, and 2,307
-of the top's nets carry such points. Hold in scan shift is therefore
-repaired before routing (stage hold in shift), and the functional mode's
-hold at global route, with 0.2 ns more into the SRAMs at both levels.
+The top repairs its routed database in an ECO stage (flow/rng_top/eco.tcl).
+A repair after detailed routing had been tried twice before (records
+Channel on the new outline and Hold repair before routing), and each time
+the detailed router stopped with DRT-1010 (a non-orthogonal wire). The
+cause is the extraction in the same session: extract_parasitics rewrites
+each net's wire into ordered paths, and the router's reader joins the
+start of one segment to the end of the next where a turn leads into a
+point with an extension. On the release build's routed top a detailed
+route straight after read_db found no error, and one after
+extract_parasitics stopped with DRT-1010 (record ECO on the routed
+databases). Each ECO round therefore extracts in a session of its own that
+saves no database, and the repair session reads the written parasitics.
 
-The channel's detailed router stops after seven passes. In the first routed
-channel further passes took 13 to 17 minutes each on one thread without
-removing the last markers between the SRAM rows.
+A round repairs slew and capacitance by driver with a 15% margin (the next
+drive strength, or a buffer beside a channel output), hold with a 0.05 ns
+margin, and antennas, with up to two more passes for the nets routed
+again. repair_design is not used there: on the routed top it repaired only
+fanout, with sg13g2_buf_1 cells sized on wire-load models, and broke a
+maximum delay by 0.889 ns. Only the new and resized cells are legalized;
+the nets whose pins changed are routed again, and a round whose routing
+leaves a marker passes its input on. On the release build the functional
+round took the top's antenna nets from 102 to 0, its hold from -0.014 ns
+to +0.021 ns at sign-off, and its slew and capacitance misses to none, in
+two detailed routings of 8 and 7 passes.
+
+The channel has no ECO stage. On the scratch channel with the SRAM cluster
+at the west end the same stage, made level-generic, left 173 and 186
+router markers that sixteen passes did not change (record ECO on the
+routed databases). Hold in scan shift is repaired before routing at the
+top (stage hold in shift), and the functional mode's hold at global route,
+with 0.2 ns more into the channel's SRAMs and 0.25 ns more on the 217
+registers that capture the channel's east inputs: sign-off read those
+paths at least 0.12 ns shorter than the route stage, and with the extra
+0.25 ns the scratch channel's hold went from -0.073 ns on 23 endpoints to
+-0.008 ns on 3 (record ECO on the routed databases). The top's route stage sets the
+same 0.2 ns on ``*/u_macro/A_CLK``, which matches no pin at the top (the
+SRAM instances are named ``...g_512.u_macro``); sign-off passes hold into
+every top SRAM without it.
+
+The channel's detailed router stops after 24 passes. With the SRAM cluster
+at the west end it was clean after five (record ECO on the routed
+databases).
 
 Timing-driven placement, repair and the clock tree read wire capacitance
 from flow/parasitics.tcl: the platform's values scaled to sign-off's

@@ -288,3 +288,11 @@ proc check_supply_pins {} {
     error "[llength $loose] supply pins on no supply net: [lrange $loose 0 4]"
   }
 }
+
+# the output pin that drives a net, or "" for a net driven by a port
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}

@@ -8,7 +8,9 @@ standard-cell area unless marked.
 
 runs/signoff.csv is written by ``signoff run CONFIG --record``: the
 channel's rows by record 36-release-registered-forwarding (222dd00, pending
-rows of 583ca21), the top's by the same record (1385a19).
+rows of 583ca21; record 37's make signoff wrote the same figures from the
+same databases), the top's by record 37-eco-and-west-cluster (the release
+build with the ECO stage at 144da36).
 
 .. list-table::
    :header-rows: 1
@@ -419,3 +421,12 @@ rows of 583ca21), the top's by the same record (1385a19).
      - 45 (channel), 0 (top)
      - 154 (channel), 616 (top)
      - 491,739 (channel, routed)
+   * - 37-eco-and-west-cluster (release build with the top's ECO at 144da36; scratch channel with the SRAM cluster at the west end, 5e38b36)
+     - both
+     - top: ECO routed clean, setup, hold, electrical and antennas pass at sign-off; scratch channel: routed clean in five passes, routing, DRC, LVS, clocks and setup pass at sign-off
+     - top 0.000; scratch channel +0.076 (5e38b36), +0.013 (5e68fe5)
+     - not recorded
+     - top +0.021 (fast); scratch channel -0.008 (fast, 5e68fe5)
+     - 0 (top), 0 (scratch channel)
+     - 616 (top, record 36's channel inside), 0 (scratch channel)
+     - 435,514 (top); 484,536 and 489,189 (scratch channel, routed, 5e38b36 and 5e68fe5)

@@ -22,17 +22,17 @@ rng_top,bench_cycles,151897
 rng_top,bench_if_throughput_pct,100
 rng_top,bench_rec_clk_shortest_high_ns,2.778
 rng_top,bench_rec_clk_shortest_period_ns,22.224
-rng_top,cell_area_um2,434084
+rng_top,cell_area_um2,435514
 rng_top,core_area_um2,5.67689e+06
 rng_top,die_area_um2,5.76111e+06
 rng_top,excepted_endpoints,282
 rng_top,exceptions,15
-rng_top,hold_slack_ns,-0.014343
+rng_top,hold_slack_ns,0.021425
 rng_top,max_delays_ns,5.555
 rng_top,multicycles,7
 rng_top,period_ns,5.555
-rng_top,power_mw,153.194
+rng_top,power_mw,153.216
 rng_top,setup_slack_ns,0
 rng_top,synth_cells,15119
 rng_top,timed_endpoints,24350
-rng_top,wire_length_um,2.3024e+06
+rng_top,wire_length_um,2.30038e+06

@@ -261,12 +261,6 @@ result [expr {$not_enabled == 0}] "$not_enabled scan flops not on scan_en"
 # and every change of clock along a chain needs a latch.
 read_corner_libraries slow
 read_constraints $sdc_func
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
 proc first_stage {name} {
   return [string match "*stage1*" $name]
 }
@@ -277,7 +271,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
   for {set steps 0} {$steps < 100000} {incr steps} {
     set bterms [lmap bterm [$net getBTerms] {$bterm getName}]
     if {"scan_in\[$chain\]" in $bterms} { set reached 1; break }
-    set driver [driver_of $net]
+    set driver [net_driver $net]
     if {$driver eq ""} break
     set inst [$driver getInst]
     set name [$inst getName]

@@ -15,7 +15,7 @@
 # detailed route straight after read_db found no error and 0 violations,
 # and one after extract_parasitics in the same session stopped with
 # DRT-1010 on scan_out[0], if_data[36] and others (record ECO on the routed
-# top).
+# databases).
 #
 # What each round repairs, on the extracted wires:
 # - func: capacitance and slew by driver, hold, and antennas (with up to
@@ -86,7 +86,7 @@ set hold_margin 0.05
 # here: on the routed top it repaired only fanout (the kit's limit of 8),
 # with sg13g2_buf_1 cells sized on wire-load models (EST-0027) that then
 # drove 375 fF at a 2.356 ns edge and broke a synchronizer's maximum
-# delay by 0.889 ns (record ECO on the routed top). This extraction reads
+# delay by 0.889 ns (record ECO on the routed databases). This extraction reads
 # less than sign-off's: sign-off read 317.3 fF and 2.718 ns where it reads
 # 0.29 pF and 2.43 ns. A driver over (1 - margin) of a limit is given the
 # next drive strength of its cell; a channel output or a port, or a cell
@@ -129,13 +129,6 @@ proc violations_by_kind {cap_limit slew_limit} {
     }
   }
   return $found
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
 }
 
 proc stronger_master {master} {
