@@ -458,5 +458,6 @@ The top was started from its synthesized netlist on the first scratch
 channel's views (scan, floorplan, power grid, placement, tree, hold in
 shift and routing run by hand, 16:33 to 16:46). Its global route left no
 edge over. Detailed routing began from 25,321 markers (record 36: 20,385)
-and stood at 1,040 markers after seven passes (25,321, 11,147, 10,244, 3,228, 1,756, 1,255, 1,040) when this record was written; it was not finished
-in this session, and no figure of it is used elsewhere.
+and stood at 772 markers after nine passes (25,321, 11,147, 10,244, 3,228,
+1,756, 1,255, 1,040, 936, 772) at 18:51, when the work of the session was
+landed; the run is cut by the end of the session, and no figure of it is used elsewhere.

@@ -421,12 +421,84 @@ build with the ECO stage at 144da36).
      - 45 (channel), 0 (top)
      - 154 (channel), 616 (top)
      - 491,739 (channel, routed)
-   * - 37-eco-and-west-cluster (release build with the top's ECO at 144da36; scratch channel with the SRAM cluster at the west end, 5e38b36)
-     - both
-     - top: ECO routed clean, setup, hold, electrical and antennas pass at sign-off; scratch channel: routed clean in five passes, routing, DRC, LVS, clocks and setup pass at sign-off
-     - top 0.000; scratch channel +0.076 (5e38b36), +0.013 (5e68fe5)
+   * - 37-eco-and-west-cluster: DRT-1010 probes on record 36's routed top
+     - rng_top
+     - detailed route after read_db: no error, 0 violations; after extraction in the same session: 21 DRT-1010
      - not recorded
-     - top +0.021 (fast); scratch channel -0.008 (fast, 5e68fe5)
-     - 0 (top), 0 (scratch channel)
-     - 616 (top, record 36's channel inside), 0 (scratch channel)
-     - 435,514 (top); 484,536 and 489,189 (scratch channel, routed, 5e38b36 and 5e68fe5)
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+   * - 37-eco-and-west-cluster: ECO probes on record 36's routed top (repair_design; by driver; antenna pass)
+     - rng_top
+     - all three routed clean (7, 8 and 7 passes); repair_design broke a maximum delay (-0.889), not taken
+     - path delay -0.889 (first), +1.162 (second)
+     - not recorded
+     - +0.050, +0.051, +0.051 (in the session)
+     - 0
+     - not run
+     - not recorded
+   * - 37-eco-and-west-cluster: release build with the top's ECO stage (make signoff at 144da36)
+     - both
+     - top: ECO routed clean; setup, hold, electrical, antennas pass at sign-off (23 pass, the rest on stale rows and the channel); channel: SIGNOFF OPEN, 23 pass (record 36's databases)
+     - top 0.000; channel -0.677
+     - not recorded
+     - top +0.021 (fast); channel -0.168 (fast)
+     - 0 (top), 45 (channel)
+     - 616 (top, record 36's channel inside), 154 (channel)
+     - 435,514 (top)
+   * - 37-eco-and-west-cluster: continuation of record 36's channel routing (stopped)
+     - rng_channel
+     - detailed routing from the routed database: 1,134 to 1,095 markers in five passes
+     - not recorded
+     - not recorded
+     - not recorded
+     - 45
+     - not run
+     - not recorded
+   * - 37-eco-and-west-cluster: scratch channel, SRAM cluster at the west end (5e38b36)
+     - rng_channel
+     - routed clean in five passes; sign-off: routing, DRC, LVS, clocks, setup pass; hold and 6 antenna nets open
+     - +0.076
+     - not recorded
+     - -0.073 (fast)
+     - 0
+     - 0
+     - 484,536 (routed)
+   * - 37-eco-and-west-cluster: scratch channel, 0.1 ns east-input hold margin
+     - rng_channel
+     - routed clean in five passes; sign-off hold and 4 antenna nets open
+     - not recorded
+     - not recorded
+     - -0.052 (fast)
+     - 0
+     - not recorded
+     - not recorded
+   * - 37-eco-and-west-cluster: scratch channel, 0.25 ns east-input hold margin (5e68fe5)
+     - rng_channel
+     - routed clean in seven passes; sign-off: routing, DRC, LVS, clocks, setup pass; hold and 5 antenna nets open
+     - +0.013
+     - not recorded
+     - -0.008 (fast)
+     - 0
+     - 0
+     - 489,189 (routed)
+   * - 37-eco-and-west-cluster: channel ECO attempts on the scratch channel (not taken)
+     - rng_channel
+     - routing frozen at 173 and 186 markers for sixteen passes; routes not kept
+     - -0.087 (in the session)
+     - not recorded
+     - -0.108 (in the session)
+     - 0
+     - not run
+     - not recorded
+   * - 37-eco-and-west-cluster: scratch top on the scratch channel's views (cut at the end of the session)
+     - rng_top
+     - global route without overflow; detailed routing 772 markers after nine passes when the session ended
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - not recorded

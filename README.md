@@ -26,18 +26,18 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 - 37 is this session's record (37-eco-and-west-cluster). The rng_top column comes from `make signoff` in the release folder of record 36 at 144da36 (the top's ECO stage, finishing, GDS, both sign-off runs and the project's scripts ran; every earlier stage was up to date), with the top rows checked again by `signoff run --only` after their pending rows were removed. The scratch rng_channel column is the channel with the SRAM cluster at the west end, built from record 36's scan netlist by the flow's stages run by hand (5e38b36 and 5e68fe5 for the route stage, from the first scratch channel's tree stage), with its own sign-off; no top has been signed off on it.
 - 36 is the release run of the previous session (record 36-release-registered-forwarding), a clean clone built from 222dd00: its channel is the one inside the rng_top column.
 
-| Target | Limit | rng_channel (record 36, release build) | rng_channel (record 37, scratch, SRAM cluster at the west end, flow of 5e68fe5) | rng_top (record 37, release build with the ECO stage) |
+| Target | Limit | rng_channel (record 36, release build of 222dd00) | rng_channel (record 37, scratch build, SRAM cluster at the west end, flow of 5e68fe5) | rng_top (record 37, release build with the ECO stage of 144da36, record 36's channel inside) |
 |---|---|---|---|---|
 | Testbench, RTL | pass | 16 of 16 | 16 of 16 | 16 of 16 |
 | Gate-level runs, 3 random starts and all ones | pass | 22 of 22 | 22 of 22 | 3 of 22 (the tool limit on both netlists) |
 | IF and bank throughput | 100% | 100, 100 | 100, 100 | 100, 100 |
 | Coverage, lines and branches | 90% | 100%, 98.6% | 100%, 98.6% | 99.0%, 97.8% |
-| Mutants caught, all and control | 85% and 70% | 93.3%, 95.0% | 93.3%, 95.0% | passes |
+| Mutants caught, all and control | 85% and 70% | 93.3%, 95.0% | 93.3%, 95.0% | 86.7%, 75.0% |
 | Setup, slow corner, 5% OCV | 0 ns | -0.677 ns (3 endpoints, fold bank saturation path) | +0.013 ns | passes in every mode (0.000 ns) |
 | Hold, every corner | 0 ns | -0.168 ns func fast (47 endpoints), -0.127 ns shift (46) | -0.008 ns func fast (3 east-input endpoints); shift +0.001 ns | passes: +0.021 ns func fast, +0.034 ns shift fast |
 | Slew, capacitance | Liberty and SDC limits | passes | passes | passes |
 | Clock slew, typical | 150 ps | 165.7 ps (8 pins) | passes (97.1 ps) | passes (104.1 ps) |
-| Port skew | 0.5 ns | passes (0.445 ns, clk_half) | passes | passes |
+| Port skew | 0.5 ns | passes (0.445 ns, clk_half) | passes (0.443 ns) | passes (the clocks check, 16 of 16 items) |
 | Skew within a domain, flat | 0.7 ns | 1.042 ns inside the channel | not run (no top on it) | 1.050 ns slow, fast passes |
 | Skew at crossing registers, flat | 0.7 ns | | | 0.780 ns slow, fast passes |
 | Launch-to-capture spread, flat | 0.7 ns | | | 1.070 ns slow, 0.508 ns fast |
@@ -50,7 +50,7 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 | Antennas | 0 | 125 nets | 5 nets | 0 |
 | Static IR drop | 1.5% per level | 0.318% | 0.193% | 0.286% |
 | Power on the workload | | 35.94 mW | 36.43 mW | 153.22 mW |
-| Scan shift, all chains | pass | 4 chains pass | not run | 20 chains pass |
+| Scan shift, all chains | pass | 4 chains pass (record 37's make signoff, same databases) | not run | 20 chains pass |
 | Outline goal | 1,155,000 and 5,800,000 um2 | 1,147,400 um2 (passes) | 1,147,400 um2 (passes) | 5,761,100 um2 (passes) |
 | Starting utilization | 56% | 58.9% of the freeze's rows (record 34) | the same rows | 55.3% (record 34); floorplan checks pass |
 
