@@ -118,17 +118,18 @@ if {$::env(STEP) eq "global"} {
   # 0.04 ns on the address inputs (record Channel constraints against flat
   # timing). Hold into the SRAMs is repaired with that much more.
   set_clock_uncertainty -hold 0.20 [get_pins -hierarchical */u_memory/*_CLK]
-  # The registers that capture the east inputs get 0.25 ns more. On the
+  # The registers that capture the east inputs get 0.35 ns more. On the
   # channel with the SRAM cluster at the west end sign-off read -0.073 ns
   # at the fast corner on 23 of them (loop_phase, loop_rate, pred_carrier
   # and pred_range into the channel port's clk_half capture registers),
   # which this repair had left at its margin or above; with 0.1 ns more it
-  # still read -0.052 ns on 21, so sign-off sees these paths at least
-  # 0.2 ns shorter than this stage does (record ECO on the routed
-  # databases).
+  # still read -0.052 ns on 21, and with 0.25 ns more -0.008 ns on 3
+  # (pred_carrier[8] into carrier_word_data[8]), so sign-off sees these
+  # paths up to about 0.3 ns shorter than this stage does (record ECO on
+  # the routed databases). They get 0.35 ns more.
   set capture_clocks [east_input_capture_clocks]
   puts "east input capture registers: [llength $capture_clocks]"
-  set_clock_uncertainty -hold 0.25 $capture_clocks
+  set_clock_uncertainty -hold 0.35 $capture_clocks
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
   repair_design -slew_margin 30 -cap_margin 20
   global_route -start_incremental
@@ -180,22 +181,37 @@ if {$::env(STEP) eq "global"} {
   }
   puts "router markers after detailed routing $markers"
 
-  # One antenna round: diodes where the routed nets still break the ratio,
-  # then the router again on the changed nets. On a route with markers left
-  # the round would spend its passes on the same spot, so it runs only on a
-  # clean route.
+  # Antenna rounds: diodes where the routed nets still break the ratio,
+  # then the router again on the changed nets, up to three rounds while
+  # nets remain and the route stays clean. One round with one repair
+  # iteration took the scratch channel with the SRAM cluster at the west
+  # end from 62 nets to 5 in 4 minutes, and the 5 (ratio up to 474 on
+  # output1345/A) were left to sign-off (record ECO on the routed
+  # databases). On a route with markers left a round would spend its
+  # passes on the same spot, so none runs there.
   set violations [check_antennas -report_file $reports/route_antenna.rpt]
   puts "antenna violations after detailed routing $violations"
-  if {$violations && $markers == 0} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  if {$violations && $markers != 0} {
+    puts "antenna round left out: $markers router markers"
+  }
+  set round 0
+  while {$violations && $markers == 0 && $round < 3} {
+    incr round
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
     detailed_placement
     check_placement -verbose
+    global_connect
+    file delete -force $reports/route_drc_antenna.rpt
     detailed_route -output_drc $reports/route_drc_antenna.rpt -drc_report_iter_step 1 \
       -droute_end_iter 8 -verbose 1
+    set markers 0
+    if {[file exists $reports/route_drc_antenna.rpt]} {
+      set file [open $reports/route_drc_antenna.rpt]
+      set markers [regexp -all {violation type} [read $file]]
+      close $file
+    }
     set violations [check_antennas -report_file $reports/route_antenna_repaired.rpt]
-    puts "antenna violations after the round $violations"
-  } elseif {$violations} {
-    puts "antenna round left out: $markers router markers"
+    puts "antenna round $round: $markers router markers, $violations antenna violations"
   }
   write_stage 6_route
 

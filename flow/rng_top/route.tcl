@@ -137,10 +137,13 @@ detailed_placement -max_displacement {1000 400}
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
-# As in the channel, hold into the SRAMs gets 0.2 ns more: sign-off read
-# -0.008 ns at the fast corner into the FIFO SRAM's A_DIN[31] (record
-# Closure on the turned column).
-set_clock_uncertainty -hold 0.20 [get_pins -hierarchical */u_macro/A_CLK]
+# The SRAMs get no extra hold uncertainty. The line that gave them 0.2 ns
+# more named */u_macro/A_CLK, which matches no pin at the top (the SRAM
+# instances are named ...g_512.u_macro), and sign-off passed hold into
+# every SRAM of the releases with registered forwarding and with the ECO
+# stage without it; with the pattern corrected, the ECO's session read
+# -0.115 ns on SRAM inputs that sign-off passes (record ECO on the routed
+# databases).
 hold_record_port 1
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 30
 hold_record_port 0
@@ -193,39 +196,11 @@ report_stage_timing route
 report_clock_sinks route
 report_design_area
 
-# The detailed wires differ from the global ones, so long nets can break the
-# antenna rule again. One round adds diodes and routes the changed nets
-# again, on a clean route only and with its passes bounded. The fill goes
-# in at the finishing stage, as in the channel: with the fill placed before
-# routing, the round had to take it out and put it back, and its detailed
-# routing started again from 14,417 markers at about 10 minutes a pass
-# (record Closure on the turned column). The round's database replaces the
-# one written above only if its route is clean; otherwise the route above
-# stands with its antenna report. Its incremental global route can leave
-# guides that the detailed router refuses as congested (DRT-0352); the
-# route above then stands too. The reports above come from the route
-# before the round: the diodes change no timing path.
-if {$violations && $markers == 0} {
-  set failed [catch {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-    check_placement -verbose
-    global_connect
-    file delete -force $reports/route_drc_antenna.rpt
-    detailed_route -output_drc $reports/route_drc_antenna.rpt -drc_report_iter_step 1 \
-      -droute_end_iter 12 -verbose 1
-  } message]
-  if {$failed} {
-    puts "antenna round stopped: $message"
-    exit
-  }
-  set markers [router_markers $reports/route_drc_antenna.rpt]
-  set remaining [check_antennas -report_file $reports/antenna_route.rpt]
-  puts "antenna round: $markers router markers, $remaining antenna violations"
-  if {$markers == 0 && $remaining < $violations} {
-    write_stage 6_route
-  } else {
-    puts "antenna round not kept: the route before it stands"
-  }
-} elseif {$violations} {
-  puts "antenna round left out: $markers router markers"
-}
+# Antennas that the detailed wires break again are left to the ECO stage
+# (eco.tcl), whose functional round repairs them with up to two more
+# passes and routes only the changed nets. The round that stood here
+# started the detailed router again from about 10,000 markers and ended
+# its 12 passes at 61, so its route was not kept (record Release run with
+# registered forwarding), while the ECO took the same route's 102 nets to
+# none (record ECO on the routed databases). Leaving it out saves about an
+# hour of make signoff.
