@@ -49,7 +49,7 @@ the level's build folder.
    * - routing
      - flow/route.tcl (channel), flow/rng_top/route.tcl (top)
      - 5_grt.odb (channel), 6_route.odb
-     - global routing with repair and antenna diodes, detailed routing, one antenna round on a clean route
+     - global routing with repair and antenna diodes, detailed routing; the channel then runs up to three antenna rounds on a clean route, the top leaves its antennas to the ECO stage
    * - ECO (top)
      - flow/rng_top/eco.tcl
      - 6_eco_func.odb, 6_eco.odb
@@ -377,13 +377,19 @@ repair's incremental global route stopped on edges left over (GRT-0232).
 On a probe of the top's route stage on the placement of record Closure on
 the turned column, the repair found 172 nets and left 8 after three
 iterations and 134 diodes (record Hold repair before routing). After
-detailed routing each level runs one antenna round, only on a route
-without markers, with its passes bounded; the top keeps the round's
-database only if its route is clean. The top places its fill at the
-finishing stage, as the channel does: with the fill placed before routing,
-the round had to take it out and put it back, and its detailed routing
-started again from 14,417 markers. Both levels' antenna misses are listed
-in signoff/pending.
+detailed routing the channel runs up to three antenna rounds of three
+repair iterations each, only on a route without markers and with eight
+passes of the router each: one round of one iteration took the scratch
+channel with the SRAM cluster at the west end from 62 nets to 5 (record
+ECO on the routed databases). The top no longer runs a round in its route
+stage: its round started the detailed router again from about 10,000
+markers and ended its 12 passes at 61, so its database was not kept
+(record Release run with registered forwarding), while the ECO stage's
+functional round took the same route's 102 nets to none. The top places
+its fill at the finishing stage, as the channel does: with the fill placed
+before routing, an antenna round had to take it out and put it back, and
+its detailed routing started again from 14,417 markers. Both levels'
+antenna misses are listed in signoff/pending.
 
 The top repairs its routed database in an ECO stage (flow/rng_top/eco.tcl).
 A repair after detailed routing had been tried twice before (records
@@ -415,13 +421,14 @@ at the west end the same stage, made level-generic, left 173 and 186
 router markers that sixteen passes did not change (record ECO on the
 routed databases). Hold in scan shift is repaired before routing at the
 top (stage hold in shift), and the functional mode's hold at global route,
-with 0.2 ns more into the channel's SRAMs and 0.25 ns more on the 217
+with 0.2 ns more into the channel's SRAMs and 0.35 ns more on the 217
 registers that capture the channel's east inputs: sign-off read those
-paths at least 0.12 ns shorter than the route stage, and with the extra
-0.25 ns the scratch channel's hold went from -0.073 ns on 23 endpoints to
--0.008 ns on 3 (record ECO on the routed databases). The top's route stage sets the
-same 0.2 ns on ``*/u_macro/A_CLK``, which matches no pin at the top (the
-SRAM instances are named ``...g_512.u_macro``); sign-off passes hold into
+paths at least 0.12 ns shorter than the route stage, and with 0.25 ns more
+the scratch channel's hold went from -0.073 ns on 23 endpoints to
+-0.008 ns on 3 (record ECO on the routed databases), so the margin is
+0.35 ns. The top's route stage no longer sets 0.2 ns on
+``*/u_macro/A_CLK``: that pattern matched no pin at the top (the SRAM
+instances are named ``...g_512.u_macro``), and sign-off passed hold into
 every top SRAM without it.
 
 The channel's detailed router stops after 24 passes. With the SRAM cluster

@@ -88,7 +88,6 @@ Closed earlier:
 - The spread report fails at the slow corner, 1.070 ns against 0.7 ns, and passes at the fast corner, 0.508 ns (record 37).
 - The flow's timing reads the channel more optimistically than sign-off: the channel's finishing stage read -0.040 ns of setup where sign-off read -0.677 ns (record 36). Sign-off reads the slow corner with 1.12 and the fast corner with 0.88 times the extracted capacitance; the flow reads one set at both corners (record 37).
 - rng_top gate-level runs from random starts: a tool limit on both netlists (records 20 and 34; 3 of 22 items pass in records 36 and 37; with signoff 1.6d two more failures of the same kind appeared on the final netlist, not traced); the channel's own gate-level runs (22 of 22, record 36) stand in.
-- The top's route stage sets 0.2 ns of extra hold uncertainty on `*/u_macro/A_CLK`, which matches no pin at the top (STA-0363); sign-off passes hold into every top SRAM without it (record 37). It is left as it is until the next release run.
 - The top's DRC deck runs the kit's main rules only, as a release of over 10,000 cells does (signoff/rng_top.toml).
 - The design is larger than estimated: 4 x 25,850 + 15,119 cells after synthesis against about 78,000 (specification, section Planned size).
 - Mutant survivors: 3 in the channel and 9 in the top, each invisible at the ports under the stimulus that the documents allow (record 24).
