@@ -36,7 +36,12 @@ set input $round_input($round)
 set output $round_output($round)
 set spef $build/eco_${round}_input.spef
 
-set_thread_count 8
+# Twelve threads: the top's detailed routing is the longest step of make
+# signoff (three hours at eight threads in the release run with registered
+# forwarding), and only the channel's sign-off, at eight, runs beside it
+# for its first 20 minutes on this 15-core machine. The count is pinned,
+# so a rerun repeats the route.
+set_thread_count 12
 set ::clock_tree_built 1
 load_stage $build/$input.odb $project/constraints/rng_top.$round.sdc
 set block [ord::get_db_block]

@@ -1,7 +1,12 @@
 source [file join [file dirname [info script]] .. setup.tcl]
 source [file join [file dirname [info script]] stages.tcl]
 
-set_thread_count 8
+# Twelve threads: the top's detailed routing is the longest step of make
+# signoff (three hours at eight threads in the release run with registered
+# forwarding), and only the channel's sign-off, at eight, runs beside it
+# for its first 20 minutes on this 15-core machine. The count is pinned,
+# so a rerun repeats the route.
+set_thread_count 12
 set ::clock_tree_built 1
 load_stage $build/5_cts_shift.odb
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
