@@ -130,7 +130,21 @@ if {$::env(STEP) eq "global"} {
   set capture_clocks [east_input_capture_clocks]
   puts "east input capture registers: [llength $capture_clocks]"
   set_clock_uncertainty -hold 0.35 $capture_clocks
+  # An inter-clock uncertainty takes the place of a pin's: the east inputs
+  # that clk_fast captures (pred_carrier into carrier_word_data) kept the
+  # SDC's 0.11 ns from clk_quarter to clk_fast, and sign-off read -0.006 ns
+  # on two of them in the release run of record 38, so that pair gets the
+  # 0.35 ns on top of its 0.11 ns. From clk_fast to clk_half the two trees
+  # part after their port buffers, and after routing the flow's own
+  # extraction read -0.009 and -0.005 ns into u_range_nco/event_seen and
+  # event_seen_take (sign-off -0.003 ns in shift, where test_clk drives
+  # both trees): that pair gets 0.1 ns more than the 0.05 ns of every
+  # clock. Both return to the SDC's values after the repair.
+  set_clock_uncertainty -hold 0.46 -from [get_clocks clk_quarter] -to [get_clocks clk_fast]
+  set_clock_uncertainty -hold 0.15 -from [get_clocks clk_fast] -to [get_clocks clk_half]
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
+  set_clock_uncertainty -hold 0.11 -from [get_clocks clk_quarter] -to [get_clocks clk_fast]
+  unset_clock_uncertainty -hold -from [get_clocks clk_fast] -to [get_clocks clk_half]
   repair_design -slew_margin 30 -cap_margin 20
   global_route -start_incremental
   detailed_placement
