@@ -133,12 +133,12 @@ if {$::env(STEP) eq "global"} {
   # An inter-clock uncertainty takes the place of a pin's: the east inputs
   # that clk_fast captures (pred_carrier into carrier_word_data) kept the
   # SDC's 0.11 ns from clk_quarter to clk_fast, and sign-off read -0.006 ns
-  # on two of them in the release run of record 38, so that pair gets the
-  # 0.35 ns on top of its 0.11 ns. From clk_fast to clk_half the two trees
-  # part after their port buffers, and after routing the flow's own
-  # extraction read -0.009 and -0.005 ns into u_range_nco/event_seen and
-  # event_seen_take (sign-off -0.003 ns in shift, where test_clk drives
-  # both trees): that pair gets 0.1 ns more than the 0.05 ns of every
+  # into carrier_word_data[9] (record Release run with the SRAM cluster at
+  # the west end), so that pair gets the 0.35 ns on top of its 0.11 ns.
+  # From clk_fast to clk_half the two trees part after their port buffers,
+  # and after routing the flow's own extraction read -0.009 and -0.005 ns
+  # into u_range_nco/event_seen and event_seen_take (sign-off -0.003 ns in
+  # both modes): that pair gets 0.1 ns more than the 0.05 ns of every
   # clock. Both return to the SDC's values after the repair.
   set_clock_uncertainty -hold 0.46 -from [get_clocks clk_quarter] -to [get_clocks clk_fast]
   set_clock_uncertainty -hold 0.15 -from [get_clocks clk_fast] -to [get_clocks clk_half]
