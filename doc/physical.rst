@@ -426,7 +426,16 @@ registers that capture the channel's east inputs: sign-off read those
 paths at least 0.12 ns shorter than the route stage, and with 0.25 ns more
 the scratch channel's hold went from -0.073 ns on 23 endpoints to
 -0.008 ns on 3 (record ECO on the routed databases), so the margin is
-0.35 ns. The top's route stage no longer sets 0.2 ns on
+0.35 ns. A pin's hold uncertainty gives way to an inter-clock one: the
+east inputs that clk_fast captures kept the SDC's 0.11 ns from
+clk_quarter to clk_fast, and the release run with the SRAM cluster at the
+west end missed by 0.006 ns into carrier_word_data[9]. During the repair
+that pair of clocks therefore gets 0.46 ns, and clk_fast to clk_half,
+whose trees part after their port buffers, 0.15 ns (a miss of 0.003 ns
+into u_range_nco/event_seen in the same run); both return to the SDC's
+values after the repair. A scratch channel with this stage passes hold at
++0.021 ns in both modes (record Release run with the SRAM cluster at the
+west end). The top's route stage no longer sets 0.2 ns on
 ``*/u_macro/A_CLK``: that pattern matched no pin at the top (the SRAM
 instances are named ``...g_512.u_macro``), and sign-off passed hold into
 every top SRAM without it.

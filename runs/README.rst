@@ -502,3 +502,30 @@ build with the ECO stage at 144da36).
      - 0
      - not run
      - not recorded
+   * - 38-release-west-cluster: release build (make signoff at 3c7c1e4, top stages at 7b8cf1b), rng_channel
+     - rng_channel
+     - routed clean in seven passes, antenna rounds 57 nets to 0; sign-off: every check passes but hold (the five other failures were stale pending rows)
+     - +0.006
+     - not recorded
+     - -0.006 (fast, func), -0.003 (fast, shift)
+     - 0
+     - 0
+     - 490,708 (routed)
+   * - 38-release-west-cluster: probes of the channel's hold misses on the release build's final.odb
+     - rng_channel
+     - the inter-clock hold uncertainty of clk_quarter to clk_fast takes the place of the east-input registers' pin uncertainty; clk_fast to clk_half at -0.009 in the flow's extraction
+     - not recorded
+     - not recorded
+     - -0.031 (fast alone), -0.020 (both corners), flow extraction
+     - not run
+     - not run
+     - not recorded
+   * - 38-release-west-cluster: scratch channel with the route stage of 9410218
+     - rng_channel
+     - routed clean, antenna rounds 68 nets to 0; SIGNOFF PASS (29 passed) with the channel's pending rows removed
+     - +0.031
+     - not recorded
+     - +0.021 (fast, func and shift)
+     - 0
+     - 0
+     - 492,749 (routed)
