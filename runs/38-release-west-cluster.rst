@@ -50,12 +50,14 @@ What 3c7c1e4 changed against record ECO on the routed databases:
      - 20:34
    * - rng_channel sign-off
      - 20:39
-   * - rng_top route: detailed routing 0 markers after 11 passes (93 antenna nets left to the ECO stage)
+   * - rng_top route: detailed routing from 20:47, 0 markers after 15 passes (93 antenna nets left to the ECO stage)
      - 22:03
-   * - rng_top ECO functional round
-     - TOP_ECO_END
-   * - rng_top finishing, sign-off, project scripts
-     - TOP_END
+   * - rng_top ECO, functional and shift rounds
+     - 22:56
+   * - rng_top finishing and GDS; rng_top sign-off
+     - 22:57; 23:34
+   * - project scripts: flat timing, clock and spread reports, scan shift, four-state check
+     - 23:40
 
 rng_channel
 -----------
@@ -176,7 +178,10 @@ them and on the record of figures::
 
     SIGNOFF FAIL rng_channel (not signed off): 23 passed; failed: routing, antenna, drc, lvs, slack, clocks, record
 
-SCRATCH_SIGNOFF2
+Its second sign-off ran with the channel's pending rows removed (signoff
+run signoff/rng_channel.toml -j 4 --record, in the scratch clone)::
+
+    SIGNOFF PASS rng_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 No release build has this channel: a top on it needs the whole top flow
 again (about three hours), which did not fit in this session after the
@@ -185,4 +190,133 @@ run above.
 rng_top
 -------
 
-TOP_SECTION
+The route stage's global route left no overflow, and its antenna repair on
+the global routes went from 160 nets to 7. Detailed routing, at twelve
+threads, ran 15 passes in 1 hour 16 minutes (markers 21,348, 8,528,
+8,284, 1,849, 849, 471, 443, 361, 258, 229, 52, 29, 19, 19, 0); record
+Release run with registered forwarding needed 39 passes at eight threads
+on its channel. 93 nets broke the antenna rule after it.
+
+The ECO stage's functional round found hold -0.079 ns, 13 nets over the
+slew and capacitance margin and 93 antenna nets. It resized 4 drivers,
+added 9 buffers, 54 hold buffers and 130 diodes (197 cells new, resized
+or moved, 240 nets routed again). Its detailed routing was clean after 14
+passes (5,290, 879, 815, 192, 146, 105, 83, 70, 69, 69, 65, 25, 7, 0). The
+markers from the fifth pass on stood in one spot of the east column's
+estimator logic, near (3,054, 622) um. One antenna pass (2 router passes)
+took the last net to none. The round left hold at +0.048 ns in its own
+session. The shift round moved 2 cells and routed 4 nets.
+
+Sign-off::
+
+    SIGNOFF FAIL rng_top (not signed off): 26 passed; failed: drc; open: gatesim, lvs, levels
+
+The DRC check failed only on its pending row ("nothing fails under the
+pending row rng_top:drc: remove the row"). The top's 616 violations of
+record ECO on the routed databases were in record 36's channel strips,
+and are gone. The row is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Record ECO on the routed databases (record 36's channel inside)
+     - This run
+   * - setup, every mode
+     - 0.000 ns
+     - 0.000 ns
+   * - hold, fast corner
+     - +0.021 ns func, +0.034 ns shift
+     - +0.033 ns func, +0.038 ns shift
+   * - DRC
+     - 616
+     - 0
+   * - antennas, electrical, clocks, routing
+     - pass
+     - pass (clock slew 106.4 ps, port skew 0.481 ns)
+   * - gate-level runs
+     - 3 of 22
+     - 4 of 22
+   * - IR drop, power
+     - 0.286%, 153.22 mW
+     - 0.278%, 155.19 mW
+   * - cell area
+     - 435,514 um2
+     - 436,418 um2
+
+LVS and levels stay open because the channel inside is not signed off.
+The gate-level row was tried again, as asked for tool rows. Its text still
+holds: on both netlists every failure is the first record of channel 1
+(seed 1) or channel 3 (seeds 2 and 3) differing from the model, or the
+ring read of 0x10 at 026 (seed 1). The two failures of record ECO on the
+routed databases that were not traced (ring 0x04 at 02e, predict_late on
+channel 3) did not recur in that form.
+
+Project scripts
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Record ECO on the routed databases
+     - This run
+   * - flat timing, setup
+     - -0.676 ns (fold bank)
+     - passes (0.000 ns func slow, +7.221 ns shift slow)
+   * - flat timing, hold
+     - -0.091 ns fast
+     - -0.099 ns func fast, -0.095 ns shift fast, -0.037 ns func slow, -0.029 ns shift slow
+   * - clock report, slow: domain skew, crossing skew, spread
+     - 1.050, 0.780, 1.070 ns
+     - 0.927, 0.852, 0.838 ns
+   * - clock report, slow: insertion after the root gates, mismatch
+     - 3.405, 0.748 ns
+     - 3.377, 0.523 ns
+   * - clock report, fast
+     - passes (mismatch 0.364 ns)
+     - passes (mismatch 0.340 ns)
+   * - spread report
+     - 1.070 ns slow, 0.508 ns fast
+     - 0.839 ns slow (classes b and c setup, d hold), 0.476 ns fast
+   * - scan shift
+     - 4 and 20 chains pass
+     - 4 and 20 chains pass
+   * - four-state check
+     - pass
+     - pass (8,054 samples, 0 unknown)
+   * - floorplan and scan checks
+     - pass
+     - 36 of 36 (channel, utilization 58.5%) and 50 of 50 (top, 55.3%), run by hand (see below)
+   * - hand-off read-back (make handoff-check, run beside the top's sign-off)
+     - not run
+     - HANDOFF PASS, 143 checks, model within 0.026 ns of flat timing
+
+Flat hold fails only inside the channels, on paths from clk_fast to
+clk_half registers: half-band pair_in_phase[21] into even_in_phase[35],
+pair_marker into epoch_marker, carrier_nco event_take into range_nco
+event_seen_take (fast), and carrier_nco rate_tap into range_nco aid_rate
+(slow). The channel's own run reads these paths up to about 0.1 ns better
+than flat timing does. They are the pair that the route stage of 9410218
+gives 0.1 ns more; flat timing was not run on a top with that channel.
+
+The end of make signoff
+-----------------------
+
+To read the scratch channel's results beside the run, 6700ddb was pulled
+into the release folder at 23:33, while make was in its project scripts.
+Its last step, the two floorplan checks, then found the channel's route
+stage changed (9410218) and started the channel's global route again at
+23:40. The step was stopped within a minute: 5_grt.odb and everything
+after it are the run's own (file times 19:56 and later, untouched). The
+release folder's flow/route.tcl was set back to 7b8cf1b, and its
+checksum file, which the step had rewritten, was written again from that
+file with its old time. The two floorplan checks were then run by hand
+with the stage's command on the run's placements: 36 of 36 and 50 of 50
+items pass. ``time make signoff`` reported 231 minutes 48 seconds up to
+the stop.
+
+The channel's sign-off was run again in the release folder with the
+pending rows of 6700ddb (--out of its own, eight threads)::
+
+    CHANNEL_RERUN

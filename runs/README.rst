@@ -6,11 +6,9 @@ Rows up to placement use ideal clocks and placement parasitics; later rows
 say which parasitics and which channel views they rest on. Area is
 standard-cell area unless marked.
 
-runs/signoff.csv is written by ``signoff run CONFIG --record``: the
-channel's rows by record 36-release-registered-forwarding (222dd00, pending
-rows of 583ca21; record 37's make signoff wrote the same figures from the
-same databases), the top's by record 37-eco-and-west-cluster (the release
-build with the ECO stage at 144da36).
+runs/signoff.csv is written by ``signoff run CONFIG --record``: both
+levels' rows by record 38-release-west-cluster (the clean-checkout make
+signoff of 3c7c1e4, the top's route and ECO stages at 7b8cf1b).
 
 .. list-table::
    :header-rows: 1

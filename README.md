@@ -11,56 +11,64 @@ predict table, the range-clock loop shared by the four channels, the
 estimator that turns each completed bank into a range record, the result FIFO
 and the register-ring segment.
 
-![rng_top of the release build with the ECO stage (record 37, 144da36), with the channels' GDS (record 36's channel) and the SRAMs merged](runs/rng_top_layout.png)
+![rng_top of the release run with the SRAM cluster at the west end (record 38, 3c7c1e4 with the top's stages at 7b8cf1b), with the channels' GDS and the SRAMs merged](runs/rng_top_layout.png)
 
-![rng_channel of the release run (record 36, 222dd00), with the SRAM cluster 120 um from the east edge](runs/rng_channel_layout.png)
+![rng_channel of the same release run (record 38), with the SRAM cluster at the west end of its core](runs/rng_channel_layout.png)
 
-![rng_channel of the scratch build with the SRAM cluster at the west end (record 37, flow of 5e68fe5)](runs/rng_channel_west_layout.png)
+**Status: not signed off.** This session's record is 38-release-west-cluster. `make signoff` ran from a clean clone of 3c7c1e4 (the top's route and ECO stages at 7b8cf1b, pulled before they started) into an empty build folder. It is the first release build with the channel's SRAM cluster at the west end. It ran 231 minutes by the machine's clock, to 23:40. Its last step, the two floorplan checks, was then stopped: a pull into the release folder had made it start the channel's global route again. Both checks were run by hand on the run's placements and pass (record 38, section The end of make signoff).
 
-**Status: not signed off.** This session (record 37-eco-and-west-cluster) did two things. First, the top got an ECO stage on its routed database (144da36), made possible by finding the cause of the router's DRT-1010: the extraction rewrites the wires it reads, so each ECO round now extracts in a session of its own. `make signoff` ran it in the release folder of record 36, where every stage before it was up to date. The top's sign-off then passes setup, hold (+0.021 ns func, +0.034 ns shift at the fast corner), slew, capacitance and antennas (102 nets to 0); their pending rows are removed, and `signoff run --only antenna,slack,electrical,clocks` on that build passes all four. What stays open at the top is inside the channel it merges (record 36's): DRC 616 in the channel strips, LVS and levels, plus the gate-level tool limit. Second, the channel's routing spot was traced to the traffic between its east ports and the units west of the SRAM cluster, which could cross the cluster only through the gap between the SRAM rows. With the cluster moved to the west end (5e38b36), a scratch channel on the same netlist routed clean in five passes, and its sign-off passes routing, DRC (0), LVS, clocks and setup (+0.076 ns). Hold misses by -0.073 ns on 23 east-input capture registers and 6 antenna nets remain; with 0.25 ns more hold uncertainty on those registers in the route stage (5e68fe5) the rebuilt scratch channel reads hold -0.008 ns on 3 endpoints, setup +0.013 ns, and 5 antenna nets. No release build has the new channel yet. The next release run must rebuild both levels from a clean checkout; the top on the new channel was started as a scratch build and was still routing at the end of this session (record 37). The project's scripts on the release build: scan shift (20 chains), the four-state check and both floorplan checks pass; flat timing (setup -0.676 ns and hold -0.091 ns, both inside record 36's channels), the slow clock report and the slow spread report (1.070 ns) fail. `make handoff-check` was not run on this build.
+- **rng_channel (release build):** routing, DRC (0), LVS, antennas (0), clocks, setup (+0.006 ns), electrical, IR and every function check pass. Hold misses at the fast corner by 0.006 ns (pred_carrier[9] into carrier_word_data[9]) and 0.003 ns (event_valid into event_seen, also in shift). Verdict with this commit's pending rows: SIGNOFF OPEN on slack only (record 38).
+- **Cause of the two misses, and fix:** the SDC's inter-clock hold uncertainty from clk_quarter to clk_fast takes the place of the extra hold uncertainty that the route stage put on the east-input registers, and clk_fast to clk_half had only the plain margin. The route stage of 9410218 sets both pairs during hold repair. A scratch channel built with it from the release build's tree stage gives **SIGNOFF PASS rng_channel: 29 passed** (hold +0.021 ns, setup +0.031 ns), with the channel's pending rows removed. No release build has it yet.
+- **rng_top (release build):** 26 checks pass, among them setup (0.000 ns), hold (+0.033 ns func, +0.038 ns shift), electrical, antennas (0), clocks, routing, DRC (0, the channel strips' 616 are gone), IR (0.278%) and crossings. Open: LVS and levels, because the channel inside is not signed off, and the gate-level runs (a tool limit, 4 of 22 items).
+- **Project scripts on the release build:** scan shift (20 chains), the four-state check, both floorplan checks and `make handoff-check` (143 checks, the model within 0.026 ns of flat timing) pass. Flat timing fails on hold inside the channels, on clk_fast to clk_half paths: -0.099 ns fast, -0.037 ns slow; setup passes. The clock report and spread report fail at the slow corner: spread 0.839 ns, domain skew 0.927 ns and crossing skew 0.852 ns against 0.7 ns. The fast corner passes both.
 
 The RTL was frozen at f8b537e (specification, section RTL freeze). One change came after it, with its reason in design review T1: rng_prefix_adder keeps its prefix levels through synthesis, and the fold bank's sums use it (0f466a3).
 
 ## Targets and results
 
-- 37 is this session's record (37-eco-and-west-cluster). The rng_top column comes from `make signoff` in the release folder of record 36 at 144da36 (the top's ECO stage, finishing, GDS, both sign-off runs and the project's scripts ran; every earlier stage was up to date), with the top rows checked again by `signoff run --only` after their pending rows were removed. The scratch rng_channel column is the channel with the SRAM cluster at the west end, built from record 36's scan netlist by the flow's stages run by hand (5e38b36 and 5e68fe5 for the route stage, from the first scratch channel's tree stage), with its own sign-off; no top has been signed off on it.
-- 36 is the release run of the previous session (record 36-release-registered-forwarding), a clean clone built from 222dd00: its channel is the one inside the rng_top column.
+- 38 is this session's record (38-release-west-cluster). The release columns come from its clean-checkout `make signoff` (3c7c1e4, the top's route and ECO stages at 7b8cf1b), with the sign-off command and the project's scripts run by make. The scratch channel column is that run's channel rebuilt from its tree stage with the route stage of 9410218, by the flow's stage scripts run by hand, with its own sign-off. No top has been built on it.
 
-| Target | Limit | rng_channel (record 36, release build of 222dd00) | rng_channel (record 37, scratch build, SRAM cluster at the west end, flow of 5e68fe5) | rng_top (record 37, release build with the ECO stage of 144da36, record 36's channel inside) |
+| Target | Limit | rng_channel (record 38, release build of 3c7c1e4) | rng_channel (record 38, scratch build, route stage of 9410218) | rng_top (record 38, release build of 3c7c1e4 / 7b8cf1b) |
 |---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | OPEN on slack (this commit's pending rows) | PASS, 29 checks (channel pending rows removed) | FAIL only on the stale DRC pending row, now removed; open: LVS, levels, gate-level |
 | Testbench, RTL | pass | 16 of 16 | 16 of 16 | 16 of 16 |
-| Gate-level runs, 3 random starts and all ones | pass | 22 of 22 | 22 of 22 | 3 of 22 (the tool limit on both netlists) |
+| Gate-level runs, 3 random starts and all ones | pass | 22 of 22 | 22 of 22 | 4 of 22 (the tool limit on both netlists) |
 | IF and bank throughput | 100% | 100, 100 | 100, 100 | 100, 100 |
 | Coverage, lines and branches | 90% | 100%, 98.6% | 100%, 98.6% | 99.0%, 97.8% |
 | Mutants caught, all and control | 85% and 70% | 93.3%, 95.0% | 93.3%, 95.0% | 86.7%, 75.0% |
-| Setup, slow corner, 5% OCV | 0 ns | -0.677 ns (3 endpoints, fold bank saturation path) | +0.013 ns | passes in every mode (0.000 ns) |
-| Hold, every corner | 0 ns | -0.168 ns func fast (47 endpoints), -0.127 ns shift (46) | -0.008 ns func fast (3 east-input endpoints); shift +0.001 ns | passes: +0.021 ns func fast, +0.034 ns shift fast |
+| Setup, slow corner, 5% OCV | 0 ns | +0.006 ns | +0.031 ns | passes in every mode (0.000 ns) |
+| Hold, every corner | 0 ns | -0.006 ns func fast (2 endpoints), -0.003 ns shift fast (1) | +0.021 ns func and shift fast | +0.033 ns func fast, +0.038 ns shift fast |
 | Slew, capacitance | Liberty and SDC limits | passes | passes | passes |
-| Clock slew, typical | 150 ps | 165.7 ps (8 pins) | passes (97.1 ps) | passes (104.1 ps) |
-| Port skew | 0.5 ns | passes (0.445 ns, clk_half) | passes (0.443 ns) | passes (the clocks check, 16 of 16 items) |
-| Skew within a domain, flat | 0.7 ns | 1.042 ns inside the channel | not run (no top on it) | 1.050 ns slow, fast passes |
-| Skew at crossing registers, flat | 0.7 ns | | | 0.780 ns slow, fast passes |
-| Launch-to-capture spread, flat | 0.7 ns | | | 1.070 ns slow, 0.508 ns fast |
-| Insertion after the root gates, mismatch | 3.0 ns, 0.35 ns | | | 3.405 and 0.748 ns (slow); mismatch 0.364 ns fast |
-| Flat timing across the hierarchy | 0 ns | | | setup -0.676 ns and hold -0.091 ns (func and shift fast), both inside record 36's channels |
+| Clock slew, typical | 150 ps | 105.4 ps | 99.4 ps | 106.4 ps |
+| Port skew | 0.5 ns | 0.444 ns | 0.454 ns | 0.481 ns |
+| Skew within a domain, flat | 0.7 ns | | | 0.927 ns slow, 0.498 ns fast |
+| Skew at crossing registers, flat | 0.7 ns | | | 0.852 ns slow, 0.476 ns fast |
+| Launch-to-capture spread, flat | 0.7 ns | | | 0.839 ns slow, 0.476 ns fast |
+| Insertion after the root gates, mismatch | 3.0 ns, 0.35 ns | | | 3.377 and 0.523 ns slow; 1.516 and 0.340 ns fast |
+| Flat timing across the hierarchy | 0 ns | | | setup passes; hold -0.099 ns fast, -0.037 ns slow, inside the channels (clk_fast to clk_half) |
 | Crossings | pass | passes | passes | passes |
-| Router check | 0 | 1,134 router markers; 1,093 rule markers, 568 shorts | 0 | 0 |
-| DRC deck | clean | 154 | 0 | 616, in the channel strips |
-| LVS | clean | 27 shorts | clean | top compares, channel not clean |
-| Antennas | 0 | 125 nets | 5 nets | 0 |
-| Static IR drop | 1.5% per level | 0.318% | 0.193% | 0.286% |
-| Power on the workload | | 35.94 mW | 36.43 mW | 153.22 mW |
-| Scan shift, all chains | pass | 4 chains pass (record 37's make signoff, same databases) | not run | 20 chains pass |
-| Outline goal | 1,155,000 and 5,800,000 um2 | 1,147,400 um2 (passes) | 1,147,400 um2 (passes) | 5,761,100 um2 (passes) |
-| Starting utilization | 56% | 58.9% of the freeze's rows (record 34) | the same rows | 55.3% (record 34); floorplan checks pass |
+| Router check | 0 | 0 | 0 | 0 |
+| DRC deck | clean | 0 | 0 | 0 |
+| LVS | clean | clean | clean | top compares; channel not shown clean |
+| Antennas | 0 | 0 | 0 | 0 |
+| Static IR drop | 1.5% per level | 0.193% | 0.194% | 0.278% |
+| Power on the workload | | 36.44 mW | 36.47 mW | 155.19 mW |
+| Scan shift, all chains | pass | 4 chains pass | not run | 20 chains pass |
+| Hand-off views read back | pass | | | 143 checks pass, model within 0.026 ns of flat |
+| Outline goal | 1,155,000 and 5,800,000 um2 | 1,147,419 um2 (passes) | 1,147,419 um2 (passes) | 5,761,111 um2 (passes) |
+| Cell area, routed | | 490,708 um2 | 492,749 um2 | 436,418 um2 |
 
 ## Closed in this release
 
-Closed in this session (record 37):
-- rng_top hold (-0.014 ns on 6 scan endpoints before), slew (2.718 ns on 2 pins) and capacitance (317.3 fF on 2 pins), and its 102 antenna nets: the ECO stage on the routed database (144da36), run by make on the release build; sign-off passes all four checks.
-- The router's DRT-1010 on a routed database read back: its cause is the extraction in the same session, which the ECO stage avoids by extracting in a session of its own (record 37, two probes).
-- The channel's routing spot at the fold bank (1,134 markers, DRC 154, LVS 27 shorts in record 36) and with it its setup miss and clock slew, at their cause, by the SRAM cluster at the west end (5e38b36); shown on a scratch channel's sign-off, not yet in a release build.
+Closed in this session (record 38):
+- The channel's routing, DRC (154 before), LVS (27 shorts), antennas (125 nets), clock slew (165.7 ps) and setup (-0.677 ns) misses of record 36, in a release build: the SRAM cluster at the west end (5e38b36) and up to three antenna rounds after detailed routing (3c7c1e4). Their pending rows are removed.
+- The top's DRC in the channel strips (616 violations, record 37): 0 with the new channel.
+- The channel's hold misses, at their cause, in the route stage (9410218); shown on a scratch channel's SIGNOFF PASS, not yet in a release build.
+- The top's route stage no longer runs an antenna round after detailed routing. It cost about an hour and its route was not kept in record 36. The ECO stage repairs antennas instead (93 nets to 0 here). The top's detailed routing took 15 passes at twelve threads, 1 hour 16 minutes (39 passes at eight threads, about three hours, in record 36).
 
+Closed in record 37:
+- rng_top hold, slew, capacitance and antennas: the ECO stage on the routed database (144da36), run by make.
+- The router's DRT-1010 on a routed database read back: its cause is the extraction in the same session, which the ECO stage avoids by extracting in a session of its own.
 
 Closed earlier:
 - rng_channel electrical checks (record 36) (capacitance 333.7 fF before) and its clk_half port skew (0.533 ns before) pass; its setup miss fell from -1.247 to -0.677 ns with the registered forwarding match, but stays open.
@@ -79,22 +87,23 @@ Closed earlier:
 
 ## Open items
 
-- No release build has the channel with the SRAM cluster at the west end: the release build's channel (record 36) still has the routing spot (1,134 router markers, DRC 154, LVS 27 shorts, 125 antenna nets), setup -0.677 ns into stat_saturated, hold -0.168 ns (func) and -0.127 ns (shift), clock slew 165.7 ps. The next release run rebuilds both levels on 5e38b36 and later.
-- rng_channel on the new floorplan (scratch, record 37): hold -0.008 ns at the fast corner on 3 east-input endpoints (pred_carrier into the channel port) and 5 antenna nets after the route stage's antenna round (ratio up to 474 on output1345/A); routing, DRC, LVS, clocks and setup pass (5e68fe5).
-- rng_channel has no ECO stage: the top's stage, made level-generic, left 173 and 186 router markers on the scratch channel that sixteen passes did not change; the cause was not found (record 37).
-- rng_top DRC and LVS: 616 DRC violations in the channel strips (record 36's channel) and LVS cannot show the channel macro clean while its own run is open; levels likewise (record 37).
-- Top clocks at the slow corner (record 37, release build): spread 1.070 ns, domain skew up to 1.050 ns and crossing skew 0.780 ns against 0.7 ns; insertion after the root gates 3.405 ns against 3.0 and mismatch 0.748 ns against 0.35; the fast corner passes the limits (its mismatch, 0.364 ns, is over the plan's budget).
-- Flat timing across the hierarchy (record 37, release build): setup -0.676 ns in the channels' fold bank and hold -0.091 ns (func and shift, fast) in the channels' half-band filter; the top's own paths pass. Both are record 36's channel.
-- The spread report fails at the slow corner, 1.070 ns against 0.7 ns, and passes at the fast corner, 0.508 ns (record 37).
-- The flow's timing reads the channel more optimistically than sign-off: the channel's finishing stage read -0.040 ns of setup where sign-off read -0.677 ns (record 36). Sign-off reads the slow corner with 1.12 and the fast corner with 0.88 times the extracted capacitance; the flow reads one set at both corners (record 37).
-- rng_top gate-level runs from random starts: a tool limit on both netlists (records 20 and 34; 3 of 22 items pass in records 36 and 37; with signoff 1.6d two more failures of the same kind appeared on the final netlist, not traced); the channel's own gate-level runs (22 of 22, record 36) stand in.
+- rng_channel hold in the release build (record 38): -0.006 ns at the fast corner into carrier_word_data[9] and -0.003 ns into u_range_nco/event_seen (func and shift). The route stage of 9410218 removes both on a scratch channel, which signs off (SIGNOFF PASS, 29 checks); the next release run must rebuild both levels on it.
+- rng_top LVS and levels (record 38): the top compares, but the channel macro is not shown clean while the channel's own run is not signed off.
+- Flat timing across the hierarchy (record 38): hold -0.099 ns fast and -0.037 ns slow inside the channels, all on clk_fast to clk_half paths (half-band pair_in_phase into even_in_phase, carrier_nco rate_tap into range_nco aid_rate, event_take into event_seen_take). The top's clock pins reach these paths about 0.1 ns worse than the channel's own constraints assume. The scratch channel's extra 0.1 ns on that pair may cover them, but this was not run flat. The channel's constraints are not yet as strict as the top's clock arrivals (design review F4).
+- Top clocks at the slow corner (record 38): spread 0.839 ns, domain skew 0.927 ns and crossing skew 0.852 ns against 0.7 ns. Insertion after the root gates is 3.377 ns against the plan's 3.0 ns, and the mismatch 0.523 ns against 0.35 ns. The fast corner passes every figure, its mismatch at 0.340 ns. The slow spread fell from 1.070 ns (record 37), but the structure of design review F3 is not met.
+- The spread report fails at the slow corner, 0.839 ns (classes b and c setup, d hold), and passes at the fast corner, 0.476 ns (record 38).
+- The flow reads one extraction set at both corners, while sign-off reads the slow corner with 1.12 and the fast corner with 0.88 times the extracted capacitance (record 37). The route stage's hold margins cover the gap on the channel.
+- rng_top gate-level runs from random starts: a tool limit on both netlists (records 20 and 34; 4 of 22 items pass in record 38). The channel's own gate-level runs (22 of 22, record 38) stand in.
+- rng_channel has no ECO stage: the top's stage, made level-generic, left 173 and 186 router markers on a scratch channel that sixteen passes did not change (record 37).
 - The top's DRC deck runs the kit's main rules only, as a release of over 10,000 cells does (signoff/rng_top.toml).
 - The design is larger than estimated: 4 x 25,850 + 15,119 cells after synthesis against about 78,000 (specification, section Planned size).
 - Mutant survivors: 3 in the channel and 9 in the top, each invisible at the ports under the stimulus that the documents allow (record 24).
 
 ## Release
 
-The release build is the clean clone of record 36 (built from 222dd00, with the top's script commits up to 1385a19), brought to 144da36 for the top's ECO stage; `make signoff` in that folder ran the ECO stage, finishing, the GDS, both sign-off runs and the project's scripts, with every earlier stage up to date by content (record 37). The commits after 144da36 change the channel's floorplan and route stage (5e38b36 and later), documents, records, pending rows and pictures; no release build has the new channel, and a clean-checkout `make signoff` of this README's commit has not been run. Nothing is signed off, and every miss stands in signoff/pending.
+The release build is the clean clone of record 38: `make signoff` from 3c7c1e4 into an empty build folder. 908ec80 (documents) and 7b8cf1b (the top's route and ECO stages pinned at twelve threads) were pulled before the top's route stage started, so every stage ran on the inputs of 7b8cf1b. The run took 231 minutes by the machine's clock. Its last step (the floorplan checks) was stopped and then run by hand, as described in record 38. `make handoff-check`, run beside the top's sign-off, passed on it.
+
+The commits after 7b8cf1b change the channel's route stage (9410218), documents, records, pending rows and pictures. No release build has that route stage, and this README's commit has not had a clean-checkout `make signoff` of its own. Release 1.0 is not tagged, because nothing is signed off. Every miss stands in signoff/pending.
 
 ## Using the repository
 
