@@ -138,19 +138,19 @@ the flow step that covers the finding, and says where it has not run yet.
      - Detailed routing of the channel stopped after seven passes at 586 markers, 533 of them in one spot in front of the Q column, and standard-cell area grew 23.6% from scan to routing. A 60% slew margin placed 976 wire buffers, most over the SRAMs, which legalization pushed into the gap between the SRAM rows.
      - high
      - A 30% slew margin, the gap held to 55% during global placement, and a clock tree with fewer stages and buf_4 leaves. Global-route overflow went from 157 to 14 gcell edges on the new outline.
-     - record Channel on the new outline; not closed: the clean-checkout run moved the spot to the fold bank's I/Q join (1,308 router markers), a corridor of rows between the I and Q columns made global routing worse (record Top floorplan on the new outline), and the release run kept 1,285 markers there (record Release sign-off)
+     - record Channel on the new outline; not closed: the clean-checkout run moved the spot to the fold bank's I/Q join (1,308 router markers), a corridor of rows between the I and Q columns made global routing worse (record Top floorplan on the new outline), and the release run kept 1,285 markers there (record Release sign-off). Closed by the SRAM cluster at the west end: the channel of record Release run with the SRAM cluster at the west end routes clean in seven passes with DRC 0 and LVS clean
    * - F3
      - At the slow corner the top's clocks missed their budgets (skew within a domain 1.073 ns, launch-to-capture spread 1.124 ns against 0.7 ns). The clk_half tree of each channel, up to 21 buf_16 stages across the strip, set the arrival to which every other tree was padded with buf_2 chains, and buf_2 scales 2.9 times from the fast to the slow corner where buf_16 scales 2.2 times.
      - high
      - Clocks on upper metal at both levels with the trees built for that wire: in the channel a buffer every 600 um and one at every branch of 100 um or more (fanout within 8); at the top buf_16 roots and column trunk stages every 1,000 um, separate taps for plain registers and clock gates, every gate a padded branch, and balancing on global routes to the middle of the channel view's insertion (Physical design, section Clock structure).
-     - record Clock structure at the slow corner (tree stage); not measured routed: the release build stopped in detailed routing (record Release sign-off); with the previous trees the turned-column top reads 1.251 ns slow spread (record Top sign-off on the turned column)
+     - record Clock structure at the slow corner (tree stage); not measured routed: the release build stopped in detailed routing (record Release sign-off); with the previous trees the turned-column top reads 1.251 ns slow spread (record Top sign-off on the turned column). Routed in record Release run with the SRAM cluster at the west end: spread 0.839 ns slow and 0.476 ns fast, insertion after the root gates 3.377 ns and mismatch 0.523 ns slow; not closed
    * - F4
      - The channel's own run read -0.357 ns of setup on the fold bank's saturation path where flat timing across the top read -0.626 ns inside the channels.
      - medium
      - Flat timing now reads the flow's platform Liberty, which gives -0.355 ns against sign-off's -0.357 ns, and the channel's constraints carry the top's trunk skews and register spread (record Channel constraints against flat timing).
-     - record Channel constraints against flat timing; flat timing on the new outline not run
+     - record Channel constraints against flat timing. In record Release run with the SRAM cluster at the west end flat setup passes, and flat hold reads -0.099 ns inside the channels on clk_fast to clk_half paths, about 0.1 ns worse than the channel's own run; not closed
    * - F5
      - Both levels kept over a hundred antenna nets (channel 144, ratio up to 561; top 132, up to 890), because antenna repair on the global routes stopped on the overflow left over (GRT-0232) and the round after detailed routing was taken out.
      - medium
      - With the overflow removed, diodes go in on the global routes with a 20% margin on the ratio, and one round after detailed routing takes what is left.
-     - channel sign-off of the clean-checkout run: 107 nets, since global routing kept overflow and detailed routing kept markers, so neither repair ran
+     - channel sign-off of the clean-checkout run: 107 nets, since global routing kept overflow and detailed routing kept markers, so neither repair ran. Closed in record Release run with the SRAM cluster at the west end: the channel's three rounds after detailed routing leave 0 nets, and the top's ECO stage 0

@@ -319,4 +319,6 @@ the stop.
 The channel's sign-off was run again in the release folder with the
 pending rows of 6700ddb (--out of its own, eight threads)::
 
-    CHANNEL_RERUN
+    SIGNOFF OPEN rng_channel (not signed off): 29 passed; open: slack; not applicable: frozen, rebuilt, levels, faults
+
+The only open check is hold, with the two misses above.

@@ -17,7 +17,7 @@ and the register-ring segment.
 
 **Status: not signed off.** This session's record is 38-release-west-cluster. `make signoff` ran from a clean clone of 3c7c1e4 (the top's route and ECO stages at 7b8cf1b, pulled before they started) into an empty build folder. It is the first release build with the channel's SRAM cluster at the west end. It ran 231 minutes by the machine's clock, to 23:40. Its last step, the two floorplan checks, was then stopped: a pull into the release folder had made it start the channel's global route again. Both checks were run by hand on the run's placements and pass (record 38, section The end of make signoff).
 
-- **rng_channel (release build):** routing, DRC (0), LVS, antennas (0), clocks, setup (+0.006 ns), electrical, IR and every function check pass. Hold misses at the fast corner by 0.006 ns (pred_carrier[9] into carrier_word_data[9]) and 0.003 ns (event_valid into event_seen, also in shift). Verdict with this commit's pending rows: SIGNOFF OPEN on slack only (record 38).
+- **rng_channel (release build):** routing, DRC (0), LVS, antennas (0), clocks, setup (+0.006 ns), electrical, IR and every function check pass. Hold misses at the fast corner by 0.006 ns (pred_carrier[9] into carrier_word_data[9]) and 0.003 ns (event_valid into event_seen, also in shift). With this commit's pending rows the same databases give SIGNOFF OPEN rng_channel: 29 passed; open: slack (record 38).
 - **Cause of the two misses, and fix:** the SDC's inter-clock hold uncertainty from clk_quarter to clk_fast takes the place of the extra hold uncertainty that the route stage put on the east-input registers, and clk_fast to clk_half had only the plain margin. The route stage of 9410218 sets both pairs during hold repair. A scratch channel built with it from the release build's tree stage gives **SIGNOFF PASS rng_channel: 29 passed** (hold +0.021 ns, setup +0.031 ns), with the channel's pending rows removed. No release build has it yet.
 - **rng_top (release build):** 26 checks pass, among them setup (0.000 ns), hold (+0.033 ns func, +0.038 ns shift), electrical, antennas (0), clocks, routing, DRC (0, the channel strips' 616 are gone), IR (0.278%) and crossings. Open: LVS and levels, because the channel inside is not signed off, and the gate-level runs (a tool limit, 4 of 22 items).
 - **Project scripts on the release build:** scan shift (20 chains), the four-state check, both floorplan checks and `make handoff-check` (143 checks, the model within 0.026 ns of flat timing) pass. Flat timing fails on hold inside the channels, on clk_fast to clk_half paths: -0.099 ns fast, -0.037 ns slow; setup passes. The clock report and spread report fail at the slow corner: spread 0.839 ns, domain skew 0.927 ns and crossing skew 0.852 ns against 0.7 ns. The fast corner passes both.
