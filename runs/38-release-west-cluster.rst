@@ -298,7 +298,30 @@ pair_marker into epoch_marker, carrier_nco event_take into range_nco
 event_seen_take (fast), and carrier_nco rate_tap into range_nco aid_rate
 (slow). The channel's own run reads these paths up to about 0.1 ns better
 than flat timing does. They are the pair that the route stage of 9410218
-gives 0.1 ns more; flat timing was not run on a top with that channel.
+gives 0.1 ns more. A probe ran flat timing (scripts/flat_timing.tcl, func
+mode, four threads) on this run's top netlist and parasitics with the
+scratch channel's netlist and parasitics in place of the release
+channel's. It is not a build: the top was balanced to the release
+channel's views. It read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Release channel (make signoff)
+     - Scratch channel (probe)
+   * - slow: setup, hold
+     - 0.000, -0.037 ns
+     - 0.000, +0.129 ns (FLAT PASS)
+   * - fast: hold
+     - -0.099 ns
+     - -0.044 ns, half-band pair_quadrature[25] into even_quadrature[39] and the like, in all four channels
+
+The extra 0.1 ns from clk_fast to clk_half closes the slow corner and
+halves the fast miss. The rest, about 0.05 ns at the fast corner, is the
+difference between the top's clock arrivals at the channel's clk_fast and
+clk_half pins and the channel's own constraints, which time the two pins
+as arriving together (design review F4).
 
 The end of make signoff
 -----------------------

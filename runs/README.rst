@@ -527,3 +527,21 @@ signoff of 3c7c1e4, the top's route and ECO stages at 7b8cf1b).
      - 0
      - 0
      - 492,749 (routed)
+   * - 38-release-west-cluster: flat-timing probe, release top with the scratch channel's netlist and parasitics (not a build)
+     - both
+     - func mode: slow FLAT PASS; fast hold -0.044 inside the channels' half-band (clk_fast to clk_half)
+     - 0.000
+     - not recorded
+     - -0.044 (fast), +0.129 (slow)
+     - not run
+     - not run
+     - not recorded
+   * - 38-release-west-cluster: release build (make signoff at 3c7c1e4, top stages at 7b8cf1b), rng_top and the project's scripts
+     - rng_top
+     - route 15 passes at twelve threads; ECO routed clean (14 passes, antennas 93 to 0); sign-off 26 pass, DRC 0; open LVS, levels (channel), gate-level (tool); flat hold -0.099 (fast), spread 0.839 slow; handoff-check passes
+     - 0.000
+     - not recorded
+     - +0.033 (fast)
+     - 0
+     - 0
+     - 436,418 (routed)

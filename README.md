@@ -89,7 +89,7 @@ Closed earlier:
 
 - rng_channel hold in the release build (record 38): -0.006 ns at the fast corner into carrier_word_data[9] and -0.003 ns into u_range_nco/event_seen (func and shift). The route stage of 9410218 removes both on a scratch channel, which signs off (SIGNOFF PASS, 29 checks); the next release run must rebuild both levels on it.
 - rng_top LVS and levels (record 38): the top compares, but the channel macro is not shown clean while the channel's own run is not signed off.
-- Flat timing across the hierarchy (record 38): hold -0.099 ns fast and -0.037 ns slow inside the channels, all on clk_fast to clk_half paths (half-band pair_in_phase into even_in_phase, carrier_nco rate_tap into range_nco aid_rate, event_take into event_seen_take). The top's clock pins reach these paths about 0.1 ns worse than the channel's own constraints assume. The scratch channel's extra 0.1 ns on that pair may cover them, but this was not run flat. The channel's constraints are not yet as strict as the top's clock arrivals (design review F4).
+- Flat timing across the hierarchy (record 38): hold -0.099 ns fast and -0.037 ns slow inside the channels, all on clk_fast to clk_half paths (half-band pair_in_phase into even_in_phase, carrier_nco rate_tap into range_nco aid_rate, event_take into event_seen_take). The top's clock pins reach these paths about 0.1 ns worse than the channel's own constraints assume. A flat-timing probe with the scratch channel's netlist and parasitics inside this run's top (not a build) passes the slow corner (+0.129 ns) and reads -0.044 ns at the fast corner (half-band pair_quadrature into even_quadrature). The channel's constraints do not yet carry the top's skew between its clk_fast and clk_half pins (design review F4).
 - Top clocks at the slow corner (record 38): spread 0.839 ns, domain skew 0.927 ns and crossing skew 0.852 ns against 0.7 ns. Insertion after the root gates is 3.377 ns against the plan's 3.0 ns, and the mismatch 0.523 ns against 0.35 ns. The fast corner passes every figure, its mismatch at 0.340 ns. The slow spread fell from 1.070 ns (record 37), but the structure of design review F3 is not met.
 - The spread report fails at the slow corner, 0.839 ns (classes b and c setup, d hold), and passes at the fast corner, 0.476 ns (record 38).
 - The flow reads one extraction set at both corners, while sign-off reads the slow corner with 1.12 and the fast corner with 0.88 times the extracted capacitance (record 37). The route stage's hold margins cover the gap on the channel.
