@@ -545,3 +545,30 @@ signoff of 3c7c1e4, the top's route and ECO stages at 7b8cf1b).
      - 0
      - 0
      - 436,418 (routed)
+   * - 38-release-west-cluster: rng_channel sign-off again on the release databases with the pending rows of 6700ddb
+     - rng_channel
+     - SIGNOFF OPEN, 29 passed; open: slack (hold -0.006 fast func, -0.003 fast shift)
+     - +0.006
+     - not recorded
+     - -0.006 (fast)
+     - 0
+     - 0
+     - 490,708 (routed)
+   * - 38-release-west-cluster: make handoff-check on the release build (beside the top's sign-off)
+     - both
+     - HANDOFF PASS, 143 checks; rng_top's timing model within 0.026 ns of flat timing
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+   * - 38-release-west-cluster: floorplan and scan checks on the release placements, by hand after the stopped last step of make signoff
+     - both
+     - 36 of 36 (channel, 58.5%) and 50 of 50 (top, 55.3%) pass
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
