@@ -63,7 +63,6 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 Closed in this session (record 38):
 - The channel's routing, DRC (154 before), LVS (27 shorts), antennas (125 nets), clock slew (165.7 ps) and setup (-0.677 ns) misses of record 36, in a release build: the SRAM cluster at the west end (5e38b36) and up to three antenna rounds after detailed routing (3c7c1e4). Their pending rows are removed.
 - The top's DRC in the channel strips (616 violations, record 37): 0 with the new channel.
-- The channel's hold misses, at their cause, in the route stage (9410218); shown on a scratch channel's SIGNOFF PASS, not yet in a release build.
 - The top's route stage no longer runs an antenna round after detailed routing. It cost about an hour and its route was not kept in record 36. The ECO stage repairs antennas instead (93 nets to 0 here). The top's detailed routing took 15 passes at twelve threads, 1 hour 16 minutes (39 passes at eight threads, about three hours, in record 36).
 
 Closed in record 37:
