@@ -15,6 +15,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk_fast clk_half clk_quarter}]
 set_clock_uncertainty -setup 0.653 -from [get_clocks clk_fast] -to [get_clocks clk_half]
 set_clock_uncertainty -setup 0.307 -from [get_clocks clk_quarter] -to [get_clocks clk_fast]
 set_clock_uncertainty -setup 0.673 -from [get_clocks clk_quarter] -to [get_clocks clk_half]
+set_clock_uncertainty -hold 0.25 -from [get_clocks clk_fast] -to [get_clocks clk_half]
 set_clock_uncertainty -hold 0.11 -from [get_clocks clk_quarter] -to [get_clocks clk_fast]
 set_clock_uncertainty -hold 0.15 -from [get_clocks clk_half] -to [get_clocks clk_quarter]
 

@@ -15,8 +15,14 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk_fast clk_half clk_quarter}]
 # no common clock path removes. Each pair adds the widest such skew that flat
 # timing found at the channel pins: setup at the slow corner, hold at the
 # fast corner, which is the corner that binds hold.
-# clk_fast trunk up to 0.32 ns later than clk_half's (decimator to banks)
+# clk_fast trunk up to 0.32 ns later than clk_half's (decimator to banks),
+# on an earlier top; on the top of record Release run with the SRAM cluster
+# at the west end clk_half arrives later at every channel, which helps setup
 set_clock_uncertainty -setup 0.653 -from [get_clocks clk_fast] -to [get_clocks clk_half]
+# clk_half trunk up to 0.16 ns later than clk_fast's at the fast corner
+# (decimator to banks, same record), with 0.04 ns kept for a top balanced
+# to a rebuilt channel
+set_clock_uncertainty -hold 0.25 -from [get_clocks clk_fast] -to [get_clocks clk_half]
 # clk_quarter trunk up to 0.14 ns later than clk_fast's (predict segments)
 set_clock_uncertainty -setup 0.307 -from [get_clocks clk_quarter] -to [get_clocks clk_fast]
 # clk_quarter trunk up to 0.34 ns later than clk_half's (loop corrections)

@@ -137,14 +137,15 @@ if {$::env(STEP) eq "global"} {
   # the west end), so that pair gets the 0.35 ns on top of its 0.11 ns.
   # From clk_fast to clk_half the two trees part after their port buffers,
   # and after routing the flow's own extraction read -0.009 and -0.005 ns
-  # into u_range_nco/event_seen and event_seen_take (sign-off -0.003 ns in
-  # both modes): that pair gets 0.1 ns more than the 0.05 ns of every
-  # clock. Both return to the SDC's values after the repair.
+  # into u_range_nco/event_seen and event_seen_take where sign-off read
+  # -0.003 ns in both modes (same record): that pair is repaired with
+  # 0.05 ns over the SDC's 0.25 ns. Both return to the SDC's values after
+  # the repair.
   set_clock_uncertainty -hold 0.46 -from [get_clocks clk_quarter] -to [get_clocks clk_fast]
-  set_clock_uncertainty -hold 0.15 -from [get_clocks clk_fast] -to [get_clocks clk_half]
+  set_clock_uncertainty -hold 0.30 -from [get_clocks clk_fast] -to [get_clocks clk_half]
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
   set_clock_uncertainty -hold 0.11 -from [get_clocks clk_quarter] -to [get_clocks clk_fast]
-  unset_clock_uncertainty -hold -from [get_clocks clk_fast] -to [get_clocks clk_half]
+  set_clock_uncertainty -hold 0.25 -from [get_clocks clk_fast] -to [get_clocks clk_half]
   repair_design -slew_margin 30 -cap_margin 20
   global_route -start_incremental
   detailed_placement
