@@ -607,6 +607,23 @@ timing): the skew between trunks as inter-clock uncertainty, and the spread
 of the top's registers in the port budgets above. A channel that passes its
 own run then passes flat.
 
+The hold figure from clk_fast to clk_half comes from the top of record
+Release run with the SRAM cluster at the west end, read at the channel's
+clock pins in flat timing with the SDC's derates: clk_half arrives up to
+0.161 ns (fast corner) and 0.372 ns (slow corner) later than clk_fast, late
+capture against early launch, in every channel alike, since the top
+balances its trees to the channel's registers and the channel's clk_half
+tree is the shorter one. With only the 0.05 ns of every clock, flat hold
+read -0.099 ns (fast) and -0.037 ns (slow) on these paths in that run. The
+0.25 ns is the fast figure, 0.05 ns of every clock and 0.04 ns for a top
+balanced to a rebuilt channel. At the slow corner the data paths and the
+hold buffers are about 2.5 times as long as at the fast one; that they
+cover the 0.372 ns there is left to flat timing at both corners. The route stage
+repairs this pair at 0.30 ns. The setup figure of 0.653 ns was set on an
+earlier top where clk_fast arrived 0.32 ns after clk_half; on that run's top
+clk_half arrives later at every channel, which gives these paths setup
+margin, and the figure stays.
+
 .. list-table:: Uncertainty on paths between the channel's clocks (each clock's own plus the skew between trunks)
    :header-rows: 1
 
@@ -617,7 +634,7 @@ own run then passes flat.
    * - clk_fast
      - clk_half
      - 0.653 ns
-     - 0.05 ns
+     - 0.25 ns
    * - clk_quarter
      - clk_fast
      - 0.307 ns
