@@ -169,17 +169,20 @@ ci-flow: channel-place channel-check
 # model's self-test, the four-state check, the multicycle proof, the record
 # monitor's self-test, the channel through placement
 # with its floorplan check, and the early constraint checks of both levels
+# CI builds no channel netlist: its top-level runs give the channel's RTL as
+# its simulation model, which only the gate-level runs would read.
+ci_channel_model = -D channel_model=rtl/rng_channel.sv
 ci:
 	python3 designs/make_designs.py --check
 	python3 model/test_model.py
 	signoff run signoff/rng_channel.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/channel_function
-	signoff run signoff/rng_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/top_function
+	signoff run signoff/rng_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/top_function $(ci_channel_model)
 	scripts/xprop_check.sh
 	scripts/prove_epoch_multicycle.sh
 	scripts/monitor_check.sh
 	$(MAKE) --no-print-directory ci-flow top-synth
 	signoff run signoff/rng_channel.toml --early $(channel)/4_place.odb -j 8 --out build/ci/channel_early
-	signoff run signoff/rng_top.toml --early $(top)/1_synth.v -j 8 --out build/ci/top_early
+	signoff run signoff/rng_top.toml --early $(top)/1_synth.v -j 8 --out build/ci/top_early $(ci_channel_model)
 
 # Sign-off of every level from a clean checkout: both levels to GDS, the
 # sign-off command at each level, then the project's own scripts on the

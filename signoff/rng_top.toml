@@ -2,6 +2,16 @@ include = ["signoff/rng_top.limits.toml", "signoff/rng_top.power.toml"]
 design = "designs/rng_top.json"
 patience = 8
 
+# The gate-level runs simulate each rng_channel as its final netlist, so
+# that the whole design runs as gates: as its RTL, a channel whose reset is
+# low from time zero never sees a falling edge, and its reset synchronizers
+# and gated port registers keep their random start values (design review
+# G1), where the netlist's flip-flops are cleared as the silicon's are. The
+# function checks that run without a built channel name its RTL instead
+# (make ci).
+[vars]
+channel_model = "build/channel/final.v"
+
 [files]
 synth = "build/top/1_synth.v"
 odb = "build/top/final.odb"
@@ -36,6 +46,7 @@ name = "rng_channel"
 lef = "build/channel/rng_channel.lef"
 gds = "build/channel/final.gds"
 lib = { slow = "build/channel/rng_channel_slow.lib", fast = "build/channel/rng_channel_fast.lib", typical = "build/channel/rng_channel_typ.lib" }
+model = ["$channel_model"]
 
 [[allow]]
 what = "latch"
