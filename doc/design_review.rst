@@ -122,8 +122,8 @@ the flow step that covers the finding, and says where it has not run yet.
    * - G1
      - The gate-level runs of rng_top from random starts fail (enable, seed 1: record 0 of channel 1 has sum_i 2020 where 5109760 is expected). The top runs as its netlist, whose flip-flops are cleared by a reset that is already low at power-up, but each rng_channel runs as its RTL, where a reset that is low from time zero and never falls clears nothing. The divided clocks are stopped and the port capture clocks gated off during reset, so the channel's reset synchronizers and port registers (carrier_valid, carrier_commit, loop_captured) keep their start values and load a random predict set or loop correction once the reset ends.
      - low
-     - None in the RTL or the testbench, because silicon clears these registers while rst_n is low. Both netlists pass every run when the channel RTL gets the same power-on reset as the netlist. The remedy lies in how the channel is simulated at the top.
-     - gate-level runs of rng_top; 17 of 44 runs fail on the synthesized netlist and 19 of 44 on the final one, not resolved
+     - None in the RTL or the testbench, because silicon clears these registers while rst_n is low. Both netlists pass every run when the channel RTL gets the same power-on reset as the netlist. The remedy lies in how the channel is simulated at the top: the top's sign-off configuration now gives the channel's final netlist as its simulation model (24ca586), so that the top's gate-level runs simulate the whole design as gates.
+     - gate-level runs of rng_top; 17 of 44 runs fail on the synthesized netlist and 19 of 44 on the final one; 4 of 22 items pass in record Release run with the SRAM cluster at the west end. With the channel's final netlist as its model, the same databases pass 22 of 22 (a sign-off run of the gate-level check alone, record Release run with the top's pin skew in the channel's constraints)
    * - T1
      - The channel's sign-off run missed setup on clk_half by 2.515 ns, on the fold bank's update from add_bin through the bank sums to the write-back registers. Placed with the calibrated wire model, clk_fast missed by 0.889 ns on the carrier NCO's 64-bit rate accumulator, 45 cells deep although the RTL writes it as a Kogge-Stone adder: synthesis maps for area and turns the prefix tree into a ripple carry.
      - medium
