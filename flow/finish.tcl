@@ -3,7 +3,7 @@ source $project/flow/backend.tcl
 
 set_thread_count 4
 set ::clock_tree_built 1
-load_stage $build/6_route.odb
+load_stage $build/6_eco.odb
 set_propagated_clock [all_clocks]
 
 # filler without decap: the kit's decap cells break Metal1 rules once

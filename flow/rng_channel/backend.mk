@@ -2,7 +2,7 @@
 # stage reads the database of the one before and reruns when the content of
 # an input changes.
 
-.PHONY: channel-cts channel-route channel-final channel-views
+.PHONY: channel-cts channel-route channel-eco channel-final channel-views
 
 channel_backend_tcl = $(common_tcl) flow/backend.tcl
 sg13g2 = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -24,11 +24,20 @@ $(channel)/route.sum: $(channel)/5_grt.odb $(channel_backend_tcl) flow/route.tcl
 $(channel)/6_route.odb: $(channel)/route.sum
 	$(call stage,rng_channel,$(channel),$(PROJECT)/flow/route.tcl,route_detail,STEP=detail)
 
+# ECO on the routed database: setup by sizing, hold by buffers, antennas,
+# as an extraction session and a repair session (flow/rng_channel/eco.tcl)
+$(channel)/eco.sum: $(channel)/6_route.odb $(channel_backend_tcl) flow/eco_routing.tcl flow/rng_channel/eco.tcl \
+  constraints/rng_channel.func.sdc FORCE
+	$(checksum)
+$(channel)/6_eco.odb: $(channel)/eco.sum
+	$(call stage,rng_channel,$(channel),$(PROJECT)/flow/rng_channel/eco.tcl,eco_extract,STEP=extract)
+	$(call stage,rng_channel,$(channel),$(PROJECT)/flow/rng_channel/eco.tcl,eco,STEP=repair)
+
 # fill and checks in OpenROAD, then the GDS merged with the kit's cells and
 # the SRAM in KLayout. The layer file's LEF paths count from the DEF's
 # folder. The SRAM's LEF also defines its bit-cell kit, which has no GDS
 # cell and is never placed.
-$(channel)/final.sum: $(channel)/6_route.odb $(channel_backend_tcl) flow/finish.tcl FORCE
+$(channel)/final.sum: $(channel)/6_eco.odb $(channel_backend_tcl) flow/finish.tcl FORCE
 	$(checksum)
 $(channel)/final.odb $(channel)/final.def $(channel)/final.v $(channel)/final.spef &: $(channel)/final.sum
 	$(call stage,rng_channel,$(channel),$(PROJECT)/flow/finish.tcl,finish)
@@ -44,6 +53,7 @@ $(channel)/final.gds: $(channel)/final.def
 
 channel-cts: $(channel)/5_cts.odb
 channel-route: $(channel)/6_route.odb
+channel-eco: $(channel)/6_eco.odb
 channel-final: $(channel)/final.odb $(channel)/final.gds
 channel-views: $(channel_views)
 
