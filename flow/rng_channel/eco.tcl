@@ -44,16 +44,33 @@ if {$step eq "extract"} {
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
 
-# Sign-off reads the slow corner with 1.12 and the fast corner with 0.88
-# times the extracted capacitance, where this stage reads the extraction
-# as it is at both (record ECO on the routed databases): setup is repaired to
-# 0.10 ns and hold to 0.05 ns, so that sign-off's reading lands above zero.
-set setup_margin 0.10
-set hold_margin 0.05
+# With SIGNOFF_PARASITICS naming the parasitics folder of a sign-off run
+# on this routed database, each corner reads that run's own SPEF, and the
+# margins only cover the wires that the round changes. Without it, each
+# corner reads this stage's extraction, which sign-off reads with 1.12
+# (slow) and 0.88 (fast) times the capacitance and other rules (record ECO
+# on the routed databases): on the release channel of record Release run
+# with the top's pin skew in the channel's constraints, this extraction read
+# the worst setup at +0.098 ns where sign-off read -0.052 ns, and hold at
+# -0.013 ns where sign-off read -0.008 ns.
+if {[info exists ::env(SIGNOFF_PARASITICS)] && $::env(SIGNOFF_PARASITICS) ne ""} {
+  array set signoff_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
+  foreach corner {slow fast} {
+    set file $::env(SIGNOFF_PARASITICS)/$signoff_corner($corner).spef
+    if {![file exists $file]} { error "eco: no sign-off parasitics at $file" }
+    read_spef -corner $corner $file
+  }
+  set setup_margin 0.03
+  set hold_margin 0.03
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set setup_margin 0.20
+  set hold_margin 0.05
+}
+puts "eco: setup margin $setup_margin ns, hold margin $hold_margin ns"
 
 proc round_figures {name} {
   set setup [worst_slack -max]
@@ -84,6 +101,20 @@ global_route -start_incremental
 # the resized cells; then hold by buffers, a few at most
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 100 -sequence "sizeup,swap"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+# repair_timing leaves some endpoints (RSZ-0064), among them the scan data
+# pin that scan_in[1] drives straight from the port: each endpoint still
+# under the hold margin, up to twenty, gets a delay cell in front of it
+set short 0
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 20 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} continue
+  set name [get_full_name $pin]
+  puts [format "eco hold: delay cell before %s (%.3f ns)" $name [get_property $path slack]]
+  insert_buffer -load_pins $pin -buffer_cell [lindex [get_lib_cells sg13g2_dlygate4sd1_1] 0] \
+    -buffer_name eco_hold_$short -net_name eco_hold_net_$short
+  incr short
+}
+puts "eco hold: $short delay cells"
 if {$antennas_before} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
 }
@@ -104,8 +135,8 @@ while {$remaining && $pass <= 2} {
 }
 write_stage $output
 
-# the figures after the round, on its own extraction (the database is
-# written above, before the extraction rewrites the wires)
+# the figures after the round, on this stage's own extraction (the
+# database is written above, before the extraction rewrites the wires)
 extract_routed $build/eco_output.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/eco_output.spef
