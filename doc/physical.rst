@@ -50,8 +50,12 @@ the level's build folder.
      - flow/route.tcl (channel), flow/rng_top/route.tcl (top)
      - 5_grt.odb (channel), 6_route.odb
      - global routing with repair and antenna diodes, detailed routing; the channel then runs up to three antenna rounds on a clean route, the top leaves its antennas to the ECO stage
+   * - ECO (channel)
+     - flow/rng_channel/eco.tcl, flow/eco_routing.tcl
+     - 6_eco.odb
+     - on the routed channel, an extraction session and a repair session: setup by sizing and pin swaps, hold by buffers and, where hold repair leaves an endpoint, a delay cell in front of it, antennas; only the changed nets routed again
    * - ECO (top)
-     - flow/rng_top/eco.tcl
+     - flow/rng_top/eco.tcl, flow/eco_routing.tcl
      - 6_eco_func.odb, 6_eco.odb
      - on the routed top, a functional and a shift round, each an extraction session and a repair session: slew and capacitance by driver, hold, antennas; only the changed nets routed again
    * - finishing
@@ -416,10 +420,23 @@ round took the top's antenna nets from 102 to 0, its hold from -0.014 ns
 to +0.021 ns at sign-off, and its slew and capacitance misses to none, in
 two detailed routings of 8 and 7 passes.
 
-The channel has no ECO stage. On the scratch channel with the SRAM cluster
-at the west end the same stage, made level-generic, left 173 and 186
-router markers that sixteen passes did not change (record ECO on the
-routed databases). Hold in scan shift is repaired before routing at the
+The channel repairs its routed database in an ECO stage of its own
+(flow/rng_channel/eco.tcl), which shares the top's incremental routing
+(flow/eco_routing.tcl). The top's stage, made level-generic, had left 173
+and 186 router markers that sixteen passes did not change on a scratch
+channel, after changing 141 and 143 cells (record ECO on the routed
+databases). The channel's stage changes only what sign-off misses: setup
+by sizing and pin swaps, hold by buffers, and a delay cell in front of an
+endpoint that hold repair leaves (repair_timing does not buffer the scan
+data pin that scan_in[1] drives straight from its port). Its margins
+follow the parasitics that it reads. With SIGNOFF_PARASITICS naming the
+parasitics of a sign-off run on the same routed database, it reads that
+run's SPEF at each corner and repairs to 0.03 ns. Otherwise it reads its
+own extraction, on which the release channel of record Release run with
+the top's pin skew in the channel's constraints read its worst setup at
++0.098 ns where sign-off read -0.052 ns, so setup is repaired to 0.20 ns
+and hold to 0.05 ns. make runs the stage without sign-off's parasitics.
+Hold in scan shift is repaired before routing at the
 top (stage hold in shift), and the functional mode's hold at global route,
 with 0.2 ns more into the channel's SRAMs and 0.35 ns more on the 217
 registers that capture the channel's east inputs: sign-off read those
