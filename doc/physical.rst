@@ -429,13 +429,15 @@ databases). The channel's stage changes only what sign-off misses: setup
 by sizing and pin swaps, hold by buffers, and a delay cell in front of an
 endpoint that hold repair leaves (repair_timing does not buffer the scan
 data pin that scan_in[1] drives straight from its port). Its margins
-follow the parasitics that it reads. With SIGNOFF_PARASITICS naming the
+are 0.03 ns for setup and hold. With SIGNOFF_PARASITICS naming the
 parasitics of a sign-off run on the same routed database, it reads that
-run's SPEF at each corner and repairs to 0.03 ns. Otherwise it reads its
-own extraction, on which the release channel of record Release run with
-the top's pin skew in the channel's constraints read its worst setup at
-+0.098 ns where sign-off read -0.052 ns, so setup is repaired to 0.20 ns
-and hold to 0.05 ns. make runs the stage without sign-off's parasitics.
+run's SPEF at each corner. Otherwise, as make runs it, it reads its own
+extraction with the capacitance scaled by 1.12 at the slow corner and
+0.88 at the fast one, as sign-off reads the kit's nominal rules. On the
+release channel of record Release run with the top's pin skew in the
+channel's constraints, sign-off read the worst setup at -0.052 ns and hold
+at -0.008 ns; the stage's extraction read +0.098 and -0.013 ns unscaled,
+and -0.096 and -0.007 ns scaled.
 Hold in scan shift is repaired before routing at the
 top (stage hold in shift), and the functional mode's hold at global route,
 with 0.2 ns more into the channel's SRAMs and 0.35 ns more on the 217

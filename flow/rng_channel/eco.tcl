@@ -29,12 +29,39 @@ set_thread_count 8
 set ::clock_tree_built 1
 load_stage $build/$input.odb
 
-# the finishing stage's extraction, one file for both corners
+# The finishing stage's extraction, written once as it is and once for
+# each corner with its capacitance unit scaled as sign-off reads the
+# kit's nominal rules: 1.12 at the slow corner, 0.88 at the fast one (its
+# corners check: "max and min RC are its capacitance times 1.12 and 0.88").
+array set capacitance_scale {slow 1.12 fast 0.88}
+proc corner_spef {file corner} {
+  return [file rootname $file]_$corner.spef
+}
 proc extract_routed {file} {
-  global platform
+  global platform capacitance_scale
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -lef_res
   write_spef $file
+  foreach corner {slow fast} {
+    set in [open $file]
+    set out [open [corner_spef $file $corner] w]
+    set replaced 0
+    while {[gets $in line] >= 0} {
+      if {!$replaced && [regexp {^\*C_UNIT 1 PF$} $line]} {
+        set line "*C_UNIT $capacitance_scale($corner) PF"
+        set replaced 1
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {!$replaced} { error "eco: no '*C_UNIT 1 PF' line in $file" }
+  }
+}
+proc read_routed {file} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner [corner_spef $file $corner]
+  }
 }
 
 if {$step eq "extract"} {
@@ -46,14 +73,13 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_propagated_clock [all_clocks]
 
 # With SIGNOFF_PARASITICS naming the parasitics folder of a sign-off run
-# on this routed database, each corner reads that run's own SPEF, and the
-# margins only cover the wires that the round changes. Without it, each
-# corner reads this stage's extraction, which sign-off reads with 1.12
-# (slow) and 0.88 (fast) times the capacitance and other rules (record ECO
-# on the routed databases): on the release channel of record Release run
-# with the top's pin skew in the channel's constraints, this extraction read
-# the worst setup at +0.098 ns where sign-off read -0.052 ns, and hold at
-# -0.013 ns where sign-off read -0.008 ns.
+# on this routed database, each corner reads that run's own SPEF. Without
+# it, each corner reads this stage's extraction with its capacitance
+# scaled as sign-off's is. On the release channel of record Release run
+# with the top's pin skew in the channel's constraints, sign-off read the
+# worst setup at -0.052 ns and hold at -0.008 ns; this extraction read
+# +0.098 and -0.013 ns unscaled, and -0.096 and -0.007 ns scaled. Either
+# way the margins only cover the wires that the round changes.
 if {[info exists ::env(SIGNOFF_PARASITICS)] && $::env(SIGNOFF_PARASITICS) ne ""} {
   array set signoff_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
   foreach corner {slow fast} {
@@ -64,11 +90,9 @@ if {[info exists ::env(SIGNOFF_PARASITICS)] && $::env(SIGNOFF_PARASITICS) ne ""}
   set setup_margin 0.03
   set hold_margin 0.03
 } else {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  set setup_margin 0.20
-  set hold_margin 0.05
+  read_routed $spef
+  set setup_margin 0.03
+  set hold_margin 0.03
 }
 puts "eco: setup margin $setup_margin ns, hold margin $hold_margin ns"
 
@@ -138,8 +162,6 @@ write_stage $output
 # the figures after the round, on this stage's own extraction (the
 # database is written above, before the extraction rewrites the wires)
 extract_routed $build/eco_output.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco_output.spef
-}
+read_routed $build/eco_output.spef
 round_figures after
 report_slack eco_after
