@@ -143,12 +143,12 @@ the flow step that covers the finding, and says where it has not run yet.
      - At the slow corner the top's clocks missed their budgets (skew within a domain 1.073 ns, launch-to-capture spread 1.124 ns against 0.7 ns). The clk_half tree of each channel, up to 21 buf_16 stages across the strip, set the arrival to which every other tree was padded with buf_2 chains, and buf_2 scales 2.9 times from the fast to the slow corner where buf_16 scales 2.2 times.
      - high
      - Clocks on upper metal at both levels with the trees built for that wire: in the channel a buffer every 600 um and one at every branch of 100 um or more (fanout within 8); at the top buf_16 roots and column trunk stages every 1,000 um, separate taps for plain registers and clock gates, every gate a padded branch, and balancing on global routes to the middle of the channel view's insertion (Physical design, section Clock structure).
-     - record Clock structure at the slow corner (tree stage); not measured routed: the release build stopped in detailed routing (record Release sign-off); with the previous trees the turned-column top reads 1.251 ns slow spread (record Top sign-off on the turned column). Routed in record Release run with the SRAM cluster at the west end: spread 0.839 ns slow and 0.476 ns fast, insertion after the root gates 3.377 ns and mismatch 0.523 ns slow; not closed
+     - record Clock structure at the slow corner (tree stage); not measured routed: the release build stopped in detailed routing (record Release sign-off); with the previous trees the turned-column top reads 1.251 ns slow spread (record Top sign-off on the turned column). Routed in record Release run with the SRAM cluster at the west end: spread 0.839 ns slow and 0.476 ns fast, insertion after the root gates 3.377 ns and mismatch 0.523 ns slow; in record Release run with the top's pin skew in the channel's constraints 0.813 ns slow and 0.482 ns fast (insertion 3.366 ns, mismatch 0.489 ns); not closed
    * - F4
      - The channel's own run read -0.357 ns of setup on the fold bank's saturation path where flat timing across the top read -0.626 ns inside the channels.
      - medium
      - Flat timing now reads the flow's platform Liberty, which gives -0.355 ns against sign-off's -0.357 ns, and the channel's constraints carry the top's trunk skews and register spread (record Channel constraints against flat timing).
-     - record Channel constraints against flat timing. In record Release run with the SRAM cluster at the west end flat setup passes, and flat hold reads -0.099 ns inside the channels on clk_fast to clk_half paths, about 0.1 ns worse than the channel's own run; not closed
+     - record Channel constraints against flat timing. In record Release run with the SRAM cluster at the west end flat setup passes, and flat hold reads -0.099 ns inside the channels on clk_fast to clk_half paths, about 0.1 ns worse than the channel's own run. The top delivers clk_half up to 0.161 ns after clk_fast at the channel's pins (fast corner, scripts/channel_pin_arrivals.tcl), and the channel's constraints now carry it as 0.25 ns of hold uncertainty on that pair (4c17096). Closed in record Release run with the top's pin skew in the channel's constraints: flat hold passes in both modes at both corners, and flat setup misses only where the channel's own run does
    * - F5
      - Both levels kept over a hundred antenna nets (channel 144, ratio up to 561; top 132, up to 890), because antenna repair on the global routes stopped on the overflow left over (GRT-0232) and the round after detailed routing was taken out.
      - medium

@@ -572,3 +572,66 @@ signoff of 3c7c1e4, the top's route and ECO stages at 7b8cf1b).
      - not run
      - not run
      - not recorded
+   * - 39-release-pin-skew: probe of the clock arrivals at the channel pins (scripts/channel_pin_arrivals.tcl) on record 38's top with the scratch channel of 9410218
+     - both
+     - clk_half up to 0.161 ns (fast) and 0.372 ns (slow) after clk_fast at every channel; sets the 0.25 ns hold uncertainty of 4c17096
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - 39-release-pin-skew: sign-off of the top's gate-level runs and function checks on record 38's databases with the channel's final netlist as its model
+     - rng_top
+     - gate-level 22 of 22 (was 4 of 22); design, bench, coverage, mutants, macros, power pass; levels open (record 38's channel)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - 39-release-pin-skew: first clone of 4c17096, stopped in the channel's detailed routing
+     - rng_channel
+     - global route; no figure used
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+   * - 39-release-pin-skew: release build (make signoff at 24ca586, 158 min), rng_channel
+     - rng_channel
+     - routed clean in seven passes, antenna rounds 53 nets to 0; sign-off: every check passes but slack (FAIL under the run's pending file; OPEN, 29 passed, with a slack row)
+     - -0.052
+     - -0.124
+     - -0.008 (fast, func, scan_in[1])
+     - 0
+     - 0
+     - 493,292 (routed)
+   * - 39-release-pin-skew: release build (make signoff at 24ca586), rng_top
+     - rng_top
+     - route 10 passes in 43 min; ECO func and shift routed clean, antennas 102 to 0; sign-off 30 pass incl. gate-level 22 of 22 and LVS, open levels (OPEN with the rows of 30c1c35); flat hold passes, flat setup -0.052 (channel); spread 0.813 slow; handoff-check passes
+     - 0.000
+     - 0.000
+     - +0.029 (fast, func)
+     - 0
+     - 0
+     - 435,068 (routed)
+   * - 39-release-pin-skew: scratch channel, release route with the ECO stage on sign-off's parasitics (three threads)
+     - rng_channel
+     - ECO: 4 cells, 10 nets routed to 0 markers; SIGNOFF PASS (30 passed)
+     - +0.005
+     - not recorded
+     - +0.005 (fast, shift)
+     - 0
+     - 0
+     - 493,330 (routed)
+   * - 39-release-pin-skew: flat-timing probe, release top with the scratch ECO channel's netlist and parasitics (not a build)
+     - both
+     - func mode: FLAT PASS at both corners
+     - 0.000
+     - not recorded
+     - +0.032 (fast)
+     - not run
+     - not run
+     - not recorded

@@ -11,56 +11,62 @@ predict table, the range-clock loop shared by the four channels, the
 estimator that turns each completed bank into a range record, the result FIFO
 and the register-ring segment.
 
-![rng_top of the release run with the SRAM cluster at the west end (record 38, 3c7c1e4 with the top's stages at 7b8cf1b), with the channels' GDS and the SRAMs merged](runs/rng_top_layout.png)
+![rng_top of the release run with the top's pin skew in the channel's constraints (record 39, 24ca586), with the channels' GDS and the SRAMs merged](runs/rng_top_layout.png)
 
-![rng_channel of the same release run (record 38), with the SRAM cluster at the west end of its core](runs/rng_channel_layout.png)
+![rng_channel of the same release run (record 39)](runs/rng_channel_layout.png)
 
-**Status: not signed off.** This session's record is 38-release-west-cluster. `make signoff` ran from a clean clone of 3c7c1e4 (the top's route and ECO stages at 7b8cf1b, pulled before they started) into an empty build folder. It is the first release build with the channel's SRAM cluster at the west end. It ran 231 minutes by the machine's clock, to 23:40. Its last step, the two floorplan checks, was then stopped: a pull into the release folder had made it start the channel's global route again. Both checks were run by hand on the run's placements and pass (record 38, section The end of make signoff).
+**Status: not signed off.** This session's record is 39-release-pin-skew. `make signoff` ran from a clean clone of 24ca586 into an empty build folder and took 158 minutes by the machine's clock (231 in record 38). Nothing was pulled into the folder but signoff/pending.
 
-- **rng_channel (release build):** routing, DRC (0), LVS, antennas (0), clocks, setup (+0.006 ns), electrical, IR and every function check pass. Hold misses at the fast corner by 0.006 ns (pred_carrier[9] into carrier_word_data[9]) and 0.003 ns (event_valid into event_seen, also in shift). With this commit's pending rows the same databases give SIGNOFF OPEN rng_channel: 29 passed; open: slack (record 38).
-- **Cause of the two misses, and fix:** the SDC's inter-clock hold uncertainty from clk_quarter to clk_fast takes the place of the extra hold uncertainty that the route stage put on the east-input registers, and clk_fast to clk_half had only the plain margin. The route stage of 9410218 sets both pairs during hold repair. A scratch channel built with it from the release build's tree stage gives **SIGNOFF PASS rng_channel: 29 passed** (hold +0.021 ns, setup +0.031 ns), with the channel's pending rows removed. No release build has it yet.
-- **rng_top (release build):** 26 checks pass, among them setup (0.000 ns), hold (+0.033 ns func, +0.038 ns shift), electrical, antennas (0), clocks, routing, DRC (0, the channel strips' 616 are gone), IR (0.278%) and crossings. Open: LVS and levels, because the channel inside is not signed off, and the gate-level runs (a tool limit, 4 of 22 items).
-- **Project scripts on the release build:** scan shift (20 chains), the four-state check, both floorplan checks and `make handoff-check` (143 checks, the model within 0.026 ns of flat timing) pass. Flat timing fails on hold inside the channels, on clk_fast to clk_half paths: -0.099 ns fast, -0.037 ns slow; setup passes. The clock report and spread report fail at the slow corner: spread 0.839 ns, domain skew 0.927 ns and crossing skew 0.852 ns against 0.7 ns. The fast corner passes both.
+- **rng_channel (release build):** every check passes but slack: setup -0.052 ns at the slow corner on the carrier NCO's rate path (rate_rate[31] into rate_tap[26], 3 endpoints) and hold -0.008 ns at the fast corner from scan_in[1] into a scan data pin of u_range_nco/aid_rate[20]. Its hold from clk_fast to clk_half, the miss of record 38, passes. Under the pending file of 24ca586 the verdict is SIGNOFF FAIL (28 passed); with a pending row for slack the same databases give SIGNOFF OPEN, 29 passed, open: slack (record 39).
+- **The channel's ECO stage (ca6cee2, 15f87f6), on a scratch channel:** run on this build's routed channel with this sign-off's parasitics, it resized one cell, swapped one pin pair, inserted two hold buffers and one delay cell and routed 10 nets to 0 markers: **SIGNOFF PASS rng_channel, 30 passed** (setup +0.005 ns, hold +0.005 ns). make runs the stage on its own extraction scaled as sign-off's is (15f87f6). No release build has the stage yet; the clean-checkout run of 62d13fd, which has it, was started at 03:55.
+- **rng_top (release build):** 30 checks pass, among them the gate-level runs (22 of 22: the channel is now simulated as its final netlist, design review G1), LVS, DRC (0), antennas (0), setup (0.000 ns), hold (+0.029 ns func, +0.034 ns shift), clocks, electrical and IR (0.279%). With this commit's pending rows: SIGNOFF OPEN rng_top, 30 passed, open: levels, since the channel inside does not pass.
+- **Project scripts on the release build:** flat hold passes in both modes at both corners (+0.007 ns at the fast corner; -0.099 ns in record 38); flat setup fails by 0.052 ns at the slow corner, on the channel's own miss. A flat probe with the scratch channel of the ECO stage inside this top passes both corners. Scan shift (20 chains), the four-state check, both floorplan checks (36 of 36, 50 of 50) and `make handoff-check` (143 checks, the model within 0.022 ns of flat timing) pass. The clock report and the spread report fail at the slow corner (spread 0.813 ns against 0.7 ns) and pass at the fast corner (0.482 ns).
 
 The RTL was frozen at f8b537e (specification, section RTL freeze). One change came after it, with its reason in design review T1: rng_prefix_adder keeps its prefix levels through synthesis, and the fold bank's sums use it (0f466a3).
 
 ## Targets and results
 
-- 38 is this session's record (38-release-west-cluster). The release columns come from its clean-checkout `make signoff` (3c7c1e4, the top's route and ECO stages at 7b8cf1b), with the sign-off command and the project's scripts run by make. The scratch channel column is that run's channel rebuilt from its tree stage with the route stage of 9410218, by the flow's stage scripts run by hand, with its own sign-off. No top has been built on it.
+- 39 is this session's record (39-release-pin-skew). The release columns come from its clean-checkout `make signoff` of 24ca586, with the sign-off command and the project's scripts run by make. The scratch channel column is that run's routed channel with the ECO stage of ca6cee2 run on it by hand (three threads, with that sign-off's parasitics), then finished, streamed and signed off; no top is built on it.
 
-| Target | Limit | rng_channel (record 38, release build of 3c7c1e4) | rng_channel (record 38, scratch build, route stage of 9410218) | rng_top (record 38, release build of 3c7c1e4 / 7b8cf1b) |
+| Target | Limit | rng_channel (record 39, release build of 24ca586) | rng_channel (record 39, scratch: release route and ECO stage) | rng_top (record 39, release build of 24ca586) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | OPEN on slack (this commit's pending rows) | PASS, 29 checks (channel pending rows removed) | FAIL only on the stale DRC pending row, now removed; open: LVS, levels, gate-level |
+| Sign-off verdict | SIGNOFF PASS | FAIL on slack under the run's pending file; OPEN on slack with a pending row | PASS, 30 checks | OPEN on levels (the channel), 30 checks pass |
 | Testbench, RTL | pass | 16 of 16 | 16 of 16 | 16 of 16 |
-| Gate-level runs, 3 random starts and all ones | pass | 22 of 22 | 22 of 22 | 4 of 22 (the tool limit on both netlists) |
+| Gate-level runs, 3 random starts and all ones | pass | 22 of 22 | 22 of 22 | 22 of 22 |
 | IF and bank throughput | 100% | 100, 100 | 100, 100 | 100, 100 |
 | Coverage, lines and branches | 90% | 100%, 98.6% | 100%, 98.6% | 99.0%, 97.8% |
 | Mutants caught, all and control | 85% and 70% | 93.3%, 95.0% | 93.3%, 95.0% | 86.7%, 75.0% |
-| Setup, slow corner, 5% OCV | 0 ns | +0.006 ns | +0.031 ns | passes in every mode (0.000 ns) |
-| Hold, every corner | 0 ns | -0.006 ns func fast (2 endpoints), -0.003 ns shift fast (1) | +0.021 ns func and shift fast | +0.033 ns func fast, +0.038 ns shift fast |
+| Setup, slow corner, 5% OCV | 0 ns | -0.052 ns (3 endpoints) | +0.005 ns | passes in every mode (0.000 ns) |
+| Hold, every corner | 0 ns | -0.008 ns func fast (1 endpoint); +0.005 ns shift fast | +0.005 ns shift fast, +0.032 ns func fast | +0.029 ns func fast, +0.034 ns shift fast |
 | Slew, capacitance | Liberty and SDC limits | passes | passes | passes |
-| Clock slew, typical | 150 ps | 105.4 ps | 99.4 ps | 106.4 ps |
-| Port skew | 0.5 ns | 0.444 ns | 0.454 ns | 0.481 ns |
-| Skew within a domain, flat | 0.7 ns | | | 0.927 ns slow, 0.498 ns fast |
-| Skew at crossing registers, flat | 0.7 ns | | | 0.852 ns slow, 0.476 ns fast |
-| Launch-to-capture spread, flat | 0.7 ns | | | 0.839 ns slow, 0.476 ns fast |
-| Insertion after the root gates, mismatch | 3.0 ns, 0.35 ns | | | 3.377 and 0.523 ns slow; 1.516 and 0.340 ns fast |
-| Flat timing across the hierarchy | 0 ns | | | setup passes; hold -0.099 ns fast, -0.037 ns slow, inside the channels (clk_fast to clk_half) |
+| Clock slew, typical | 150 ps | 109.0 ps | 109.0 ps | 89.8 ps |
+| Port skew | 0.5 ns | 0.450 ns | 0.450 ns | 0.457 ns |
+| Skew within a domain, flat | 0.7 ns | | | 0.948 ns slow, 0.534 ns fast |
+| Skew at crossing registers, flat | 0.7 ns | | | 0.830 ns slow, 0.507 ns fast |
+| Launch-to-capture spread, flat | 0.7 ns | | | 0.813 ns slow, 0.482 ns fast |
+| Insertion after the root gates, mismatch | 3.0 ns, 0.35 ns | | | 3.366 and 0.489 ns slow; 1.560 and 0.343 ns fast |
+| Flat timing across the hierarchy | 0 ns | | | hold passes (+0.007 ns fast, +0.152 ns slow); setup -0.052 ns slow, the channel's own miss; with the scratch channel (probe) both corners pass |
 | Crossings | pass | passes | passes | passes |
 | Router check | 0 | 0 | 0 | 0 |
 | DRC deck | clean | 0 | 0 | 0 |
-| LVS | clean | clean | clean | top compares; channel not shown clean |
+| LVS | clean | clean | clean | clean |
 | Antennas | 0 | 0 | 0 | 0 |
-| Static IR drop | 1.5% per level | 0.193% | 0.194% | 0.278% |
-| Power on the workload | | 36.44 mW | 36.47 mW | 155.19 mW |
+| Static IR drop | 1.5% per level | 0.193% | 0.193% | 0.279% |
+| Power on the workload | | 36.49 mW | 36.49 mW | 155.44 mW |
 | Scan shift, all chains | pass | 4 chains pass | not run | 20 chains pass |
-| Hand-off views read back | pass | | | 143 checks pass, model within 0.026 ns of flat |
+| Hand-off views read back | pass | | | 143 checks pass, model within 0.022 ns of flat |
 | Outline goal | 1,155,000 and 5,800,000 um2 | 1,147,419 um2 (passes) | 1,147,419 um2 (passes) | 5,761,111 um2 (passes) |
-| Cell area, routed | | 490,708 um2 | 492,749 um2 | 436,418 um2 |
+| Cell area, routed | | 493,292 um2 | 493,330 um2 | 435,068 um2 |
 
 ## Closed in this release
 
-Closed in this session (record 38):
+Closed in this session (record 39):
+- Flat hold inside the channels (record 38: -0.099 ns fast, -0.037 ns slow, on clk_fast to clk_half paths): the channel's constraints carry the top's skew between its clk_fast and clk_half pins as 0.25 ns of hold uncertainty (4c17096, design review F4), read with scripts/channel_pin_arrivals.tcl. Flat hold passes in both modes at both corners in the release build.
+- The top's gate-level runs (tool row since record 20; 4 of 22 in record 38): the top's sign-off simulates each channel as its final netlist (24ca586, design review G1), and the release build passes 22 of 22. The 'tool:' row is removed.
+- The top's LVS: it passes in the release build with the channel not yet signed off.
+- The channel's last setup and hold misses, on a scratch channel: the channel's ECO stage (ca6cee2, 15f87f6) gives SIGNOFF PASS on the release build's routed channel. It is not yet in a release build.
+
+Closed in record 38:
 - The channel's routing, DRC (154 before), LVS (27 shorts), antennas (125 nets), clock slew (165.7 ps) and setup (-0.677 ns) misses of record 36, in a release build: the SRAM cluster at the west end (5e38b36) and up to three antenna rounds after detailed routing (3c7c1e4). Their pending rows are removed.
 - The top's DRC in the channel strips (616 violations, record 37): 0 with the new channel.
 - The top's route stage no longer runs an antenna round after detailed routing. It cost about an hour and its route was not kept in record 36. The ECO stage repairs antennas instead (93 nets to 0 here). The top's detailed routing took 15 passes at twelve threads, 1 hour 16 minutes (39 passes at eight threads, about three hours, in record 36).
@@ -86,23 +92,22 @@ Closed earlier:
 
 ## Open items
 
-- rng_channel hold in the release build (record 38): -0.006 ns at the fast corner into carrier_word_data[9] and -0.003 ns into u_range_nco/event_seen (func and shift). The route stage of 9410218 removes both on a scratch channel, which signs off (SIGNOFF PASS, 29 checks); the next release run must rebuild both levels on it.
-- rng_top LVS and levels (record 38): the top compares, but the channel macro is not shown clean while the channel's own run is not signed off.
-- Flat timing across the hierarchy (record 38): hold -0.099 ns fast and -0.037 ns slow inside the channels, all on clk_fast to clk_half paths (half-band pair_in_phase into even_in_phase, carrier_nco rate_tap into range_nco aid_rate, event_take into event_seen_take). The top's clock pins reach these paths about 0.1 ns worse than the channel's own constraints assume. A flat-timing probe with the scratch channel's netlist and parasitics inside this run's top (not a build) passes the slow corner (+0.129 ns) and reads -0.044 ns at the fast corner (half-band pair_quadrature into even_quadrature). The channel's constraints do not yet carry the top's skew between its clk_fast and clk_half pins (design review F4).
-- Top clocks at the slow corner (record 38): spread 0.839 ns, domain skew 0.927 ns and crossing skew 0.852 ns against 0.7 ns. Insertion after the root gates is 3.377 ns against the plan's 3.0 ns, and the mismatch 0.523 ns against 0.35 ns. The fast corner passes every figure, its mismatch at 0.340 ns. The slow spread fell from 1.070 ns (record 37), but the structure of design review F3 is not met.
-- The spread report fails at the slow corner, 0.839 ns (classes b and c setup, d hold), and passes at the fast corner, 0.476 ns (record 38).
-- The flow reads one extraction set at both corners, while sign-off reads the slow corner with 1.12 and the fast corner with 0.88 times the extracted capacitance (record 37). The route stage's hold margins cover the gap on the channel.
-- rng_top gate-level runs from random starts: a tool limit on both netlists (records 20 and 34; 4 of 22 items pass in record 38). The channel's own gate-level runs (22 of 22, record 38) stand in.
-- rng_channel has no ECO stage: the top's stage, made level-generic, left 173 and 186 router markers on a scratch channel that sixteen passes did not change (record 37).
+- rng_channel slack in the release build (record 39): setup -0.052 ns at the slow corner (carrier NCO rate path, 3 endpoints) and hold -0.008 ns at the fast corner (scan_in[1] into u_range_nco/aid_rate[20]/SCD). The ECO stage closes both on a scratch channel; the stage's own scaled extraction, which make uses, reads that setup 0.044 ns more pessimistically than sign-off and has not yet closed it in a build.
+- rng_top levels (record 39): open while the channel's own run does not pass.
+- Flat setup (record 39): -0.052 ns inside each channel, the channel's own miss.
+- Top clocks at the slow corner (record 39): spread 0.813 ns, domain skew 0.948 ns and crossing skew 0.830 ns against 0.7 ns; insertion after the root gates 3.366 ns against the plan's 3.0 ns and mismatch 0.489 ns against 0.35 ns. The fast corner passes every figure. Three routed release builds with different trees and floorplans have missed it: 1.176 ns (record Closure on the turned column), 1.086 ns (record Release run with registered forwarding) and 0.839 ns (record 38); this run reads 0.813 ns. What limits it is the insertion: about 2 ns of it lies inside the channel, from its clock pins on the west edge along its 2.86 mm length, and the SDC's 5% derates turn 3.4 ns of unshared tree into about 0.34 ns of spread before any mismatch. Design review F3 names the next step, the divided clocks gated inside each partition, which changes the architecture and needs its own review.
+- The spread report fails at the slow corner, 0.813 ns (classes b setup and hold, c setup, d hold), and passes at the fast corner, 0.482 ns (record 39). Its limit is the clock report's.
+- The channel's constraints give clk_quarter to clk_half the plain 0.05 ns of hold uncertainty, where the top's pins put up to 0.105 ns of skew on that pair at the fast corner (record 39). Its paths are the east inputs, which the route stage repairs with 0.35 ns more, and flat hold passes on them; the SDC does not yet carry it.
+- The route stage reads one extraction set at both corners, while sign-off reads the slow corner with 1.12 and the fast corner with 0.88 times the extracted capacitance. The channel's ECO stage now reads its own extraction scaled that way; the route stage and the top's ECO stage do not.
 - The top's DRC deck runs the kit's main rules only, as a release of over 10,000 cells does (signoff/rng_top.toml).
 - The design is larger than estimated: 4 x 25,850 + 15,119 cells after synthesis against about 78,000 (specification, section Planned size).
 - Mutant survivors: 3 in the channel and 9 in the top, each invisible at the ports under the stimulus that the documents allow (record 24).
 
 ## Release
 
-The release build is the clean clone of record 38: `make signoff` from 3c7c1e4 into an empty build folder. 908ec80 (documents) and 7b8cf1b (the top's route and ECO stages pinned at twelve threads) were pulled before the top's route stage started, so every stage ran on the inputs of 7b8cf1b. The run took 231 minutes by the machine's clock. Its last step (the floorplan checks) was stopped and then run by hand, as described in record 38. `make handoff-check`, run beside the top's sign-off, passed on it.
+The release build of this session is the clean clone of record 39: `make signoff` of 24ca586 into an empty build folder, 158 minutes. Only signoff/pending (56404c0, then 30c1c35) was checked out into the folder afterwards, for the sign-off runs; no stage reads it. `make handoff-check` and both layout pictures were made in that folder from its databases after the run.
 
-The commits after 7b8cf1b change the channel's route stage (9410218), documents, records, pending rows and pictures. No release build has that route stage, and this README's commit has not had a clean-checkout `make signoff` of its own. Release 1.0 is not tagged, because nothing is signed off. Every miss stands in signoff/pending.
+Release 1.0 is not tagged: the channel does not pass in a release build. The commits after 24ca586 add the channel's ECO stage (ca6cee2, 15f87f6), the pin-arrival script, documents, records and pending rows. The clean-checkout `make signoff` of 62d13fd, the first with the ECO stage, was started at 03:55; its outcome is in the closing note of this session, or in the next record if it ends after it.
 
 ## Using the repository
 
