@@ -197,10 +197,21 @@ func), clock slew 109.0 ps, port skew 0.450 ns, IR 0.193%, power
 by the first round's script and overlapped the third round's files; it was
 stopped and its output is not used.
 
-make runs the stage without sign-off's parasitics, so a release build
-runs its own extraction with the 0.20 ns setup margin. No release build
-has the stage yet, and the stage's own extraction has not yet been shown
-to close this path.
+make runs the stage without sign-off's parasitics. Its own extraction,
+read unscaled, had put the worst setup 0.150 ns above sign-off's. With the
+capacitance scaled per corner as sign-off reads the kit's nominal rules
+(1.12 slow, 0.88 fast; 15f87f6), a second scratch channel from the same
+routed database read -0.096 ns setup and -0.007 ns hold before repair
+(sign-off: -0.052 and -0.008 ns). At the setup margin of 0.20 ns that it
+then had, the round changed 31 cells and routed 72 nets to 0 markers, and
+ended at -0.026 ns in its own reading, since sizing alone went no
+further. Its sign-off (three threads, own output folder) passes slack at
+setup +0.013 ns and hold +0.032 ns; its verdict is FAIL only on the pending
+row for the channel's slack that its clone still held ("nothing fails
+under the pending row rng_channel:slack"). The scaled reading is about
+0.04 ns more pessimistic than sign-off for setup and within 0.001 ns for
+hold, so 15f87f6 sets both margins to 0.03 ns. The release run of 62d13fd
+(below) is the first build with the stage run by make.
 
 A flat probe (scripts/flat_timing.tcl, func mode, three threads; not a
 build) with this scratch channel's netlist and parasitics inside this
