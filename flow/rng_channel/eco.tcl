@@ -127,14 +127,31 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 # repair_timing leaves some endpoints (RSZ-0064), among them the scan data
 # pin that scan_in[1] drives straight from the port: each endpoint still
-# under the hold margin, up to twenty, gets a delay cell in front of it
+# under the hold margin, up to twenty, gets a delay cell in front of it.
+# Paths from the input ports get a wider margin. Their input delays count
+# from the mean clock arrival at the registers, which this session reads
+# later than sign-off does: on the release channel of record Release run
+# with the top's pin skew in the channel's constraints, after this stage,
+# scan_in[1] into u_range_nco/aid_rate[20]/SCD read +0.075 ns here (input
+# delay 0.926 ns) and -0.008 ns at sign-off (0.869 ns).
+set port_hold_margin 0.12
+proc hold_short_endpoints {margin args} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 20 -endpoint_path_count 1 {*}$args] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    dict set pins [get_full_name $pin] [get_property $path slack]
+  }
+  return $pins
+}
+set short_pins [hold_short_endpoints $hold_margin]
+dict for {name slack} [hold_short_endpoints $port_hold_margin -from [all_inputs]] {
+  dict set short_pins $name $slack
+}
 set short 0
-foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 20 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  if {[get_property $pin is_port]} continue
-  set name [get_full_name $pin]
-  puts [format "eco hold: delay cell before %s (%.3f ns)" $name [get_property $path slack]]
-  insert_buffer -load_pins $pin -buffer_cell [lindex [get_lib_cells sg13g2_dlygate4sd1_1] 0] \
+dict for {name slack} $short_pins {
+  puts [format "eco hold: delay cell before %s (%.3f ns)" $name $slack]
+  insert_buffer -load_pins [get_pins $name] -buffer_cell [lindex [get_lib_cells sg13g2_dlygate4sd1_1] 0] \
     -buffer_name eco_hold_$short -net_name eco_hold_net_$short
   incr short
 }
