@@ -295,3 +295,57 @@ clk_quarter, hold, 0.813 ns) and the predict table into the channel port
 at about 3.3 to 3.7 ns after the root gates at the slow corner, and the
 SDC's 5% derates alone give 0.1 ns of spread for each ns of tree that the
 two do not share.
+
+The release run of 62d13fd
+--------------------------
+
+A second clean clone, at 62d13fd (the ECO stage of 15f87f6 and the
+pending rows of the channel's slack and the top's levels removed), started
+``make signoff`` at 03:55 beside the scratch channels, CI and the
+hand-off read-back, so its stages ran slower than the first run's. Its
+channel routed exactly as the first run's did (the same router counts in
+every pass), and its ECO stage ran by make (04:37):
+
+- before repair, in its scaled extraction: setup -0.096 ns, hold
+  -0.007 ns;
+- 2 cells resized, 1 pin swap, 6 hold buffers, no delay cell; 8 cells and
+  18 nets routed again to 0 markers;
+- after, in its own reading: setup -0.038 ns, hold +0.032 ns.
+
+Its channel sign-off (by make, 04:52)::
+
+    FAIL  slack        41 of 42 items passed, 140 s
+            fail hold/func/fast_1p32V_m40C: -0.008245 ns (at least 0), scan_in[1] to u_range_nco/aid_rate[20]$_DFF_PN0_/SCD; 1 of 6915 endpoints miss, by 0.008245 ns in all
+    SIGNOFF FAIL rng_channel (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup passes at +0.006 ns; every other check passes (clock slew 109.0 ps,
+port skew 0.451 ns, IR 0.193%, power 36.50 mW, standard-cell area
+493,390 um2). The one miss is the port path that the first run also
+missed. A probe on the stage's output database with its own scaled
+parasitics (OpenROAD, three threads) reads that path at +0.075 ns: the
+input delay counts from the mean clock arrival at the registers, which
+this session puts at 0.926 ns and sign-off at 0.869 ns at the fast corner,
+so the stage saw nothing to repair there. 1e77142 gives every endpoint
+reached from an input port a delay cell under 0.12 ns of hold.
+
+A third scratch channel, with the stage of 1e77142 as make runs it
+(own scaled extraction, no sign-off parasitics), from this run's routed
+channel (three threads, 04:53 to 05:41): before repair -0.096 ns setup
+and -0.007 ns hold in its reading; 2 resized cells and 6 hold buffers as
+in the run, and 8 delay cells, before aid_rate[20]/SCD (+0.075 ns) and
+seven east-input capture registers of the channel port under 0.12 ns
+(int_len, loop_phase_captured, loop_rate_captured, range_word_data); 16
+cells and 34 nets routed to 0 markers, then one antenna pass (4 nets, 0
+markers, 0 antenna nets). Its sign-off, with the channel's pending row
+removed::
+
+    PASS  slack        42 of 42 items passed, 900 s
+    SIGNOFF PASS rng_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Setup +0.005 ns, hold +0.006 ns (func, fast) and +0.005 ns (shift, fast),
+clock slew 109.0 ps, port skew 0.451 ns, IR 0.193%, power 36.49 mW,
+standard-cell area 493,528 um2.
+
+The top of the run of 62d13fd was still in detailed routing at 05:42
+(98 markers after ten passes: 20,697, 8,189, 8,027, 1,178, 335, 176, 136,
+119, 104, 98), on the channel views that its ECO stage had changed.

@@ -635,3 +635,30 @@ signoff of 3c7c1e4, the top's route and ECO stages at 7b8cf1b).
      - not run
      - not run
      - not recorded
+   * - 39-release-pin-skew: release build (make signoff at 62d13fd, with the channel's ECO stage), rng_channel
+     - rng_channel
+     - routed as the first run; ECO 8 cells, 18 nets to 0 markers; sign-off: every check passes but hold (one port path)
+     - +0.006
+     - 0.000
+     - -0.008 (fast, func, scan_in[1])
+     - 0
+     - 0
+     - 493,390 (routed)
+   * - 39-release-pin-skew: scratch channel, routed channel of 62d13fd with the ECO stage of 1e77142 as make runs it (three threads)
+     - rng_channel
+     - ECO 16 cells and 34 nets, then an antenna pass, to 0 markers; SIGNOFF PASS (30 passed)
+     - +0.005
+     - not recorded
+     - +0.005 (fast, shift)
+     - 0
+     - 0
+     - 493,528 (routed)
+   * - 39-release-pin-skew: second scratch channel, ECO stage on its own scaled extraction at a 0.20 ns setup margin (three threads)
+     - rng_channel
+     - ECO 31 cells, 72 nets to 0 markers; slack passes at sign-off (FAIL only on a stale pending row)
+     - +0.013
+     - not recorded
+     - +0.032 (fast)
+     - 0
+     - 0
+     - 493,718 (routed)

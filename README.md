@@ -18,7 +18,9 @@ and the register-ring segment.
 **Status: not signed off.** This session's record is 39-release-pin-skew. `make signoff` ran from a clean clone of 24ca586 into an empty build folder and took 158 minutes by the machine's clock (231 in record 38). Nothing was pulled into the folder but signoff/pending.
 
 - **rng_channel (release build):** every check passes but slack: setup -0.052 ns at the slow corner on the carrier NCO's rate path (rate_rate[31] into rate_tap[26], 3 endpoints) and hold -0.008 ns at the fast corner from scan_in[1] into a scan data pin of u_range_nco/aid_rate[20]. Its hold from clk_fast to clk_half, the miss of record 38, passes. Under the pending file of 24ca586 the verdict is SIGNOFF FAIL (28 passed); with a pending row for slack the same databases give SIGNOFF OPEN, 29 passed, open: slack (record 39).
-- **The channel's ECO stage (ca6cee2, 15f87f6), on a scratch channel:** run on this build's routed channel with this sign-off's parasitics, it resized one cell, swapped one pin pair, inserted two hold buffers and one delay cell and routed 10 nets to 0 markers: **SIGNOFF PASS rng_channel, 30 passed** (setup +0.005 ns, hold +0.005 ns). make runs the stage on its own extraction scaled as sign-off's is (15f87f6). No release build has the stage yet; the clean-checkout run of 62d13fd, which has it, was started at 03:55.
+- **The channel's ECO stage (ca6cee2, 15f87f6, 1e77142):** it repairs the routed channel by sizing, hold buffers and delay cells, on its own extraction scaled as sign-off's is.
+  - A second clean-checkout `make signoff`, of 62d13fd (15f87f6), started at 03:55. Its ECO stage closed setup (+0.006 ns), but hold still missed by 0.008 ns on scan_in[1] into aid_rate[20]/SCD: the stage reads that port path's input delay from a later mean clock arrival than sign-off (+0.075 ns against -0.008 ns). Its top was still in detailed routing when this README was written (record 39).
+  - 1e77142 gives every port path under 0.12 ns of hold a delay cell. Run as make runs it on that build's routed channel (a scratch build, three threads): **SIGNOFF PASS rng_channel, 30 passed** (setup +0.005 ns, hold +0.005 ns). No release build has this stage yet.
 - **rng_top (release build):** 30 checks pass, among them the gate-level runs (22 of 22: the channel is now simulated as its final netlist, design review G1), LVS, DRC (0), antennas (0), setup (0.000 ns), hold (+0.029 ns func, +0.034 ns shift), clocks, electrical and IR (0.279%). With this commit's pending rows: SIGNOFF OPEN rng_top, 30 passed, open: levels, since the channel inside does not pass.
 - **Project scripts on the release build:** flat hold passes in both modes at both corners (+0.007 ns at the fast corner; -0.099 ns in record 38); flat setup fails by 0.052 ns at the slow corner, on the channel's own miss. A flat probe with the scratch channel of the ECO stage inside this top passes both corners. Scan shift (20 chains), the four-state check, both floorplan checks (36 of 36, 50 of 50) and `make handoff-check` (143 checks, the model within 0.022 ns of flat timing) pass. The clock report and the spread report fail at the slow corner (spread 0.813 ns against 0.7 ns) and pass at the fast corner (0.482 ns).
 
@@ -26,9 +28,9 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 
 ## Targets and results
 
-- 39 is this session's record (39-release-pin-skew). The release columns come from its clean-checkout `make signoff` of 24ca586, with the sign-off command and the project's scripts run by make. The scratch channel column is that run's routed channel with the ECO stage of ca6cee2 run on it by hand (three threads, with that sign-off's parasitics), then finished, streamed and signed off; no top is built on it.
+- 39 is this session's record (39-release-pin-skew). The release columns come from its clean-checkout `make signoff` of 24ca586, with the sign-off command and the project's scripts run by make. The scratch channel column is the routed channel of the second release run (62d13fd, whose routing equals the first's pass for pass) with the ECO stage of 1e77142 run on it by hand as make runs it (three threads), then finished, streamed and signed off; no top is built on it.
 
-| Target | Limit | rng_channel (record 39, release build of 24ca586) | rng_channel (record 39, scratch: release route and ECO stage) | rng_top (record 39, release build of 24ca586) |
+| Target | Limit | rng_channel (record 39, release build of 24ca586) | rng_channel (record 39, scratch: release route and ECO stage of 1e77142) | rng_top (record 39, release build of 24ca586) |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | FAIL on slack under the run's pending file; OPEN on slack with a pending row | PASS, 30 checks | OPEN on levels (the channel), 30 checks pass |
 | Testbench, RTL | pass | 16 of 16 | 16 of 16 | 16 of 16 |
@@ -37,7 +39,7 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 | Coverage, lines and branches | 90% | 100%, 98.6% | 100%, 98.6% | 99.0%, 97.8% |
 | Mutants caught, all and control | 85% and 70% | 93.3%, 95.0% | 93.3%, 95.0% | 86.7%, 75.0% |
 | Setup, slow corner, 5% OCV | 0 ns | -0.052 ns (3 endpoints) | +0.005 ns | passes in every mode (0.000 ns) |
-| Hold, every corner | 0 ns | -0.008 ns func fast (1 endpoint); +0.005 ns shift fast | +0.005 ns shift fast, +0.032 ns func fast | +0.029 ns func fast, +0.034 ns shift fast |
+| Hold, every corner | 0 ns | -0.008 ns func fast (1 endpoint); +0.005 ns shift fast | +0.005 ns shift fast, +0.006 ns func fast | +0.029 ns func fast, +0.034 ns shift fast |
 | Slew, capacitance | Liberty and SDC limits | passes | passes | passes |
 | Clock slew, typical | 150 ps | 109.0 ps | 109.0 ps | 89.8 ps |
 | Port skew | 0.5 ns | 0.450 ns | 0.450 ns | 0.457 ns |
@@ -56,7 +58,7 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 | Scan shift, all chains | pass | 4 chains pass | not run | 20 chains pass |
 | Hand-off views read back | pass | | | 143 checks pass, model within 0.022 ns of flat |
 | Outline goal | 1,155,000 and 5,800,000 um2 | 1,147,419 um2 (passes) | 1,147,419 um2 (passes) | 5,761,111 um2 (passes) |
-| Cell area, routed | | 493,292 um2 | 493,330 um2 | 435,068 um2 |
+| Cell area, routed | | 493,292 um2 | 493,528 um2 | 435,068 um2 |
 
 ## Closed in this release
 
@@ -64,7 +66,7 @@ Closed in this session (record 39):
 - Flat hold inside the channels (record 38: -0.099 ns fast, -0.037 ns slow, on clk_fast to clk_half paths): the channel's constraints carry the top's skew between its clk_fast and clk_half pins as 0.25 ns of hold uncertainty (4c17096, design review F4), read with scripts/channel_pin_arrivals.tcl. Flat hold passes in both modes at both corners in the release build.
 - The top's gate-level runs (tool row since record 20; 4 of 22 in record 38): the top's sign-off simulates each channel as its final netlist (24ca586, design review G1), and the release build passes 22 of 22. The 'tool:' row is removed.
 - The top's LVS: it passes in the release build with the channel not yet signed off.
-- The channel's last setup and hold misses, on a scratch channel: the channel's ECO stage (ca6cee2, 15f87f6) gives SIGNOFF PASS on the release build's routed channel. It is not yet in a release build.
+- The channel's last setup and hold misses, on a scratch channel: the channel's ECO stage (1e77142), run as make runs it on a release build's routed channel, gives SIGNOFF PASS. Setup passes with it in the release build of 62d13fd; hold there still misses on one port path, which 1e77142 covers.
 
 Closed in record 38:
 - The channel's routing, DRC (154 before), LVS (27 shorts), antennas (125 nets), clock slew (165.7 ps) and setup (-0.677 ns) misses of record 36, in a release build: the SRAM cluster at the west end (5e38b36) and up to three antenna rounds after detailed routing (3c7c1e4). Their pending rows are removed.
@@ -92,7 +94,7 @@ Closed earlier:
 
 ## Open items
 
-- rng_channel slack in the release build (record 39): setup -0.052 ns at the slow corner (carrier NCO rate path, 3 endpoints) and hold -0.008 ns at the fast corner (scan_in[1] into u_range_nco/aid_rate[20]/SCD). The ECO stage closes both on a scratch channel; the stage's own scaled extraction, which make uses, reads that setup 0.044 ns more pessimistically than sign-off and has not yet closed it in a build.
+- rng_channel slack in a release build (record 39): setup -0.052 ns at the slow corner (carrier NCO rate path, 3 endpoints) and hold -0.008 ns at the fast corner (scan_in[1] into u_range_nco/aid_rate[20]/SCD) in the build of 24ca586; hold -0.008 ns on the same port path in the build of 62d13fd, whose ECO stage closed setup. The ECO stage of 1e77142 closes both on a scratch channel, run as make runs it; no release build has it yet.
 - rng_top levels (record 39): open while the channel's own run does not pass.
 - Flat setup (record 39): -0.052 ns inside each channel, the channel's own miss.
 - Top clocks at the slow corner (record 39): spread 0.813 ns, domain skew 0.948 ns and crossing skew 0.830 ns against 0.7 ns; insertion after the root gates 3.366 ns against the plan's 3.0 ns and mismatch 0.489 ns against 0.35 ns. The fast corner passes every figure. Three routed release builds with different trees and floorplans have missed it: 1.176 ns (record Closure on the turned column), 1.086 ns (record Release run with registered forwarding) and 0.839 ns (record 38); this run reads 0.813 ns. What limits it is the insertion: about 2 ns of it lies inside the channel, from its clock pins on the west edge along its 2.86 mm length, and the SDC's 5% derates turn 3.4 ns of unshared tree into about 0.34 ns of spread before any mismatch. Design review F3 names the next step, the divided clocks gated inside each partition, which changes the architecture and needs its own review.
@@ -107,7 +109,7 @@ Closed earlier:
 
 The release build of this session is the clean clone of record 39: `make signoff` of 24ca586 into an empty build folder, 158 minutes. Only signoff/pending (56404c0, then 30c1c35) was checked out into the folder afterwards, for the sign-off runs; no stage reads it. `make handoff-check` and both layout pictures were made in that folder from its databases after the run.
 
-Release 1.0 is not tagged: the channel does not pass in a release build. The commits after 24ca586 add the channel's ECO stage (ca6cee2, 15f87f6), the pin-arrival script, documents, records and pending rows. The clean-checkout `make signoff` of 62d13fd, the first with the ECO stage, was started at 03:55; its outcome is in the closing note of this session, or in the next record if it ends after it.
+Release 1.0 is not tagged: the channel does not pass in a release build. The commits after 24ca586 add the channel's ECO stage (ca6cee2, 15f87f6, 1e77142), the pin-arrival script, documents, records and pending rows. The clean-checkout `make signoff` of 62d13fd, the first with the ECO stage, started at 03:55: its channel misses hold by 0.008 ns on one port path (record 39), which the stage of 1e77142 covers. Its top was still routing when this README was written. The next clean-checkout `make signoff`, of this commit or a later one with the same stages, is the candidate for release 1.0.
 
 ## Using the repository
 
