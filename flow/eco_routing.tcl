@@ -5,16 +5,6 @@
 # detailed route of the nets that changed. The caller runs
 # global_route -start_incremental between take_snapshot and its edits.
 
-# the markers in a detailed router's report; the router writes none when it
-# leaves none
-proc eco_router_markers {report} {
-  if {![file exists $report]} { return 0 }
-  set file [open $report]
-  set markers [regexp -all {violation type} [read $file]]
-  close $file
-  return $markers
-}
-
 # what each net connects and where each cell stands, to find afterwards
 # the nets whose wires no longer fit
 proc net_pins {net} {
@@ -104,7 +94,7 @@ proc route_changes {name} {
   file delete -force $reports/eco_${name}_drc.rpt
   detailed_route -output_drc $reports/eco_${name}_drc.rpt -drc_report_iter_step 1 \
     -droute_end_iter 16 -verbose 1
-  set markers [eco_router_markers $reports/eco_${name}_drc.rpt]
+  set markers [router_markers $reports/eco_${name}_drc.rpt]
   puts "eco $name: router markers $markers"
   return $markers
 }

@@ -67,3 +67,13 @@ proc arrivals {pin clock} {
   }
   return $result
 }
+
+# the markers in a detailed router's report; the router writes none when it
+# leaves none
+proc router_markers {report} {
+  if {![file exists $report]} { return 0 }
+  set file [open $report]
+  set markers [regexp -all {violation type} [read $file]]
+  close $file
+  return $markers
+}

@@ -11,16 +11,6 @@ proc report_stage_timing {stage} {
     -digits 3 >> $reports/paths_$stage.txt
 }
 
-# the markers in a detailed router's report; the router writes none when it
-# leaves none
-proc router_markers {report} {
-  if {![file exists $report]} { return 0 }
-  set file [open $report]
-  set markers [regexp -all {violation type} [read $file]]
-  close $file
-  return $markers
-}
-
 # An instance named as a net is refused by the Verilog reader, and the
 # SPEF reader cannot tell its pins from the net's nodes (STA-1652), which
 # leaves those clock nets without parasitics.
