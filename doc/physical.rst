@@ -437,7 +437,13 @@ extraction with the capacitance scaled by 1.12 at the slow corner and
 release channel of record Release run with the top's pin skew in the
 channel's constraints, sign-off read the worst setup at -0.052 ns and hold
 at -0.008 ns; the stage's extraction read +0.098 and -0.013 ns unscaled,
-and -0.096 and -0.007 ns scaled.
+and -0.096 and -0.007 ns scaled. Paths from the input ports get a delay
+cell under 0.12 ns of hold: their input delays count from the mean clock
+arrival at the registers, which the stage reads later than sign-off (0.926
+against 0.869 ns at the fast corner), and in the release run of 62d13fd
+the stage read scan_in[1] into u_range_nco/aid_rate[20] at +0.075 ns where
+sign-off read -0.008 ns (same record). Run as make runs it, the stage of
+1e77142 took that routed channel to SIGNOFF PASS on a scratch build.
 Hold in scan shift is repaired before routing at the
 top (stage hold in shift), and the functional mode's hold at global route,
 with 0.2 ns more into the channel's SRAMs and 0.35 ns more on the 217
