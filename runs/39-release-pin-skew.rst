@@ -346,6 +346,12 @@ Setup +0.005 ns, hold +0.006 ns (func, fast) and +0.005 ns (shift, fast),
 clock slew 109.0 ps, port skew 0.451 ns, IR 0.193%, power 36.49 mW,
 standard-cell area 493,528 um2.
 
-The top of the run of 62d13fd was still in detailed routing at 05:42
-(98 markers after ten passes: 20,697, 8,189, 8,027, 1,178, 335, 176, 136,
-119, 104, 98), on the channel views that its ECO stage had changed.
+The top of the run of 62d13fd, on the channel views that its ECO stage
+had changed, was stopped in detailed routing after twelve passes (20,697,
+8,189, 8,027, 1,178, 335, 176, 136, 119, 104, 98, 97, 97 markers): 78
+shorts and 19 spacing markers on Metal2, in the spot around (3,053 to
+3,064, 625 to 631) um in the estimator where the top's ECO of record
+Release run with the SRAM cluster at the west end also took its longest
+passes. Its channel already misses, so the run could not have given a
+release, and the top's route had stopped converging; no figure of the top
+of this run is used.

@@ -662,3 +662,12 @@ signoff of 3c7c1e4, the top's route and ECO stages at 7b8cf1b).
      - 0
      - 0
      - 493,718 (routed)
+   * - 39-release-pin-skew: release build (make signoff at 62d13fd), rng_top
+     - rng_top
+     - stopped in detailed routing: 97 markers after 12 passes (Metal2, estimator spot)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 97 router markers
+     - not recorded

@@ -19,7 +19,7 @@ and the register-ring segment.
 
 - **rng_channel (release build):** every check passes but slack: setup -0.052 ns at the slow corner on the carrier NCO's rate path (rate_rate[31] into rate_tap[26], 3 endpoints) and hold -0.008 ns at the fast corner from scan_in[1] into a scan data pin of u_range_nco/aid_rate[20]. Its hold from clk_fast to clk_half, the miss of record 38, passes. Under the pending file of 24ca586 the verdict is SIGNOFF FAIL (28 passed); with a pending row for slack the same databases give SIGNOFF OPEN, 29 passed, open: slack (record 39).
 - **The channel's ECO stage (ca6cee2, 15f87f6, 1e77142):** it repairs the routed channel by sizing, hold buffers and delay cells, on its own extraction scaled as sign-off's is.
-  - A second clean-checkout `make signoff`, of 62d13fd (15f87f6), started at 03:55. Its ECO stage closed setup (+0.006 ns), but hold still missed by 0.008 ns on scan_in[1] into aid_rate[20]/SCD: the stage reads that port path's input delay from a later mean clock arrival than sign-off (+0.075 ns against -0.008 ns). Its top was still in detailed routing when this README was written (record 39).
+  - A second clean-checkout `make signoff`, of 62d13fd (15f87f6), started at 03:55. Its ECO stage closed setup (+0.006 ns), but hold still missed by 0.008 ns on scan_in[1] into aid_rate[20]/SCD: the stage reads that port path's input delay from a later mean clock arrival than sign-off (+0.075 ns against -0.008 ns). Its top was stopped in detailed routing at 97 markers after twelve passes, at a Metal2 spot in the estimator (record 39).
   - 1e77142 gives every port path under 0.12 ns of hold a delay cell. Run as make runs it on that build's routed channel (a scratch build, three threads): **SIGNOFF PASS rng_channel, 30 passed** (setup +0.005 ns, hold +0.005 ns). No release build has this stage yet.
 - **rng_top (release build):** 30 checks pass, among them the gate-level runs (22 of 22: the channel is now simulated as its final netlist, design review G1), LVS, DRC (0), antennas (0), setup (0.000 ns), hold (+0.029 ns func, +0.034 ns shift), clocks, electrical and IR (0.279%). With this commit's pending rows: SIGNOFF OPEN rng_top, 30 passed, open: levels, since the channel inside does not pass.
 - **Project scripts on the release build:** flat hold passes in both modes at both corners (+0.007 ns at the fast corner; -0.099 ns in record 38); flat setup fails by 0.052 ns at the slow corner, on the channel's own miss. A flat probe with the scratch channel of the ECO stage inside this top passes both corners. Scan shift (20 chains), the four-state check, both floorplan checks (36 of 36, 50 of 50) and `make handoff-check` (143 checks, the model within 0.022 ns of flat timing) pass. The clock report and the spread report fail at the slow corner (spread 0.813 ns against 0.7 ns) and pass at the fast corner (0.482 ns).
@@ -109,7 +109,7 @@ Closed earlier:
 
 The release build of this session is the clean clone of record 39: `make signoff` of 24ca586 into an empty build folder, 158 minutes. Only signoff/pending (56404c0, then 30c1c35) was checked out into the folder afterwards, for the sign-off runs; no stage reads it. `make handoff-check` and both layout pictures were made in that folder from its databases after the run.
 
-Release 1.0 is not tagged: the channel does not pass in a release build. The commits after 24ca586 add the channel's ECO stage (ca6cee2, 15f87f6, 1e77142), the pin-arrival script, documents, records and pending rows. The clean-checkout `make signoff` of 62d13fd, the first with the ECO stage, started at 03:55: its channel misses hold by 0.008 ns on one port path (record 39), which the stage of 1e77142 covers. Its top was still routing when this README was written. The next clean-checkout `make signoff`, of this commit or a later one with the same stages, is the candidate for release 1.0.
+Release 1.0 is not tagged: the channel does not pass in a release build. The commits after 24ca586 add the channel's ECO stage (ca6cee2, 15f87f6, 1e77142), the pin-arrival script, documents, records and pending rows. The clean-checkout `make signoff` of 62d13fd, the first with the ECO stage, started at 03:55: its channel misses hold by 0.008 ns on one port path (record 39), which the stage of 1e77142 covers. Its top was stopped in detailed routing (97 markers after twelve passes). The next clean-checkout `make signoff`, of this commit or a later one with the same stages, is the candidate for release 1.0.
 
 ## Using the repository
 
