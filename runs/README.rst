@@ -671,3 +671,57 @@ signoff of 3c7c1e4, the top's route and ECO stages at 7b8cf1b).
      - 0
      - 97 router markers
      - not recorded
+   * - 39-release-pin-skew: rng_channel sign-off again on the release databases of 24ca586 with the pending rows of 56404c0 (three threads)
+     - rng_channel
+     - SIGNOFF OPEN, 29 passed, open: slack
+     - -0.052
+     - -0.124
+     - -0.008 (fast, func)
+     - 0
+     - 0
+     - 493,292 (routed)
+   * - 39-release-pin-skew: rng_top sign-off again on the release databases of 24ca586 with the pending rows of 30c1c35
+     - rng_top
+     - SIGNOFF OPEN, 30 passed, open: levels (LVS passes; the run's own verdict was FAIL on a stale LVS row)
+     - 0.000
+     - 0.000
+     - +0.029 (fast, func)
+     - 0
+     - 0
+     - 435,068 (routed)
+   * - 39-release-pin-skew: make handoff-check on the release build of 24ca586 (after the run, 10 min 27 s)
+     - both
+     - HANDOFF PASS, 143 checks, the model within 0.022 ns of flat timing
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+   * - 39-release-pin-skew: first scratch ECO round on the routed channel of 24ca586, own extraction unscaled, 0.10 ns setup margin (stopped after its repair step)
+     - rng_channel
+     - read setup +0.098 and hold -0.013 where sign-off read -0.052 and -0.008; one resize; stopped, not used
+     - +0.098 (own reading)
+     - not recorded
+     - -0.013 (own reading)
+     - not run
+     - not run
+     - not recorded
+   * - 39-release-pin-skew: first sign-off of the first scratch ECO channel (stopped: the next round overwrote its files)
+     - rng_channel
+     - stopped, not used
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+   * - 39-release-pin-skew: first sign-off of the second scratch ECO channel (its clone had no build link)
+     - rng_channel
+     - SIGNOFF FAIL, 5 passed: no build/channel/final.odb; run again with the link (row above)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
