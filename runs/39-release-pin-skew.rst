@@ -205,7 +205,7 @@ routed database read -0.096 ns setup and -0.007 ns hold before repair
 (sign-off: -0.052 and -0.008 ns). At the setup margin of 0.20 ns that it
 then had, the round changed 31 cells and routed 72 nets to 0 markers, and
 ended at -0.026 ns in its own reading, since sizing alone went no
-further. Its sign-off (three threads, own output folder) passes slack at
+further. Its first sign-off failed at once (5 passed) because the scratch clone had no build link; run again with the link (three threads, own output folder), it passes slack at
 setup +0.013 ns and hold +0.032 ns; its verdict is FAIL only on the pending
 row for the channel's slack that its clone still held ("nothing fails
 under the pending row rng_channel:slack"). The scaled reading is about

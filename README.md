@@ -22,7 +22,7 @@ and the register-ring segment.
   - A second clean-checkout `make signoff`, of 62d13fd (15f87f6), started at 03:55. Its ECO stage closed setup (+0.006 ns), but hold still missed by 0.008 ns on scan_in[1] into aid_rate[20]/SCD: the stage reads that port path's input delay from a later mean clock arrival than sign-off (+0.075 ns against -0.008 ns). Its top was stopped in detailed routing at 97 markers after twelve passes, at a Metal2 spot in the estimator (record 39).
   - 1e77142 gives every port path under 0.12 ns of hold a delay cell. Run as make runs it on that build's routed channel (a scratch build, three threads): **SIGNOFF PASS rng_channel, 30 passed** (setup +0.005 ns, hold +0.005 ns). No release build has this stage yet.
 - **rng_top (release build):** 30 checks pass, among them the gate-level runs (22 of 22: the channel is now simulated as its final netlist, design review G1), LVS, DRC (0), antennas (0), setup (0.000 ns), hold (+0.029 ns func, +0.034 ns shift), clocks, electrical and IR (0.279%). With a pending row for levels (30c1c35), the same databases give SIGNOFF OPEN rng_top, 30 passed, open: levels, since the channel inside does not pass; under the run's own pending file the verdict was FAIL on a stale LVS row.
-- **Project scripts on the release build:** flat hold passes in both modes at both corners (+0.007 ns at the fast corner; -0.099 ns in record 38); flat setup fails by 0.052 ns at the slow corner, on the channel's own miss. A flat probe with the scratch channel of the ECO stage inside this top passes both corners. Scan shift (20 chains), the four-state check, both floorplan checks (36 of 36, 50 of 50) and `make handoff-check` (143 checks, the model within 0.022 ns of flat timing) pass. The clock report and the spread report fail at the slow corner (spread 0.813 ns against 0.7 ns) and pass at the fast corner (0.482 ns).
+- **Project scripts on the release build:** flat hold passes in both modes at both corners (+0.007 ns at the fast corner; -0.099 ns in record 38); flat setup fails by 0.052 ns at the slow corner, on the channel's own miss. A flat probe with the scratch channel of ca6cee2 (ECO on sign-off's parasitics) inside this top passes both corners. Scan shift (20 chains), the four-state check, both floorplan checks (36 of 36, 50 of 50) and `make handoff-check` (143 checks, the model within 0.022 ns of flat timing) pass. The clock report and the spread report fail at the slow corner (spread 0.813 ns against 0.7 ns) and pass at the fast corner (0.482 ns).
 
 The RTL was frozen at f8b537e (specification, section RTL freeze). One change came after it, with its reason in design review T1: rng_prefix_adder keeps its prefix levels through synthesis, and the fold bank's sums use it (0f466a3).
 
@@ -47,7 +47,7 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 | Skew at crossing registers, flat | 0.7 ns | | | 0.830 ns slow, 0.507 ns fast |
 | Launch-to-capture spread, flat | 0.7 ns | | | 0.813 ns slow, 0.482 ns fast |
 | Insertion after the root gates, mismatch | 3.0 ns, 0.35 ns | | | 3.366 and 0.489 ns slow; 1.560 and 0.343 ns fast |
-| Flat timing across the hierarchy | 0 ns | | | hold passes (+0.007 ns fast, +0.152 ns slow); setup -0.052 ns slow, the channel's own miss; with the scratch channel (probe) both corners pass |
+| Flat timing across the hierarchy | 0 ns | | | hold passes (+0.007 ns fast, +0.152 ns slow); setup -0.052 ns slow, the channel's own miss; with the scratch channel of ca6cee2 on sign-off's parasitics inside (a probe, not a build) both corners pass |
 | Crossings | pass | passes | passes | passes |
 | Router check | 0 | 0 | 0 | 0 |
 | DRC deck | clean | 0 | 0 | 0 |
