@@ -37,14 +37,21 @@ proc take_snapshot {} {
 # and resized cells move: every other placed cell is locked while the
 # legalizer runs, and gets its status back afterwards. The buffers beside
 # the channels' outputs found no free site within 200 um (DPL-0036), so
-# the window is wider.
-proc route_changes {name} {
+# the window is wider. The cells in free (database instances) are left
+# unlocked as well: the top's route stage spreads the cells at the
+# detailed router's markers that way (flow/rng_top/route.tcl).
+proc route_changes {name {free {}}} {
   global old_pins old_place reports
   set block [ord::get_db_block]
+  set unlocked [dict create]
+  foreach inst $free {
+    dict set unlocked [$inst getName] 1
+  }
   set locked {}
   foreach inst [$block getInsts] {
     set inst_name [$inst getName]
     if {![info exists old_place($inst_name)]} continue
+    if {[dict exists $unlocked $inst_name]} continue
     if {[[$inst getMaster] getName] ne [lindex $old_place($inst_name) 1]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED

@@ -184,10 +184,64 @@ check_supply_pins
 
 file delete -force $reports/route_drc.rpt
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter 16 -verbose 1
 
 set markers [router_markers $reports/route_drc.rpt]
 puts "router markers after detailed routing $markers"
+
+# Spreading at the spots where detailed routing stalls. The run of the
+# top with the channel's first ECO stage stopped at 97 markers for three
+# passes, every one of them within 25 um of (3060, 635) um, where the
+# estimator's record multiplexer (a22oi and nand2 cells beside their
+# scan flops) sat at about 90% of the rows under the links' wires to the
+# channels, and each late pass took 3 to 6 minutes on one region (record
+# Release run with the top's pin skew in the channel's constraints); the
+# routed release before it reached 0 in its tenth pass on a similar
+# spot. Sixteen passes therefore end the first detailed route. Then, up
+# to three times, every standard cell within 5 um of a marker gets two
+# sites of padding on each side, the legalizer moves those cells alone,
+# and their nets are routed again incrementally (flow/eco_routing.tcl).
+source $project/flow/eco_routing.tcl
+proc marker_cells {report reach} {
+  global block dbu
+  set tiles [dict create]
+  set tile [expr {round(5 * $dbu)}]
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} continue
+    for {set x [expr {int(floor(($x1 - $reach) * $dbu / $tile))}]} {$x <= int(floor(($x2 + $reach) * $dbu / $tile))} {incr x} {
+      for {set y [expr {int(floor(($y1 - $reach) * $dbu / $tile))}]} {$y <= int(floor(($y2 + $reach) * $dbu / $tile))} {incr y} {
+        dict set tiles "$x $y" 1
+      }
+    }
+  }
+  close $file
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set found 0
+    for {set x [expr {[$box xMin] / $tile}]} {$x <= [$box xMax] / $tile && !$found} {incr x} {
+      for {set y [expr {[$box yMin] / $tile}]} {$y <= [$box yMax] / $tile} {incr y} {
+        if {[dict exists $tiles "$x $y"]} { set found 1; break }
+      }
+    }
+    if {$found} { lappend cells $inst }
+  }
+  return $cells
+}
+set spot_report $reports/route_drc.rpt
+for {set spot 1} {$markers > 0 && $spot <= 3} {incr spot} {
+  set cells [marker_cells $spot_report 5.0]
+  puts "spot $spot: $markers markers, [llength $cells] cells within 5 um padded by two sites"
+  take_snapshot
+  global_route -start_incremental
+  foreach inst $cells { dpl::set_padding_inst $inst 2 2 }
+  set markers [route_changes spot_$spot $cells]
+  foreach inst $cells { dpl::set_padding_inst $inst 0 0 }
+  set spot_report $reports/eco_spot_${spot}_drc.rpt
+}
+puts "router markers after the spot rounds $markers"
 set violations [check_antennas -report_file $reports/antenna_route_detail.rpt]
 puts "antenna violations after detailed routing $violations"
 write_stage 6_route
