@@ -38,9 +38,11 @@ proc take_snapshot {} {
 # legalizer runs, and gets its status back afterwards. The buffers beside
 # the channels' outputs found no free site within 200 um (DPL-0036), so
 # the window is wider. The cells in free (database instances) are left
-# unlocked as well: the top's route stage spreads the cells at the
-# detailed router's markers that way (flow/rng_top/route.tcl).
-proc route_changes {name {free {}}} {
+# unlocked as well, and the nets in nets (database nets) are routed again
+# too: the top's route stage spreads the cells at the detailed router's
+# markers and routes the markers' nets again that way
+# (flow/rng_top/route.tcl).
+proc route_changes {name {free {}} {nets {}}} {
   global old_pins old_place reports
   set block [ord::get_db_block]
   set unlocked [dict create]
@@ -66,6 +68,9 @@ proc route_changes {name {free {}}} {
   # the nets to route again: new ones, ones whose pins changed, and every
   # net of a cell that is new, resized or moved
   set dirty {}
+  foreach net $nets {
+    dict set dirty [$net getName] $net
+  }
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set net_name [$net getName]

@@ -200,8 +200,32 @@ puts "router markers after detailed routing $markers"
 # spot. Sixteen passes therefore end the first detailed route. Then, up
 # to three times, every standard cell within 5 um of a marker gets two
 # sites of padding on each side, the legalizer moves those cells alone,
-# and their nets are routed again incrementally (flow/eco_routing.tcl).
+# and their nets and the markers' own nets are routed again
+# incrementally (flow/eco_routing.tcl). A marker over a macro has no cell
+# near it; its nets are routed again all the same.
 source $project/flow/eco_routing.tcl
+proc marker_nets {report} {
+  global block
+  set nets [dict create]
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [split [string trim $sources] " "] {
+      if {![string match net:* $source]} continue
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+      if {$net eq "NULL"} {
+        puts "spot: marker net $name not found, not routed again"
+        continue
+      }
+      if {[$net getSigType] in {POWER GROUND}} continue
+      dict set nets $name $net
+    }
+  }
+  close $file
+  return [dict values $nets]
+}
 proc marker_cells {report reach} {
   global block dbu
   set tiles [dict create]
@@ -233,11 +257,12 @@ proc marker_cells {report reach} {
 set spot_report $reports/route_drc.rpt
 for {set spot 1} {$markers > 0 && $spot <= 3} {incr spot} {
   set cells [marker_cells $spot_report 5.0]
-  puts "spot $spot: $markers markers, [llength $cells] cells within 5 um padded by two sites"
+  set nets [marker_nets $spot_report]
+  puts "spot $spot: $markers markers on [llength $nets] nets, [llength $cells] cells within 5 um padded by two sites"
   take_snapshot
   global_route -start_incremental
   foreach inst $cells { dpl::set_padding_inst $inst 2 2 }
-  set markers [route_changes spot_$spot $cells]
+  set markers [route_changes spot_$spot $cells $nets]
   foreach inst $cells { dpl::set_padding_inst $inst 0 0 }
   set spot_report $reports/eco_spot_${spot}_drc.rpt
 }
