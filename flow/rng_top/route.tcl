@@ -184,25 +184,29 @@ check_supply_pins
 
 file delete -force $reports/route_drc.rpt
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 \
-  -droute_end_iter 16 -verbose 1
+  -droute_end_iter 64 -verbose 1
 
 set markers [router_markers $reports/route_drc.rpt]
 puts "router markers after detailed routing $markers"
 
-# Spreading at the spots where detailed routing stalls. The run of the
-# top with the channel's first ECO stage stopped at 97 markers for three
-# passes, every one of them within 25 um of (3060, 635) um, where the
-# estimator's record multiplexer (a22oi and nand2 cells beside their
-# scan flops) sat at about 90% of the rows under the links' wires to the
-# channels, and each late pass took 3 to 6 minutes on one region (record
-# Release run with the top's pin skew in the channel's constraints); the
-# routed release before it reached 0 in its tenth pass on a similar
-# spot. Sixteen passes therefore end the first detailed route. Then, up
-# to three times, every standard cell within 5 um of a marker gets two
-# sites of padding on each side, the legalizer moves those cells alone,
-# and their nets and the markers' own nets are routed again
+# Spot rounds, for markers that 64 passes leave. The top's detailed
+# routing converges slowly at one spot, (3030 to 3100, 600 to 660) um,
+# where the estimator's record multiplexer (a22oi and nand2 cells beside
+# their scan flops) fills about 90% of the rows under the links' wires to
+# the channels. The top of the run of 62d13fd stayed at 97 markers there
+# from its tenth pass to its twelfth, and reached 0 in its thirteenth when
+# run again on a scratch build; the run of adaa293 had 19 left after 16
+# passes (77, 40, 20 from the eleventh on), and spot rounds after those 16
+# passes, which restart the router's schedule, ended at 46 and then 73
+# markers (record Release run with the channel's ECO stage). So detailed
+# routing gets its 64 passes, and only what they leave goes to the spot
+# rounds: up to three times, every standard cell within 5 um of a marker
+# gets two sites of padding on each side, the legalizer moves those cells
+# alone, and their nets and the markers' own nets are routed again
 # incrementally (flow/eco_routing.tcl). A marker over a macro has no cell
-# near it; its nets are routed again all the same.
+# near it; its nets are routed again all the same. On the stalled top of
+# the run of 62d13fd, one such round from its 97 markers left 0 (same
+# record).
 source $project/flow/eco_routing.tcl
 proc marker_nets {report} {
   global block
