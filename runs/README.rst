@@ -6,9 +6,11 @@ Rows up to placement use ideal clocks and placement parasitics; later rows
 say which parasitics and which channel views they rest on. Area is
 standard-cell area unless marked.
 
-runs/signoff.csv is written by ``signoff run CONFIG --record``: both
-levels' rows by record 38-release-west-cluster (the clean-checkout make
-signoff of 3c7c1e4, the top's route and ECO stages at 7b8cf1b).
+runs/signoff.csv is written by ``signoff run CONFIG --record``: the
+rng_channel rows by record 40-release-channel-eco (the clean-checkout make
+signoff of adaa293), the rng_top rows by record 39-release-pin-skew (the
+clean-checkout make signoff of 24ca586), the last build whose top ran to
+its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -722,6 +724,69 @@ signoff of 3c7c1e4, the top's route and ECO stages at 7b8cf1b).
      - not run
      - not run
      - not run
+     - not run
+     - not run
+     - not recorded
+   * - 40-release-channel-eco: first clone of 481c92d, stopped in the channel's placement to put in adaa293
+     - rng_channel
+     - stopped in placement
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - 40-release-channel-eco: release build (make signoff at adaa293), rng_channel
+     - rng_channel
+     - SIGNOFF PASS, 29 passed; routed clean in seven passes, antenna rounds 53 nets to 0; ECO stage 8 delay cells
+     - +0.005
+     - 0.000
+     - +0.005 (fast)
+     - 0
+     - 0
+     - 493,528 (routed)
+   * - 40-release-channel-eco: release build (make signoff at adaa293), rng_top
+     - rng_top
+     - stopped by hand at 09:43 in the route stage: 19 markers after 16 passes, spot rounds 46, then 72; no sign-off
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 72 router markers
+     - not recorded
+   * - 40-release-channel-eco: scratch, route stage of adaa293 on the tree-stage database of the top of 62d13fd (six threads)
+     - rng_top
+     - detailed routing clean in 13 passes, the first twelve equal to that run's; spot rounds not run
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+   * - 40-release-channel-eco: scratch, spot rounds of adaa293 (cells only) on that routed top, from the stalled run's 97-marker report (six threads)
+     - rng_top
+     - round 1: 80 cells moved, 4 markers over the FIFO SRAM; rounds 2 and 3 had no cell to move: 6, then 8 markers
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 8 router markers
+     - not recorded
+   * - 40-release-channel-eco: scratch, spot round of 020bfa8 (cells and the markers' nets) on the same top and report (three threads)
+     - rng_top
+     - round 1: 80 cells moved, 211 nets routed again, 0 markers
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+   * - 40-release-channel-eco: flat-timing probe, the channel of adaa293 in the release top of 24ca586 (not a build)
+     - both
+     - FLAT PASS in both modes at both corners
+     - 0.000 (top), +0.005 (channels)
+     - not recorded
+     - +0.007 (fast)
      - not run
      - not run
      - not recorded

@@ -11,58 +11,61 @@ predict table, the range-clock loop shared by the four channels, the
 estimator that turns each completed bank into a range record, the result FIFO
 and the register-ring segment.
 
-![rng_top of the release run with the top's pin skew in the channel's constraints (record 39, 24ca586), with the channels' GDS and the SRAMs merged](runs/rng_top_layout.png)
+![rng_top of the release run with the top's pin skew in the channel's constraints (record 39, 24ca586), the last top routed to the end, with the channels' GDS of that build and the SRAMs merged](runs/rng_top_layout.png)
 
-![rng_channel of the same release run (record 39)](runs/rng_channel_layout.png)
+![rng_channel of the release run with the channel's ECO stage (record 40, adaa293), which passes sign-off](runs/rng_channel_layout.png)
 
-**Status: not signed off.** This session's record is 39-release-pin-skew. `make signoff` ran from a clean clone of 24ca586 into an empty build folder and took 158 minutes by the machine's clock (231 in record 38). Nothing was pulled into the folder but signoff/pending.
+**Status: not signed off.** This session's record is 40-release-channel-eco. `make signoff` ran from a clean clone of adaa293 into an empty build folder from 06:31; its top was stopped by hand at 09:43 in its route stage.
 
-- **rng_channel (release build):** every check passes but slack: setup -0.052 ns at the slow corner on the carrier NCO's rate path (rate_rate[31] into rate_tap[26], 3 endpoints) and hold -0.008 ns at the fast corner from scan_in[1] into a scan data pin of u_range_nco/aid_rate[20]. Its hold from clk_fast to clk_half, the miss of record 38, passes. Under the pending file of 24ca586 the verdict is SIGNOFF FAIL (28 passed); with a pending row for slack the same databases give SIGNOFF OPEN, 29 passed, open: slack (record 39).
-- **The channel's ECO stage (ca6cee2, 15f87f6, 1e77142):** it repairs the routed channel by sizing, hold buffers and delay cells, on its own extraction scaled as sign-off's is.
-  - A second clean-checkout `make signoff`, of 62d13fd (15f87f6), started at 03:55. Its ECO stage closed setup (+0.006 ns), but hold still missed by 0.008 ns on scan_in[1] into aid_rate[20]/SCD: the stage reads that port path's input delay from a later mean clock arrival than sign-off (+0.075 ns against -0.008 ns). Its top was stopped in detailed routing at 97 markers after twelve passes, at a Metal2 spot in the estimator (record 39).
-  - 1e77142 gives every port path under 0.12 ns of hold a delay cell. Run as make runs it on that build's routed channel (a scratch build, three threads): **SIGNOFF PASS rng_channel, 30 passed** (setup +0.005 ns, hold +0.005 ns). No release build has this stage yet.
-- **rng_top (release build):** 30 checks pass, among them the gate-level runs (22 of 22: the channel is now simulated as its final netlist, design review G1), LVS, DRC (0), antennas (0), setup (0.000 ns), hold (+0.029 ns func, +0.034 ns shift), clocks, electrical and IR (0.279%). With a pending row for levels (30c1c35), the same databases give SIGNOFF OPEN rng_top, 30 passed, open: levels, since the channel inside does not pass; under the run's own pending file the verdict was FAIL on a stale LVS row.
-- **Project scripts on the release build:** flat hold passes in both modes at both corners (+0.007 ns at the fast corner; -0.099 ns in record 38); flat setup fails by 0.052 ns at the slow corner, on the channel's own miss. A flat probe with the scratch channel of ca6cee2 (ECO on sign-off's parasitics) inside this top passes both corners. Scan shift (20 chains), the four-state check, both floorplan checks (36 of 36, 50 of 50) and `make handoff-check` (143 checks, the model within 0.022 ns of flat timing) pass. The clock report and the spread report fail at the slow corner (spread 0.813 ns against 0.7 ns) and pass at the fast corner (0.482 ns).
+- **rng_channel (release build of adaa293):** **SIGNOFF PASS rng_channel, 29 passed** (not applicable: frozen, rebuilt, levels, faults, record): setup +0.005 ns at the slow corner, hold +0.005 ns at the fast corner, DRC 0, LVS clean, antennas 0, gate-level runs 22 of 22, mutants pass. It is the first release build of the channel that passes; the channel's ECO stage (1e77142) gave 8 delay cells and took its own scaled reading from -0.096/-0.007 ns to -0.039/+0.032 ns (record 40).
+- **rng_top (release build of adaa293):** not finished. Detailed routing left 19 markers after the 16 passes that adaa293 gave it, at the estimator spot of the east column (design review F6), and the spot rounds that followed restarted the router's schedule and ended at 46, then 72 markers. The run was stopped during the second round, so the top has no sign-off run in this build. ff6fd99 gives detailed routing its 64 passes again and keeps the spot rounds only for what those leave (design review F6).
+- **The top's route stage on scratch builds (record 40):** the stalled top of the release run of 62d13fd, run again from its tree stage, matched that run pass for pass and reached 0 markers in its thirteenth pass. On that routed top one spot round with the markers' own nets (020bfa8) took its stall's 97 markers to 0, where cell spreading alone left 4 over the FIFO SRAM.
+- **Flat probe (record 40):** the channel of this release build inside the top of the release build of 24ca586 gives FLAT PASS in both modes at both corners (setup +0.005 ns inside the channels, hold +0.007 ns at the fast corner). It is a probe, not a build.
+- **The last top run to the end** is the release build of 24ca586 (record 39): 30 checks pass, among them gate-level runs 22 of 22, LVS, DRC 0, antennas 0, setup 0.000 ns and hold +0.029 ns; open was levels, for the channel of that build. Its clock report and spread report fail at the slow corner (spread 0.813 ns against 0.7 ns) and pass at the fast corner (0.482 ns).
 
 The RTL was frozen at f8b537e (specification, section RTL freeze). One change came after it, with its reason in design review T1: rng_prefix_adder keeps its prefix levels through synthesis, and the fold bank's sums use it (0f466a3).
 
 ## Targets and results
 
-- 39 is this session's record (39-release-pin-skew). The release columns come from its clean-checkout `make signoff` of 24ca586, with the sign-off command and the project's scripts run by make. The scratch channel column is the routed channel of the second release run (62d13fd, whose routing equals the first's pass for pass) with the ECO stage of 1e77142 run on it by hand as make runs it (three threads), then finished, streamed and signed off; no top is built on it.
+- The rng_channel column comes from the clean-checkout `make signoff` of adaa293 (record 40), with the sign-off command run by make. The rng_top column comes from the clean-checkout `make signoff` of 24ca586 (record 39), the last build whose top ran to the end; its channel was the channel of that build, which missed slack. The flat row is a probe of record 40: this channel inside that top.
 
-| Target | Limit | rng_channel (record 39, release build of 24ca586) | rng_channel (record 39, scratch: release route and ECO stage of 1e77142) | rng_top (record 39, release build of 24ca586) |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | FAIL on slack under the run's pending file; OPEN on slack with a pending row | PASS, 30 checks | OPEN on levels (the channel), 30 checks pass |
-| Testbench, RTL | pass | 16 of 16 | 16 of 16 | 16 of 16 |
-| Gate-level runs, 3 random starts and all ones | pass | 22 of 22 | 22 of 22 | 22 of 22 |
-| IF and bank throughput | 100% | 100, 100 | 100, 100 | 100, 100 |
-| Coverage, lines and branches | 90% | 100%, 98.6% | 100%, 98.6% | 99.0%, 97.8% |
-| Mutants caught, all and control | 85% and 70% | 93.3%, 95.0% | 93.3%, 95.0% | 86.7%, 75.0% |
-| Setup, slow corner, 5% OCV | 0 ns | -0.052 ns (3 endpoints) | +0.005 ns | passes in every mode (0.000 ns) |
-| Hold, every corner | 0 ns | -0.008 ns func fast (1 endpoint); +0.005 ns shift fast | +0.005 ns shift fast, +0.006 ns func fast | +0.029 ns func fast, +0.034 ns shift fast |
-| Slew, capacitance | Liberty and SDC limits | passes | passes | passes |
-| Clock slew, typical | 150 ps | 109.0 ps | 109.0 ps | 89.8 ps |
-| Port skew | 0.5 ns | 0.450 ns | 0.450 ns | 0.457 ns |
-| Skew within a domain, flat | 0.7 ns | | | 0.948 ns slow, 0.534 ns fast |
-| Skew at crossing registers, flat | 0.7 ns | | | 0.830 ns slow, 0.507 ns fast |
-| Launch-to-capture spread, flat | 0.7 ns | | | 0.813 ns slow, 0.482 ns fast |
-| Insertion after the root gates, mismatch | 3.0 ns, 0.35 ns | | | 3.366 and 0.489 ns slow; 1.560 and 0.343 ns fast |
-| Flat timing across the hierarchy | 0 ns | | | hold passes (+0.007 ns fast, +0.152 ns slow); setup -0.052 ns slow, the channel's own miss; with the scratch channel of ca6cee2 on sign-off's parasitics inside (a probe, not a build) both corners pass |
-| Crossings | pass | passes | passes | passes |
-| Router check | 0 | 0 | 0 | 0 |
-| DRC deck | clean | 0 | 0 | 0 |
-| LVS | clean | clean | clean | clean |
-| Antennas | 0 | 0 | 0 | 0 |
-| Static IR drop | 1.5% per level | 0.193% | 0.193% | 0.279% |
-| Power on the workload | | 36.49 mW | 36.49 mW | 155.44 mW |
-| Scan shift, all chains | pass | 4 chains pass | not run | 20 chains pass |
-| Hand-off views read back | pass | | | 143 checks pass, model within 0.022 ns of flat |
-| Outline goal | 1,155,000 and 5,800,000 um2 | 1,147,419 um2 (passes) | 1,147,419 um2 (passes) | 5,761,111 um2 (passes) |
-| Cell area, routed | | 493,292 um2 | 493,528 um2 | 435,068 um2 |
+| Target | Limit | rng_channel (record 40, release build of adaa293) | rng_top (record 39, release build of 24ca586) |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | OPEN on levels (the channel of that build), 30 checks pass |
+| Testbench, RTL | pass | 16 of 16 | 16 of 16 |
+| Gate-level runs, 3 random starts and all ones | pass | 22 of 22 | 22 of 22 |
+| IF and bank throughput | 100% | 100, 100 | 100, 100 |
+| Coverage, lines and branches | 90% | 100%, 98.6% | 99.0%, 97.8% |
+| Mutants caught, all and control | 85% and 70% | 93.3%, 95.0% | 86.7%, 75.0% |
+| Setup, slow corner, 5% OCV | 0 ns | +0.005 ns | passes in every mode (0.000 ns) |
+| Hold, every corner | 0 ns | +0.005 ns (fast) | +0.029 ns func fast, +0.034 ns shift fast |
+| Slew, capacitance | Liberty and SDC limits | passes | passes |
+| Clock slew, typical | 150 ps | 109 ps | 89.8 ps |
+| Port skew | 0.5 ns | 0.451 ns | 0.457 ns |
+| Skew within a domain, flat | 0.7 ns | | 0.948 ns slow, 0.534 ns fast |
+| Skew at crossing registers, flat | 0.7 ns | | 0.830 ns slow, 0.507 ns fast |
+| Launch-to-capture spread, flat | 0.7 ns | | 0.813 ns slow, 0.482 ns fast |
+| Insertion after the root gates, mismatch | 3.0 ns, 0.35 ns | | 3.366 and 0.489 ns slow; 1.560 and 0.343 ns fast |
+| Flat timing across the hierarchy | 0 ns | | probe of record 40 (this channel in that top): FLAT PASS in both modes at both corners, setup 0.000 ns (top) and +0.005 ns (channels), hold +0.007 ns fast |
+| Crossings | pass | passes | passes |
+| Router check | 0 | 0 | 0 |
+| DRC deck | clean | 0 | 0 |
+| LVS | clean | clean | clean |
+| Antennas | 0 | 0 | 0 |
+| Static IR drop | 1.5% per level | 0.193% | 0.279% |
+| Power on the workload | | 36.49 mW | 155.44 mW |
+| Scan shift, all chains | pass | not run (the run's scripts come after the top) | 20 chains pass |
+| Hand-off views read back | pass | | 143 checks pass, model within 0.022 ns of flat |
+| Outline goal | 1,155,000 and 5,800,000 um2 | 1,147,400 um2 (passes) | 5,761,111 um2 (passes) |
+| Cell area, routed | | 493,528 um2 | 435,068 um2 |
 
 ## Closed in this release
 
-Closed in this session (record 39):
+Closed in this session (record 40):
+- The channel's slack in a release build (record 39: setup -0.052 ns, hold -0.008 ns): the clean-checkout build of adaa293, with the channel's ECO stage of 1e77142, gives SIGNOFF PASS rng_channel, 29 passed. Its pending row is removed.
+- Flat timing with a passing channel: the probe of record 40 passes in both modes at both corners. Its pending row is removed; no top of this channel has been built to the end yet.
+
+Closed in record 39:
 - Flat hold inside the channels (record 38: -0.099 ns fast, -0.037 ns slow, on clk_fast to clk_half paths): the channel's constraints carry the top's skew between its clk_fast and clk_half pins as 0.25 ns of hold uncertainty (4c17096, design review F4), read with scripts/channel_pin_arrivals.tcl. Flat hold passes in both modes at both corners in the release build.
 - The top's gate-level runs (tool row since record 20; 4 of 22 in record 38): the top's sign-off simulates each channel as its final netlist (24ca586, design review G1), and the release build passes 22 of 22. The 'tool:' row is removed.
 - The top's LVS: it passes in the release build with the channel not yet signed off.
@@ -94,9 +97,7 @@ Closed earlier:
 
 ## Open items
 
-- rng_channel slack in a release build (record 39): setup -0.052 ns at the slow corner (carrier NCO rate path, 3 endpoints) and hold -0.008 ns at the fast corner (scan_in[1] into u_range_nco/aid_rate[20]/SCD) in the build of 24ca586; hold -0.008 ns on the same port path in the build of 62d13fd, whose ECO stage closed setup. The ECO stage of 1e77142 closes both on a scratch channel, run as make runs it; no release build has it yet.
-- rng_top levels (record 39): open while the channel's own run does not pass.
-- Flat setup (record 39): -0.052 ns inside each channel, the channel's own miss.
+- rng_top in a build with the channel's ECO stage (record 40): the top of the release run of adaa293 did not finish. Its detailed routing had 19 markers left after 16 passes at the estimator spot of the east column, and the spot rounds after them ended at 46 and 72 markers; the run was stopped. ff6fd99 gives detailed routing its 64 passes again, as the routed release of 24ca586 (10 passes) and the rerun of the stalled top of 62d13fd (13 passes) needed, and keeps the spot rounds for what they leave. No release build has run ff6fd99 yet. The cause, the density of the column's west strip (88 to 101% of the rows in 40 um bins after placement), is not removed (design review F6).
 - Top clocks at the slow corner (record 39): spread 0.813 ns, domain skew 0.948 ns and crossing skew 0.830 ns against 0.7 ns; insertion after the root gates 3.366 ns against the plan's 3.0 ns and mismatch 0.489 ns against 0.35 ns. The fast corner passes every figure. Three routed release builds with different trees and floorplans have missed it: 1.176 ns (record Closure on the turned column), 1.086 ns (record Release run with registered forwarding) and 0.839 ns (record 38); this run reads 0.813 ns. What limits it is the insertion: about 2 ns of it lies inside the channel, from its clock pins on the west edge along its 2.86 mm length, and the SDC's 5% derates turn 3.4 ns of unshared tree into about 0.34 ns of spread before any mismatch. Design review F3 names the next step, the divided clocks gated inside each partition, which changes the architecture and needs its own review.
 - The spread report fails at the slow corner, 0.813 ns (classes b setup and hold, c setup, d hold), and passes at the fast corner, 0.482 ns (record 39). Its limit is the clock report's.
 - The channel's constraints give clk_quarter to clk_half the plain 0.05 ns of hold uncertainty, where the top's pins put up to 0.105 ns of skew on that pair at the fast corner (record 39). Its paths are the east inputs, which the route stage repairs with 0.35 ns more, and flat hold passes on them; the SDC does not yet carry it.
@@ -107,9 +108,12 @@ Closed earlier:
 
 ## Release
 
-The release build of this session is the clean clone of record 39: `make signoff` of 24ca586 into an empty build folder, 158 minutes. Only signoff/pending (56404c0, then 30c1c35) was checked out into the folder afterwards, for the sign-off runs; no stage reads it. `make handoff-check` and both layout pictures were made in that folder from its databases after the run.
+Release 1.0 is not tagged: no clean-checkout `make signoff` has yet passed both levels.
 
-Release 1.0 is not tagged: the channel does not pass in a release build. The commits after 24ca586 add the channel's ECO stage (ca6cee2, 15f87f6, 1e77142), the pin-arrival script, documents, records and pending rows. The clean-checkout `make signoff` of 62d13fd, the first with the ECO stage, started at 03:55: its channel misses hold by 0.008 ns on one port path (record 39), which the stage of 1e77142 covers. Its top was stopped in detailed routing (97 markers after twelve passes). The next clean-checkout `make signoff`, of this commit or a later one with the same stages, is the candidate for release 1.0.
+- The release build of record 40 is the clean clone of adaa293, `make signoff` into an empty build folder from 06:31. Its channel passes sign-off (SIGNOFF PASS rng_channel, 29 passed, at 07:47); its top was stopped in the route stage at 09:43, with no sign-off run. The layout picture of the channel comes from this build's GDS (`flow/layout_picture.py`, the command of the Makefile's picture rule, run on the build's final.gds).
+- The last build whose top ran to its sign-off is the clean clone of record 39, 24ca586 (158 minutes): its top is SIGNOFF OPEN on levels only, because that build's channel missed slack. The top's layout picture, signoff.csv's top rows and `make handoff-check` come from that build.
+- A second clean-checkout `make signoff`, of 020bfa8 (spot rounds with the markers' nets, after 16 passes), started at 08:48 beside the first; see record 40 for where it stands.
+- The candidate for release 1.0 is a clean-checkout `make signoff` of ff6fd99 or a later commit with the same stages: its channel is the channel of adaa293, which passes, and its top gets the 64 passes of detailed routing.
 
 ## Using the repository
 
