@@ -160,3 +160,32 @@ ns on the top's own worst path and +0.005 ns inside each channel
 reads +0.007 ns at the fast corner (u_estimator record into the FIFO
 SRAM's A_DIN) and +0.152 ns at the slow one. This is a probe, not a
 build: that top was built against the channel of 24ca586.
+
+Placement probe on the column's density
+---------------------------------------
+
+The top's place stage of 430f3be at two threads on the floorplan of the
+release run of adaa293, with the global placement density target at the
+starting utilization plus 0.10 (0.624) in place of plus 0.19 (0.714).
+Standard cells whose centres lie in the east column, in 40 um bins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Cell area in the column
+     - Fullest bins
+     - Worst setup, placed
+   * - release run of adaa293 (0.714)
+     - 353,940 um2
+     - 1.01 at (2960, 840), 0.99, 0.97, 0.94 um
+     - 0.000 ns
+   * - probe (0.624)
+     - 351,604 um2
+     - 1.01 at (3040, 240), 1.01, 0.96, 0.95 um
+     - -0.048 ns
+
+A lower target does not thin the column: its rows near the channels' east
+pins fill as before and setup loses 0.048 ns. The probe was not taken
+further. The placed database of the release run of adaa293 gives the
+same cell area in the column, to the last digit, as that of 62d13fd.
