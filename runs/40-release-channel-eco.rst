@@ -84,6 +84,10 @@ Sign-off of the channel, from the run's own pending file:
 
 This is the first release build of the channel that passes sign-off.
 
+The run's project scripts come after the top, so they did not run. After
+the run was stopped, scripts/scan_shift.sh rng_channel on this build's
+final netlist gave ``SCAN PASS: 4 chains, lengths 837 837 837 835``.
+
 **rng_top.** Placement 07:21, tree 07:27, hold in shift 07:28. Detailed
 routing then ran its 16 passes, slowed by the scratch builds and the
 second release run beside it, until 09:01:

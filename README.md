@@ -54,7 +54,7 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). One change ca
 | Antennas | 0 | 0 | 0 |
 | Static IR drop | 1.5% per level | 0.193% | 0.279% |
 | Power on the workload | | 36.49 mW | 155.44 mW |
-| Scan shift, all chains | pass | not run (the run's scripts come after the top) | 20 chains pass |
+| Scan shift, all chains | pass | 4 chains pass (scripts/scan_shift.sh on this build, run after it stopped) | 20 chains pass |
 | Hand-off views read back | pass | | 143 checks pass, model within 0.022 ns of flat |
 | Outline goal | 1,155,000 and 5,800,000 um2 | 1,147,400 um2 (passes) | 5,761,111 um2 (passes) |
 | Cell area, routed | | 493,528 um2 | 435,068 um2 |
