@@ -790,3 +790,21 @@ its sign-off.
      - not run
      - not run
      - not recorded
+   * - 40-release-channel-eco: placement probe of the top with the density target at 0.624 (two threads, on the floorplan of adaa293)
+     - rng_top
+     - placement; column bins up to 101% as before
+     - -0.048
+     - -0.048
+     - not recorded
+     - not run
+     - not run
+     - 368,307 (placed)
+   * - 40-release-channel-eco: scripts/scan_shift.sh rng_channel on the release build of adaa293 (after the run was stopped)
+     - rng_channel
+     - SCAN PASS, 4 chains
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
