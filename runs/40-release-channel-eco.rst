@@ -193,3 +193,24 @@ A lower target does not thin the column: its rows near the channels' east
 pins fill as before and setup loses 0.048 ns. The probe was not taken
 further. The placed database of the release run of adaa293 gives the
 same cell area in the column, to the last digit, as that of 62d13fd.
+
+Runs in progress when this record was written
+---------------------------------------------
+
+**Release run of 020bfa8.** A clean clone of 020bfa8 (spot rounds with the
+markers' nets, after 16 passes) into an empty build folder, started at
+08:48 beside the run of adaa293. Its channel gave SIGNOFF PASS
+rng_channel, 29 passed, with the same figures as the run of adaa293
+(setup 0.004846 ns, hold 0.004824 ns, cell area 4.9353e+05 um2). Its top's
+detailed routing repeated that run's passes to the marker (21,703, 9,039,
+..., 40, 40, 20, 20); at 11:54 it was in its sixteenth pass, before the
+spot rounds. It has no result in this record.
+
+**Scratch route stage of ff6fd99.** The route stage of ff6fd99 (64 passes,
+then spot rounds) at four threads on the tree stage's database of the
+top of the run of adaa293, with that run's channel, started at 09:43. Its
+passes repeat that run's to the marker; at 11:50 it had finished its
+eleventh (77). It has no result in this record.
+
+Both runs' late passes use about one thread each: the markers lie in one
+region, so the 15-core machine ran at a load of about 2 while they ran.

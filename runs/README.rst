@@ -808,3 +808,30 @@ its sign-off.
      - not run
      - not run
      - not recorded
+   * - 40-release-channel-eco: release build (make signoff at 020bfa8, started 08:48), rng_channel
+     - rng_channel
+     - SIGNOFF PASS, 29 passed, figures equal to the build of adaa293
+     - +0.005
+     - 0.000
+     - +0.005 (fast)
+     - 0
+     - 0
+     - 493,528 (routed)
+   * - 40-release-channel-eco: release build (make signoff at 020bfa8), rng_top
+     - rng_top
+     - in its sixteenth pass of detailed routing (20 markers after the fifteenth) when the record was written; no result
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 40-release-channel-eco: scratch, route stage of ff6fd99 on the tree-stage database of the top of adaa293 (four threads)
+     - rng_top
+     - eleven passes of detailed routing (77 markers), equal to that run's, when the record was written; no result
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
