@@ -194,8 +194,8 @@ pins fill as before and setup loses 0.048 ns. The probe was not taken
 further. The placed database of the release run of adaa293 gives the
 same cell area in the column, to the last digit, as that of 62d13fd.
 
-Runs in progress when this record was written
----------------------------------------------
+Runs stopped before their end
+-----------------------------
 
 **Release run of 020bfa8.** A clean clone of 020bfa8 (spot rounds with the
 markers' nets, after 16 passes) into an empty build folder, started at
@@ -203,14 +203,20 @@ markers' nets, after 16 passes) into an empty build folder, started at
 rng_channel, 29 passed, with the same figures as the run of adaa293
 (setup 0.004846 ns, hold 0.004824 ns, cell area 4.9353e+05 um2). Its top's
 detailed routing repeated that run's passes to the marker (21,703, 9,039,
-..., 40, 40, 20, 20); at 11:54 it was in its sixteenth pass, before the
-spot rounds. It has no result in this record.
+..., 40, 40, 20, 20) and left 19 markers after its 16 passes. Its first
+spot round padded 113 cells and routed 291 nets again, the markers' 16
+nets among them; the router went 9,475, 2,363, 1,987, 837, 670, 545, 466,
+427, 396 in its first nine passes. The run was stopped by hand at 12:43,
+in that round, so that the session could end with no run going. It has
+no result for the top.
 
 **Scratch route stage of ff6fd99.** The route stage of ff6fd99 (64 passes,
 then spot rounds) at four threads on the tree stage's database of the
 top of the run of adaa293, with that run's channel, started at 09:43. Its
-passes repeat that run's to the marker; at 11:50 it had finished its
-eleventh (77). It has no result in this record.
+passes repeat that run's to the marker: 20 markers after its sixteenth
+pass, where that run's detailed routing ended. It was stopped by hand at
+12:43, in its seventeenth pass, for the same reason. Whether 64 passes
+clear the spot on this top is therefore not known.
 
 Both runs' late passes use about one thread each: the markers lie in one
 region, so the 15-core machine ran at a load of about 2 while they ran.

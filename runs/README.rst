@@ -819,7 +819,7 @@ its sign-off.
      - 493,528 (routed)
    * - 40-release-channel-eco: release build (make signoff at 020bfa8), rng_top
      - rng_top
-     - in its sixteenth pass of detailed routing (20 markers after the fifteenth) when the record was written; no result
+     - stopped by hand at 12:43 in its first spot round (19 markers after 16 passes; 396 after nine passes of the round); no sign-off
      - not recorded
      - not recorded
      - not recorded
@@ -828,7 +828,7 @@ its sign-off.
      - not recorded
    * - 40-release-channel-eco: scratch, route stage of ff6fd99 on the tree-stage database of the top of adaa293 (four threads)
      - rng_top
-     - eleven passes of detailed routing (77 markers), equal to that run's, when the record was written; no result
+     - stopped by hand at 12:43 in its seventeenth pass (20 markers after the sixteenth, equal to that run's); no result
      - not recorded
      - not recorded
      - not recorded

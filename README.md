@@ -112,7 +112,7 @@ Release 1.0 is not tagged: no clean-checkout `make signoff` has yet passed both 
 
 - The release build of record 40 is the clean clone of adaa293, `make signoff` into an empty build folder from 06:31. Its channel passes sign-off (SIGNOFF PASS rng_channel, 29 passed, at 07:47); its top was stopped in the route stage at 09:43, with no sign-off run. The layout picture of the channel comes from this build's GDS (`flow/layout_picture.py`, the command of the Makefile's picture rule, run on the build's final.gds).
 - The last build whose top ran to its sign-off is the clean clone of record 39, 24ca586 (158 minutes): its top is SIGNOFF OPEN on levels only, because that build's channel missed slack. The top's layout picture, signoff.csv's top rows and `make handoff-check` come from that build.
-- A second clean-checkout `make signoff`, of 020bfa8 (spot rounds with the markers' nets, after 16 passes), started at 08:48 beside the first. Its channel passes sign-off with the same figures; its top was still in detailed routing when record 40 was written, and has no result there.
+- A second clean-checkout `make signoff`, of 020bfa8 (spot rounds with the markers' nets, after 16 passes), started at 08:48 beside the first. Its channel passes sign-off with the same figures. Its top had 19 markers after 16 passes, as the first run's did, and was stopped at 12:43 in its first spot round, with no sign-off. A scratch route stage of ff6fd99 on the same top was stopped at the same time in its seventeenth pass (20 markers), so whether 64 passes clear the spot on this top is not known.
 - The candidate for release 1.0 is a clean-checkout `make signoff` of ff6fd99 or a later commit with the same stages: its channel is the channel of adaa293, which passes, and its top gets the 64 passes of detailed routing.
 
 ## Using the repository
