@@ -13,7 +13,7 @@ puts "utilization over all rows [format %.3f $utilization]"
 # while the cells spread, and goes again before repair. On the 117 um gap
 # of the present outline, 65% left 44 gcell edges over in global routing
 # and 55% left 14, each one track over.
-set gap_blockage {}
+set partial_blockage {}
 if {$level eq "rng_channel"} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -35,11 +35,24 @@ if {$level eq "rng_channel"} {
   set gap_x2 [tcl::mathfunc::max {*}$gap_x2]
   set gap_y1 [tcl::mathfunc::max {*}$gap_y1]
   set gap_y2 [tcl::mathfunc::min {*}$gap_y2]
-  set gap_blockage [odb::dbBlockage_create $block $gap_x1 $gap_y1 $gap_x2 $gap_y2]
-  $gap_blockage setMaxDensity 55
+  set partial_blockage [odb::dbBlockage_create $block $gap_x1 $gap_y1 $gap_x2 $gap_y2]
+  $partial_blockage setMaxDensity 55
   puts [format "gap between the SRAM rows %.2f %.2f %.2f %.2f um" \
     [expr {double($gap_x1) / $dbu}] [expr {double($gap_y1) / $dbu}] \
     [expr {double($gap_x2) / $dbu}] [expr {double($gap_y2) / $dbu}]]
+}
+
+# At the top the estimator's record registers gathered at 80% of the rows
+# around (3030 to 3100, 600 to 660) um, under the links' wires to the
+# channels, and the clock tree's leaf buffers took the spot to 95%. In the
+# release builds of 24ca586, 62d13fd and adaa293 detailed routing converged
+# slowly there. A partial blockage holds the spot to 55% while the cells
+# spread: on a probe it came out at 41% placed and 49% with the tree in.
+if {$level eq "rng_top"} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set partial_blockage [odb::dbBlockage_create $block [expr {3000 * $dbu}] [expr {570 * $dbu}] [expr {3140 * $dbu}] [expr {690 * $dbu}]]
+  $partial_blockage setMaxDensity 55
 }
 
 # Global placement. The density target leaves room for repair and the tree
@@ -47,7 +60,7 @@ if {$level eq "rng_channel"} {
 # spread the carrier NCO's adders and cost clk_fast 0.6 ns.
 global_placement -timing_driven -routability_driven -skip_io \
   -density [expr {min(0.9, $utilization + 0.19)}]
-if {$gap_blockage ne ""} { odb::dbBlockage_destroy $gap_blockage }
+if {$partial_blockage ne ""} { odb::dbBlockage_destroy $partial_blockage }
 
 source $project/flow/stitch.tcl
 global_connect
