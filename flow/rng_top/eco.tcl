@@ -20,8 +20,8 @@
 # What each round repairs, on the extracted wires:
 # - func: capacitance and slew by driver, hold, and antennas (with up to
 #   two more passes for the antennas of the nets routed again);
-# - shift: hold, on the paths that exist in one clock only in shift, and
-#   antennas.
+# - shift: capacitance and slew again, hold, on the paths that exist in
+#   one clock only in shift, and antennas.
 # A round with nothing over its margin changes nothing and passes its
 # input on. A round whose detailed routing leaves a marker is not kept:
 # its input is passed on, and the log says so.
@@ -211,8 +211,11 @@ proc repair_electrical {nets} {
 }
 
 set before [worst_slack -min]
-set electrical [dict create]
-if {$round eq "func"} { set electrical [electrical_nets $electrical_margin] }
+# The func round's diodes and rerouted wires add load after its electrical
+# repair: in the release run with the estimator spot held to 55%, its 157
+# diodes left sign-off reading six pins over the slew limit and one over
+# the capacitance limit. The shift round repairs both again.
+set electrical [electrical_nets $electrical_margin]
 set antennas [check_antennas -report_file $reports/antenna_eco_${round}_before.rpt]
 puts [format "eco %s: worst hold %.3f ns, %d nets over the slew and capacitance margin, %d antenna nets" \
   $round $before [dict size $electrical] $antennas]
@@ -237,9 +240,7 @@ proc keep_input {} {
 
 take_snapshot
 global_route -start_incremental
-if {$round eq "func"} {
-  repair_electrical $electrical
-}
+repair_electrical $electrical
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 if {$antennas} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
