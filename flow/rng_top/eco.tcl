@@ -195,15 +195,38 @@ proc repair_electrical {nets} {
       set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
       if {$driver ne ""} {
         lassign [$driver getAvgXY] ok x y
-      } else {
-        set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        puts "eco electrical: buffer on $name beside its driver"
+        insert_buffer -net [get_nets $name] -buffer_cell [lindex [get_lib_cells sg13g2_buf_8] 0] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name eco_electrical_$buffered -net_name eco_electrical_net_$buffered
+        incr buffered
+        continue
       }
-      puts "eco electrical: buffer on $name beside its driver"
-      insert_buffer -net [get_nets $name] -buffer_cell [lindex [get_lib_cells sg13g2_buf_8] 0] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_electrical_$buffered -net_name eco_electrical_net_$buffered
+      # An input port's net is long where its loads are far from the pin:
+      # scan_en runs 3 mm from the west edge to its eight fanout buffers in
+      # the column. A buffer beside the pin drove that wire at 3.29 ns on a
+      # scratch run, so the buffer goes to the centroid of the loads more
+      # than 100 um from the pin, and the diodes beside the pin stay.
+      set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+      set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set far {}
+      set sum_x 0
+      set sum_y 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] ok x y
+        if {abs($x - $port_x) + abs($y - $port_y) < 100 * $dbu} continue
+        lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      if {![llength $far]} continue
+      set x [expr {double($sum_x) / [llength $far] / $dbu}]
+      set y [expr {double($sum_y) / [llength $far] / $dbu}]
+      puts [format "eco electrical: buffer on %s at its %d far loads' centroid (%.1f, %.1f)" $name [llength $far] $x $y]
+      insert_buffer -net [get_nets $name] -load_pins $far -buffer_cell [lindex [get_lib_cells sg13g2_buf_8] 0] \
+        -location [list $x $y] -buffer_name eco_electrical_$buffered -net_name eco_electrical_net_$buffered
       incr buffered
     }
   }
