@@ -155,7 +155,7 @@ the flow step that covers the finding, and says where it has not run yet.
      - With the overflow removed, diodes go in on the global routes with a 20% margin on the ratio, and one round after detailed routing takes what is left.
      - channel sign-off of the clean-checkout run: 107 nets, since global routing kept overflow and detailed routing kept markers, so neither repair ran. Closed in record Release run with the SRAM cluster at the west end: the channel's three rounds after detailed routing leave 0 nets, and the top's ECO stage 0
    * - F6
-     - The top's detailed routing converges slowly at one spot of the east column, (3030 to 3100, 600 to 660) um, where the estimator's record multiplexer (a22oi and nand2 cells beside their scan flops) fills about 90% of the rows under the links' wires to the channels. The release run of 62d13fd stayed at 97 markers there from its tenth pass to its twelfth, at 3 to 6 minutes a pass, and was stopped; the run of adaa293 had 19 left after 16 passes.
+     - The top's detailed routing converges slowly at one spot of the east column, (3030 to 3100, 600 to 660) um, where the estimator's record registers and multiplexer (a22oi and nand2 cells beside their scan flops) fill 80% of the rows after placement and 95% with the clock tree's leaf buffers, under the links' wires to the channels. The release run of 62d13fd stayed at 97 markers there from its tenth pass to its twelfth, at 3 to 6 minutes a pass, and was stopped; the run of adaa293 had 19 left after 16 passes.
      - medium
-     - Detailed routing gets its 64 passes, and up to three spot rounds take what they leave: the cells within 5 um of a marker are padded and legalized alone, and their nets and the markers' own nets are routed again (ff6fd99). Spot rounds after only 16 passes (adaa293) restarted the router's schedule and ended at 46 and 72 markers. The cause itself, the density of the column's west strip (88 to 101% of the rows in 40 um bins after placement), is not yet removed: a placement probe with the density target at 0.624 in place of 0.714 left bins at 101% and cost 0.048 ns of setup.
-     - record Release run with the channel's ECO stage: the stalled top of 62d13fd, run again on a scratch build, reached 0 in its thirteenth pass; one spot round with the markers' nets took that routed top from its stall's 97 markers to 0 (a synthetic test on a route already clean). Not yet closed in a release build
+     - A partial blockage holds the spot to 55% of the rows during global placement, as the gap between the channel's SRAM rows is held (a9ba377). Detailed routing keeps its 64 passes, and up to three spot rounds take what they leave (ff6fd99). A lower density target for the whole top (0.624 in place of 0.714) did not thin the spot and cost 0.048 ns of setup; spot rounds after only 16 passes (adaa293) restarted the router's schedule and ended at 46 and 72 markers.
+     - record Release run with the estimator spot held to 55%: the spot holds 41% of its rows placed and 49% with the tree in, and the release build of a9ba377 routes clean in its twelfth pass (20,788 to 9 markers in ten passes, then 0), so no spot round runs. Closed

@@ -469,25 +469,29 @@ The channel's detailed router stops after 24 passes. With the SRAM cluster
 at the west end it was clean after five (record ECO on the routed
 databases).
 
-The top's detailed router runs up to 64 passes. It converges slowly at one
-spot, (3030 to 3100, 600 to 660) um, where the estimator's record
-multiplexer (a22oi and nand2 cells beside their scan flops) fills about
-90% of the rows under the links' wires to the channels. The top of the
-run of 62d13fd stayed at 97 markers there from its tenth pass to its
-twelfth, each late pass taking 3 to 6 minutes on that one region, and was
-stopped (record Release run with the top's pin skew in the channel's
-constraints); run again from its tree stage on a scratch build, it reached
-0 in its thirteenth pass. The release of 24ca586 had markers at the same
-spot and reached 0 in its tenth. Only what the 64 passes leave goes to up
-to three spot rounds: every standard cell within 5 um of a marker gets two
-sites of padding on each side, the legalizer moves those cells alone, and
-their nets and the markers' own nets are routed again
+The top's detailed routing converged slowly at one spot of the east
+column, (3030 to 3100, 600 to 660) um, in three release builds. There the
+estimator's record registers and their multiplexer (a22oi and nand2 cells)
+filled 80% of the rows after placement, and the clock tree's leaf buffers
+took the spot to 95%, under the links' wires to the channels. The release
+of 24ca586 cleared it in its tenth pass, the top of 62d13fd stalled at 97
+markers from its tenth pass to its twelfth, and that of adaa293 had 19 left
+after 16 passes (records Release run with the top's pin skew in the
+channel's constraints and Release run with the channel's ECO stage).
+Global placement therefore sees a partial blockage that holds (3000 to
+3140, 570 to 690) um to 55% of the rows, removed before repair as in the
+channel. The spot then holds 41% of its rows after placement and 49% with
+the tree in, and the release build of a9ba377 routes clean in 12 passes
+(record Release run with the estimator spot held to 55%).
+
+The top's detailed router runs up to 64 passes. Only what they leave goes
+to up to three spot rounds: every standard cell within 5 um of a marker
+gets two sites of padding on each side, the legalizer moves those cells
+alone, and their nets and the markers' own nets are routed again
 (flow/eco_routing.tcl); a marker over a macro has no cell near it, and its
-nets are routed again all the same. On the stalled top of 62d13fd one
-such round from its 97 markers left 0. Spot rounds after only 16 passes,
-as adaa293 ran them, restart the router's schedule: its top had 19
-markers after 16 passes and its rounds ended at 46 and then 72 (record
-Release run with the channel's ECO stage).
+nets are routed again all the same. A round restarts the router's
+schedule, so it is kept for what the full schedule leaves: after only 16
+passes the rounds of adaa293 ended at 46 and then 72 markers.
 
 Timing-driven placement, repair and the clock tree read wire capacitance
 from flow/parasitics.tcl: the platform's values scaled to sign-off's

@@ -6,11 +6,9 @@ Rows up to placement use ideal clocks and placement parasitics; later rows
 say which parasitics and which channel views they rest on. Area is
 standard-cell area unless marked.
 
-runs/signoff.csv is written by ``signoff run CONFIG --record``: the
-rng_channel rows by record 40-release-channel-eco (the clean-checkout make
-signoff of adaa293), the rng_top rows by record 39-release-pin-skew (the
-clean-checkout make signoff of 24ca586), the last build whose top ran to
-its sign-off.
+runs/signoff.csv is written by ``signoff run CONFIG --record``, both
+levels' rows by record 41-release-spot-blockage (the clean-checkout make
+signoff of a9ba377).
 
 .. list-table::
    :header-rows: 1
@@ -835,3 +833,84 @@ its sign-off.
      - not recorded
      - not recorded
      - not recorded
+   * - 41-release-spot-blockage: release build (make signoff at ed61523, started 13:21), rng_channel
+     - rng_channel
+     - SIGNOFF PASS, 29 passed; final database the same file as that of adaa293
+     - +0.005
+     - 0.000
+     - +0.005 (fast)
+     - 0
+     - 0
+     - 493,528 (routed)
+   * - 41-release-spot-blockage: release build (make signoff at ed61523), rng_top
+     - rng_top
+     - stopped by hand at 15:46 in its ninth detailed routing pass (245 markers after the eighth, as in the build of adaa293); no sign-off
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 245 router markers
+     - not recorded
+   * - 41-release-spot-blockage: placement probe of a9ba377 (place, tree and hold-shift stages at three threads on the power-grid database of adaa293)
+     - rng_top
+     - spot at 41% placed and 49% with the tree (80% and 95% before); global routing without overflow; detailed routing stopped in its fifth pass (921 markers after the fourth)
+     - 0.000 (placed)
+     - 0.000 (placed)
+     - +0.106 (slow, tree stage)
+     - 0
+     - 921 router markers
+     - not recorded
+   * - 41-release-spot-blockage: release build (make signoff at a9ba377, started 14:49), rng_channel
+     - rng_channel
+     - SIGNOFF PASS, 29 passed
+     - +0.015
+     - 0.000
+     - +0.016 (fast)
+     - 0
+     - 0
+     - 493,696 (routed)
+   * - 41-release-spot-blockage: release build (make signoff at a9ba377), rng_top
+     - rng_top
+     - SIGNOFF FAIL, 29 passed, failed electrical (6 slew pins, 1 capacitance pin); routed clean in 12 passes; FLAT PASS; clock and spread reports fail slow (0.838, 0.870 ns), pass fast; 20 scan chains pass
+     - 0.000
+     - 0.000
+     - +0.039 (fast)
+     - 0
+     - 0
+     - 435,850 (routed)
+   * - 41-release-spot-blockage: release build (make signoff at ad6171b, started 17:26), rng_channel
+     - rng_channel
+     - SIGNOFF PASS, 29 passed
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+   * - 41-release-spot-blockage: release build (make signoff at ad6171b), rng_top
+     - rng_top
+     - stopped by hand at 18:21 in the route stage, after the scratch ECO run below; no sign-off
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 41-release-spot-blockage: scratch, ECO stage of ad6171b (six threads), finishing and sign-off on the routed top of a9ba377
+     - rng_top
+     - electrical FAIL: scan_en buffered beside its pin, 9 pins over slew (3.29 ns); capacitance passes; sign-off stopped after that check
+     - not recorded
+     - not recorded
+     - +0.051 (ECO's own extraction)
+     - 0
+     - 0 router markers
+     - not recorded
+   * - 41-release-spot-blockage: scratch, shift round of 6ae2ba1 (eight threads), finishing and sign-off on the routed top of a9ba377
+     - rng_top
+     - SIGNOFF PASS, 31 passed (scratch, not a clean checkout; project scripts not run)
+     - 0.000
+     - 0.000
+     - +0.039 (fast)
+     - 0
+     - 0
+     - 435,880 (routed)

@@ -11,57 +11,63 @@ predict table, the range-clock loop shared by the four channels, the
 estimator that turns each completed bank into a range record, the result FIFO
 and the register-ring segment.
 
-![rng_top of the release run with the top's pin skew in the channel's constraints (record 39, 24ca586), the last top routed to the end, with the channels' GDS of that build and the SRAMs merged](runs/rng_top_layout.png)
+![rng_top of the release run with the estimator spot held to 55% (record 41, a9ba377), with the channels' GDS of that build and the SRAMs merged](runs/rng_top_layout.png)
 
-![rng_channel of the release run with the channel's ECO stage (record 40, adaa293), which passes sign-off](runs/rng_channel_layout.png)
+The channel's layout picture from the same build is [runs/rng_channel_layout.png](runs/rng_channel_layout.png).
 
-**Status: not signed off.** This session's record is 40-release-channel-eco. `make signoff` ran from a clean clone of adaa293 into an empty build folder from 06:31; its top was stopped by hand at 09:43 in its route stage.
+**Status: not signed off.** This session's record is 41-release-spot-blockage. The clean-checkout `make signoff` of a9ba377 ran to its end, from 14:49 to its last report at 17:24.
 
-- **rng_channel (release build of adaa293):** **SIGNOFF PASS rng_channel, 29 passed** (not applicable: frozen, rebuilt, levels, faults, record): setup +0.005 ns at the slow corner, hold +0.005 ns at the fast corner, DRC 0, LVS clean, antennas 0, gate-level runs 22 of 22, mutants pass. It is the first release build of the channel that passes; the channel's ECO stage (1e77142) gave 8 delay cells and took its own scaled reading from -0.096/-0.007 ns to -0.039/+0.032 ns (record 40).
-- **rng_top (release build of adaa293):** not finished. Detailed routing left 19 markers after the 16 passes that adaa293 gave it, at the estimator spot of the east column (design review F6), and the spot rounds that followed restarted the router's schedule and ended at 46, then 72 markers. The run was stopped during the second round, so the top has no sign-off run in this build. ff6fd99 gives detailed routing its 64 passes again and keeps the spot rounds only for what those leave (design review F6).
-- **The top's route stage on scratch builds (record 40):** the stalled top of the release run of 62d13fd, run again from its tree stage, matched that run pass for pass and reached 0 markers in its thirteenth pass. On that routed top one spot round with the markers' own nets (020bfa8) took its stall's 97 markers to 0, where cell spreading alone left 4 over the FIFO SRAM.
-- **Flat probe (record 40):** the channel of this release build inside the top of the release build of 24ca586 gives FLAT PASS in both modes at both corners (setup +0.005 ns inside the channels, hold +0.007 ns at the fast corner). It is a probe, not a build.
-- **The last top run to the end** is the release build of 24ca586 (record 39): 30 checks pass, among them gate-level runs 22 of 22, LVS, DRC 0, antennas 0, setup 0.000 ns and hold +0.029 ns; open was levels, for the channel of that build. Its clock report and spread report fail at the slow corner (spread 0.813 ns against 0.7 ns) and pass at the fast corner (0.482 ns).
+- **rng_channel (release build of a9ba377):** **SIGNOFF PASS rng_channel, 29 passed** (not applicable: frozen, rebuilt, levels, faults, record): setup +0.015 ns at the slow corner, hold +0.016 ns at the fast corner, DRC 0, LVS clean, antennas 0, gate-level runs 22 of 22, mutants pass.
+- **rng_top (release build of a9ba377):** **SIGNOFF FAIL rng_top, 29 passed, failed: electrical.** Six pins are over the slew limit (worst scan_en_fanout_3_1_buffer/A, 2.646 ns against 2.507 ns) and one over the capacitance limit (u_register_file/g_channel[0].aid_ratio_value[13] Q, 321.8 fF against 300 fF), in both modes at the slow corner. The ECO's func round put in 157 antenna diodes after its slew and capacitance repair, and the shift round did not look at either. Every other check passes, among them slack (setup 0.000 ns, hold +0.039 ns), routing, DRC 0, LVS, antennas 0, levels and gate-level runs 22 of 22. ad6171b has the shift round repair slew and capacitance again, and 6ae2ba1 buffers an input port's long net at its loads' centroid; on a scratch run of that ECO stage on this routed top, sign-off gives SIGNOFF PASS rng_top, 31 passed (record 41, not a clean-checkout build).
+- **The estimator spot (design review F6) is closed in this build:** a partial blockage holds it to 55% during global placement (a9ba377), and the top's detailed routing is clean in its twelfth pass (20,788 markers to 9 in ten passes, then 0), where the builds of 62d13fd and adaa293 stalled there.
+- **Project scripts on this build:** FLAT PASS in both modes at both corners, scan shift through all 20 chains, the four-state check and the floorplan check (top 55.3%) pass. The clock report and the spread report pass at the fast corner and fail at the slow one (spread 0.838 ns in the clock report, 0.870 ns in the spread report, against 0.7 ns; design review F3).
+- The release run of ed61523, started at 13:21, gave the same channel as adaa293, byte for byte, and was stopped in the top's ninth routing pass to free its threads for a9ba377.
 
 The RTL was frozen at f8b537e (specification, section RTL freeze). One change came after it, with its reason in design review T1: rng_prefix_adder keeps its prefix levels through synthesis, and the fold bank's sums use it (0f466a3).
 
 ## Targets and results
 
-- The rng_channel column comes from the clean-checkout `make signoff` of adaa293 (record 40), with the sign-off command run by make. The rng_top column comes from the clean-checkout `make signoff` of 24ca586 (record 39), the last build whose top ran to the end; its channel was the channel of that build, which missed slack. The flat row is a probe of record 40: this channel inside that top.
+Both columns come from the clean-checkout `make signoff` of a9ba377 (record 41), with the sign-off command and the project's scripts run by make.
 
-| Target | Limit | rng_channel (record 40, release build of adaa293) | rng_top (record 39, release build of 24ca586) |
+| Target | Limit | rng_channel (record 41, release build of a9ba377) | rng_top (record 41, release build of a9ba377) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | OPEN on levels (the channel of that build), 30 checks pass |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | FAIL on electrical, 29 checks pass |
 | Testbench, RTL | pass | 16 of 16 | 16 of 16 |
 | Gate-level runs, 3 random starts and all ones | pass | 22 of 22 | 22 of 22 |
 | IF and bank throughput | 100% | 100, 100 | 100, 100 |
 | Coverage, lines and branches | 90% | 100%, 98.6% | 99.0%, 97.8% |
 | Mutants caught, all and control | 85% and 70% | 93.3%, 95.0% | 86.7%, 75.0% |
-| Setup, slow corner, 5% OCV | 0 ns | +0.005 ns | passes in every mode (0.000 ns) |
-| Hold, every corner | 0 ns | +0.005 ns (fast) | +0.029 ns func fast, +0.034 ns shift fast |
-| Slew, capacitance | Liberty and SDC limits | passes | passes |
-| Clock slew, typical | 150 ps | 109 ps | 89.8 ps |
-| Port skew | 0.5 ns | 0.451 ns | 0.457 ns |
-| Skew within a domain, flat | 0.7 ns | | 0.948 ns slow, 0.534 ns fast |
-| Skew at crossing registers, flat | 0.7 ns | | 0.830 ns slow, 0.507 ns fast |
-| Launch-to-capture spread, flat | 0.7 ns | | 0.813 ns slow, 0.482 ns fast |
-| Insertion after the root gates, mismatch | 3.0 ns, 0.35 ns | | 3.366 and 0.489 ns slow; 1.560 and 0.343 ns fast |
-| Flat timing across the hierarchy | 0 ns | | probe of record 40 (this channel in that top): FLAT PASS in both modes at both corners, setup 0.000 ns (top) and +0.005 ns (channels), hold +0.007 ns fast |
+| Setup, slow corner, 5% OCV | 0 ns | +0.015 ns | passes in every mode (0.000 ns) |
+| Hold, every corner | 0 ns | +0.016 ns (fast) | +0.039 ns func fast, +0.039 ns shift fast |
+| Slew, capacitance | Liberty and SDC limits | passes | **fails**: 6 pins over slew (2.646 ns against 2.507 ns), 1 over capacitance (321.8 fF against 300 fF), slow corner |
+| Clock slew, typical | 150 ps | 109 ps | 94.8 ps |
+| Port skew at port registers | each clock's own limit in signoff/ | passes; worst 0.449 ns (test_clk in shift, limit 1.2 ns) | passes; worst 0.431 ns (test_clk in shift, limit 1.2 ns) |
+| Skew within a domain, flat | 0.7 ns | | 0.920 ns slow, 0.513 ns fast |
+| Skew at crossing registers, flat | 0.7 ns | | 0.838 ns slow, 0.461 ns fast |
+| Launch-to-capture spread, flat (spread report) | 0.7 ns | | 0.870 ns slow, 0.461 ns fast |
+| Insertion after the root gates, mismatch | 3.0 ns, 0.35 ns | | 3.297 and 0.520 ns slow; 1.513 and 0.325 ns fast |
+| Flat timing across the hierarchy | 0 ns | | FLAT PASS in both modes at both corners: setup 0.000 ns, hold +0.016 ns fast |
 | Crossings | pass | passes | passes |
 | Router check | 0 | 0 | 0 |
 | DRC deck | clean | 0 | 0 |
 | LVS | clean | clean | clean |
 | Antennas | 0 | 0 | 0 |
-| Static IR drop | 1.5% per level | 0.193% | 0.279% |
-| Power on the workload | | 36.49 mW | 155.44 mW |
-| Scan shift, all chains | pass | 4 chains pass (scripts/scan_shift.sh on this build, run after it stopped) | 20 chains pass |
-| Hand-off views read back | pass | | 143 checks pass, model within 0.022 ns of flat |
+| Static IR drop | 1.5% per level | 0.193% | 0.262% |
+| Power on the workload | | 36.50 mW | 155.35 mW |
+| Scan shift, all chains | pass | 4 chains pass | 20 chains pass |
+| Four-state check after reset | pass | | passes |
+| Floorplan and scan check | 56% | passes | passes, 55.3% of spine and column rows |
+| Hand-off views read back | pass | | not run on this build; 143 checks pass on the build of record 39 |
 | Outline goal | 1,155,000 and 5,800,000 um2 | 1,147,400 um2 (passes) | 5,761,111 um2 (passes) |
-| Cell area, routed | | 493,528 um2 | 435,068 um2 |
+| Cell area, routed | | 493,696 um2 | 435,850 um2 |
 
 ## Closed in this release
 
-Closed in this session (record 40):
+Closed in record 41:
+- The top's slow detailed routing at the estimator spot of the east column (design review F6, records 39 and 40): the partial blockage of a9ba377 holds the spot to 55% during global placement, and the release build's detailed routing is clean in its twelfth pass, with no spot round.
+- A release build of the top with the passing channel ran to its sign-off: the build of a9ba377, where only the electrical check fails (open items).
+
+Closed in record 40:
 - The channel's slack in a release build (record 39: setup -0.052 ns, hold -0.008 ns): the clean-checkout build of adaa293, with the channel's ECO stage of 1e77142, gives SIGNOFF PASS rng_channel, 29 passed. Its pending row is removed.
 - Flat timing with a passing channel: the probe of record 40 passes in both modes at both corners. Its pending row is removed; no top of this channel has been built to the end yet.
 
@@ -97,9 +103,9 @@ Closed earlier:
 
 ## Open items
 
-- rng_top in a build with the channel's ECO stage (record 40): the top of the release run of adaa293 did not finish. Its detailed routing had 19 markers left after 16 passes at the estimator spot of the east column, and the spot rounds after them ended at 46 and 72 markers; the run was stopped. ff6fd99 gives detailed routing its 64 passes again, as the routed release of 24ca586 (10 passes) and the rerun of the stalled top of 62d13fd (13 passes) needed, and keeps the spot rounds for what they leave. No release build has run ff6fd99 yet. The cause, the density of the column's west strip (88 to 101% of the rows in 40 um bins after placement), is not removed (design review F6).
-- Top clocks at the slow corner (record 39): spread 0.813 ns, domain skew 0.948 ns and crossing skew 0.830 ns against 0.7 ns; insertion after the root gates 3.366 ns against the plan's 3.0 ns and mismatch 0.489 ns against 0.35 ns. The fast corner passes every figure. Three routed release builds with different trees and floorplans have missed it: 1.176 ns (record Closure on the turned column), 1.086 ns (record Release run with registered forwarding) and 0.839 ns (record 38); this run reads 0.813 ns. What limits it is the insertion: about 2 ns of it lies inside the channel, from its clock pins on the west edge along its 2.86 mm length, and the SDC's 5% derates turn 3.4 ns of unshared tree into about 0.34 ns of spread before any mismatch. Design review F3 names the next step, the divided clocks gated inside each partition, which changes the architecture and needs its own review.
-- The spread report fails at the slow corner, 0.813 ns (classes b setup and hold, c setup, d hold), and passes at the fast corner, 0.482 ns (record 39). Its limit is the clock report's.
+- **The top's slew and capacitance after the ECO's diodes (record 41).** In the release build of a9ba377 sign-off reads six pins over the slew limit (scan_en_fanout_3_1_buffer/A and its diode ANTENNA_212/A, 2.646 ns against 2.507 ns) and one over the capacitance limit (u_register_file/g_channel[0].aid_ratio_value[13] Q, 321.8 fF against 300 fF) at the slow corner, in both modes. The ECO's func round repaired six nets and then put in 157 antenna diodes, which loaded four more past its margin; the shift round did not read slew or capacitance. ad6171b has the shift round repair both again, and 6ae2ba1 puts the buffer of an input port's net at its far loads' centroid: a buffer beside the scan_en pin, 3 mm from its loads in the column, made the slew 3.29 ns. On a scratch run of the shift round of 6ae2ba1 on this routed top, with the finishing stage run by hand, sign-off gives SIGNOFF PASS rng_top, 31 passed (record 41); that is not a clean-checkout build, and the project's scripts did not run on it. No clean-checkout build has run 6ae2ba1 yet (see Release).
+- Top clocks at the slow corner: the best figure is the release build of record 39, spread 0.813 ns, domain skew 0.948 ns and crossing skew 0.830 ns against 0.7 ns, insertion after the root gates 3.366 ns against the plan's 3.0 ns and mismatch 0.489 ns against 0.35 ns. The release build of record 41 reads 0.838, 0.920 and 0.838 ns, 3.297 and 0.520 ns. The fast corner passes every figure (mismatch 0.325 ns in record 41). Three routed release builds with different trees and floorplans missed it before: 1.176 ns (record Closure on the turned column), 1.086 ns (record Release run with registered forwarding) and 0.839 ns (record 38). What limits it is the insertion: about 2 ns of it lies inside the channel, from its clock pins on the west edge along its 2.86 mm length, and the SDC's 5% derates turn 3.4 ns of unshared tree into about 0.34 ns of spread before any mismatch. Design review F3 names the next step, the divided clocks gated inside each partition, which changes the architecture and needs its own review.
+- The spread report fails at the slow corner, 0.813 ns in record 39 (classes b setup and hold, c setup, d hold) and 0.870 ns in record 41 (b setup and hold, d hold), and passes at the fast corner (0.482 and 0.461 ns). Its limit is the clock report's.
 - The channel's constraints give clk_quarter to clk_half the plain 0.05 ns of hold uncertainty, where the top's pins put up to 0.105 ns of skew on that pair at the fast corner (record 39). Its paths are the east inputs, which the route stage repairs with 0.35 ns more, and flat hold passes on them; the SDC does not yet carry it.
 - The route stage reads one extraction set at both corners, while sign-off reads the slow corner with 1.12 and the fast corner with 0.88 times the extracted capacitance. The channel's ECO stage now reads its own extraction scaled that way; the route stage and the top's ECO stage do not.
 - The top's DRC deck runs the kit's main rules only, as a release of over 10,000 cells does (signoff/rng_top.toml).
@@ -110,10 +116,9 @@ Closed earlier:
 
 Release 1.0 is not tagged: no clean-checkout `make signoff` has yet passed both levels.
 
-- The release build of record 40 is the clean clone of adaa293, `make signoff` into an empty build folder from 06:31. Its channel passes sign-off (SIGNOFF PASS rng_channel, 29 passed, at 07:47); its top was stopped in the route stage at 09:43, with no sign-off run. The layout picture of the channel comes from this build's GDS (`flow/layout_picture.py`, the command of the Makefile's picture rule, run on the build's final.gds).
-- The last build whose top ran to its sign-off is the clean clone of record 39, 24ca586 (158 minutes): its top is SIGNOFF OPEN on levels only, because that build's channel missed slack. The top's layout picture, signoff.csv's top rows and `make handoff-check` come from that build.
-- A second clean-checkout `make signoff`, of 020bfa8 (spot rounds with the markers' nets, after 16 passes), started at 08:48 beside the first. Its channel passes sign-off with the same figures. Its top had 19 markers after 16 passes, as the first run's did, and was stopped at 12:43 in its first spot round, with no sign-off. A scratch route stage of ff6fd99 on the same top was stopped at the same time in its seventeenth pass (20 markers), so whether 64 passes clear the spot on this top is not known.
-- The candidate for release 1.0 is a clean-checkout `make signoff` of ff6fd99 or a later commit with the same stages: its channel is the channel of adaa293, which passes, and its top gets the 64 passes of detailed routing.
+- The release build of record 41 is the clean clone of a9ba377, `make signoff` into an empty build folder from 14:49 to 17:24. Its channel passes sign-off (SIGNOFF PASS rng_channel, 29 passed); its top fails the electrical check only (SIGNOFF FAIL rng_top, 29 passed). Both layout pictures, runs/signoff.csv and the figures of the table above come from this build. `make handoff-check` was not run on it.
+- A clean-checkout `make signoff` of ad6171b started at 17:26. Its channel passed sign-off for the third time in this session; it was stopped at 18:21 in the top's route stage, once a scratch run had shown that its ECO stage made the scan_en slew worse.
+- The candidate for release 1.0 is a clean-checkout `make signoff` of 6ae2ba1 or a later commit with the same stages. Its channel and its top up to detailed routing are those of a9ba377, and its ECO stage is the one that passes the electrical check on the scratch run. The slow-corner clock and spread figures stay in signoff/pending (design review F3).
 
 ## Using the repository
 
