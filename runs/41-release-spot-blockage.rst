@@ -255,6 +255,12 @@ the slew limit. It has no result for the top.
 **Release run of ed61523**, stopped at 15:46 (above), and the placement
 probe's detailed routing, stopped at 14:49 (above).
 
+**Scratch route stage of ed61523.** The route stage at three threads on
+the tree-stage database of the top of adaa293, started at 13:21 beside the
+release run of ed61523, was stopped after about four minutes in pin
+access: that release run repeats the same route at twelve threads, so the
+scratch could not give its passes any sooner.
+
 What was not run
 ----------------
 

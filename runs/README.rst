@@ -914,3 +914,12 @@ signoff of a9ba377).
      - 0
      - 0
      - 435,880 (routed)
+   * - 41-release-spot-blockage: scratch, route stage of ed61523 on the tree-stage database of the top of adaa293 (three threads, started 13:21)
+     - rng_top
+     - stopped by hand after about four minutes, in pin access: the release run of ed61523 repeats the same route at twelve threads and would give its passes first
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded

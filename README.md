@@ -69,7 +69,7 @@ Closed in record 41:
 
 Closed in record 40:
 - The channel's slack in a release build (record 39: setup -0.052 ns, hold -0.008 ns): the clean-checkout build of adaa293, with the channel's ECO stage of 1e77142, gives SIGNOFF PASS rng_channel, 29 passed. Its pending row is removed.
-- Flat timing with a passing channel: the probe of record 40 passes in both modes at both corners. Its pending row is removed; no top of this channel has been built to the end yet.
+- Flat timing with a passing channel: the probe of record 40 passes in both modes at both corners. Its pending row is removed. The release build of record 41 passes flat timing with its own channel and top.
 
 Closed in record 39:
 - Flat hold inside the channels (record 38: -0.099 ns fast, -0.037 ns slow, on clk_fast to clk_half paths): the channel's constraints carry the top's skew between its clk_fast and clk_half pins as 0.25 ns of hold uncertainty (4c17096, design review F4), read with scripts/channel_pin_arrivals.tcl. Flat hold passes in both modes at both corners in the release build.
