@@ -143,7 +143,7 @@ the flow step that covers the finding, and says where it has not run yet.
      - At the slow corner the top's clocks missed their budgets (skew within a domain 1.073 ns, launch-to-capture spread 1.124 ns against 0.7 ns). The clk_half tree of each channel, up to 21 buf_16 stages across the strip, set the arrival to which every other tree was padded with buf_2 chains, and buf_2 scales 2.9 times from the fast to the slow corner where buf_16 scales 2.2 times.
      - high
      - Clocks on upper metal at both levels with the trees built for that wire: in the channel a buffer every 600 um and one at every branch of 100 um or more (fanout within 8); at the top buf_16 roots and column trunk stages every 1,000 um, separate taps for plain registers and clock gates, every gate a padded branch, and balancing on global routes to the middle of the channel view's insertion (Physical design, section Clock structure).
-     - record Clock structure at the slow corner (tree stage); not measured routed: the release build stopped in detailed routing (record Release sign-off); with the previous trees the turned-column top reads 1.251 ns slow spread (record Top sign-off on the turned column). Routed in record Release run with the SRAM cluster at the west end: spread 0.839 ns slow and 0.476 ns fast, insertion after the root gates 3.377 ns and mismatch 0.523 ns slow; in record Release run with the top's pin skew in the channel's constraints 0.813 ns slow and 0.482 ns fast (insertion 3.366 ns, mismatch 0.489 ns); not closed
+     - record Clock structure at the slow corner (tree stage); not measured routed: the release build stopped in detailed routing (record Release sign-off); with the previous trees the turned-column top reads 1.251 ns slow spread (record Top sign-off on the turned column). Routed in record Release run with the SRAM cluster at the west end: spread 0.839 ns slow and 0.476 ns fast, insertion after the root gates 3.377 ns and mismatch 0.523 ns slow; in record Release run with the top's pin skew in the channel's constraints 0.813 ns slow and 0.482 ns fast (insertion 3.366 ns, mismatch 0.489 ns). In record Release 1.0: clean-checkout sign-off of c578d35 the clock report fails at the slow corner on the skew within a domain only (0.932 ns, clk_half between two channels), with crossing skew 0.674 ns, register-pair spread 0.642 ns and mismatch 0.310 ns within their limits, and the spread report reads 0.990 ns at the slow corner at the enable of a clock gate on clk_quarter whose clock pin sits ahead of its leaves; not closed
    * - F4
      - The channel's own run read -0.357 ns of setup on the fold bank's saturation path where flat timing across the top read -0.626 ns inside the channels.
      - medium

@@ -318,7 +318,7 @@ the two levels, whose drops add:
      - 1.5% (18 mV)
      - its own TopMetal1 supply pins
 
-The top's drop is computed with an ideal source at each crossing above, 545
+The top's drop is computed with an ideal source at each crossing above, 540
 VDD and 540 VSS points, which ``scripts/power_sources.tcl`` writes into
 signoff/rng_top.power.toml from the top's database. The channel's drop is
 computed with a source on each of its TopMetal1 pin shapes.
@@ -327,10 +327,11 @@ the sum to 3%.
 
 The two budgets take the whole 3%, so none of it is left for the chip's
 grid. The drop from the chip's supply to the crossings comes on top of the
-block's and belongs to the chip's own budget. On the previous outline the
-two levels together measured 0.586% on VDD and 0.294% on VSS, which leaves
-2.41% and 2.71% of the block's 3% unused. The figures of the present outline
-follow with the sign-off runs of the clean-checkout run.
+block's and belongs to the chip's own budget. In the release 1.0 build
+(record Release 1.0: clean-checkout sign-off of c578d35) the two levels
+together measure 0.459% on VDD (channel 0.193%, top 0.266%) and 0.364% on
+VSS (0.103% and 0.262%), which leaves 2.54% and 2.64% of the block's 3%
+unused.
 
 Clocks
 ------

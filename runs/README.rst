@@ -7,8 +7,8 @@ say which parasitics and which channel views they rest on. Area is
 standard-cell area unless marked.
 
 runs/signoff.csv is written by ``signoff run CONFIG --record``, both
-levels' rows by record 41-release-spot-blockage (the clean-checkout make
-signoff of a9ba377).
+levels' rows by record 42-release-1.0 (the clean-checkout make signoff of
+c578d35).
 
 .. list-table::
    :header-rows: 1
@@ -923,3 +923,30 @@ signoff of a9ba377).
      - not run
      - not run
      - not recorded
+   * - 42-release-1.0: release build (make signoff at c578d35, started 19:35, 113 min), rng_channel
+     - rng_channel
+     - SIGNOFF PASS, 29 passed
+     - +0.005
+     - 0.000
+     - +0.005 (fast, shift output hold)
+     - 0
+     - 0
+     - 493,528 (routed)
+   * - 42-release-1.0: release build (make signoff at c578d35), rng_top
+     - rng_top
+     - SIGNOFF PASS, 30 passed; routed clean in 11 passes; FLAT PASS; clock report fails slow on domain skew (0.932 ns), spread report fails slow (0.990 ns, (b) setup at a clock gate), both pass fast; 20 scan chains pass; IR split pass (by hand)
+     - 0.000
+     - 0.000
+     - +0.030 (fast)
+     - 0
+     - 0
+     - 434,872 (routed)
+   * - 42-release-1.0: make handoff-check on the release build of c578d35
+     - both
+     - HANDOFF PASS, 143 items; model within 0.028 ns of flat timing
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable

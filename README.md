@@ -11,61 +11,66 @@ predict table, the range-clock loop shared by the four channels, the
 estimator that turns each completed bank into a range record, the result FIFO
 and the register-ring segment.
 
-![rng_top of the release run with the estimator spot held to 55% (record 41, a9ba377), with the channels' GDS of that build and the SRAMs merged](runs/rng_top_layout.png)
+![rng_top of release 1.0 (record 42, clean-checkout build of c578d35), with the channels' GDS of that build and the SRAMs merged](runs/rng_top_layout.png)
 
 The channel's layout picture from the same build is [runs/rng_channel_layout.png](runs/rng_channel_layout.png).
 
-**Status: not signed off.** This session's record is 41-release-spot-blockage. The clean-checkout `make signoff` of a9ba377 ran to its end, from 14:49 to its last report at 17:24.
+**Status: release 1.0. Both levels give SIGNOFF PASS; two slow-corner clock figures of the requirements are missed and stand in signoff/pending, so the design is not signed off against every target.** This release's record is 42-release-1.0: one clean-checkout `make signoff` of c578d35, from 19:35 to about 21:39 (113 minutes), then `make handoff-check` in the same folder.
 
-- **rng_channel (release build of a9ba377):** **SIGNOFF PASS rng_channel, 29 passed** (not applicable: frozen, rebuilt, levels, faults, record): setup +0.015 ns at the slow corner, hold +0.016 ns at the fast corner, DRC 0, LVS clean, antennas 0, gate-level runs 22 of 22, mutants pass.
-- **rng_top (release build of a9ba377):** **SIGNOFF FAIL rng_top, 29 passed, failed: electrical.** Six pins are over the slew limit (worst scan_en_fanout_3_1_buffer/A, 2.646 ns against 2.507 ns) and one over the capacitance limit (u_register_file/g_channel[0].aid_ratio_value[13] Q, 321.8 fF against 300 fF), in both modes at the slow corner. The ECO's func round put in 157 antenna diodes after its slew and capacitance repair, and the shift round did not look at either. Every other check passes, among them slack (setup 0.000 ns, hold +0.039 ns), routing, DRC 0, LVS, antennas 0, levels and gate-level runs 22 of 22. ad6171b has the shift round repair slew and capacitance again, and 6ae2ba1 buffers an input port's long net at its loads' centroid; on a scratch run of that ECO stage on this routed top, sign-off gives SIGNOFF PASS rng_top, 31 passed (record 41, not a clean-checkout build).
-- **The estimator spot (design review F6) is closed in this build:** a partial blockage holds it to 55% during global placement (a9ba377), and the top's detailed routing is clean in its twelfth pass (20,788 markers to 9 in ten passes, then 0), where the builds of 62d13fd and adaa293 stalled there.
-- **Project scripts on this build:** FLAT PASS in both modes at both corners, scan shift through all 20 chains, the four-state check and the floorplan check (top 55.3%) pass. The clock report and the spread report pass at the fast corner and fail at the slow one (spread 0.838 ns in the clock report, 0.870 ns in the spread report, against 0.7 ns; design review F3).
-- The release run of ed61523, started at 13:21, gave the same channel as adaa293, byte for byte, and was stopped in the top's ninth routing pass to free its threads for a9ba377.
+- **rng_channel:** **SIGNOFF PASS rng_channel, 29 passed** (not applicable: frozen, rebuilt, levels, faults, record): setup +0.005 ns at the slow corner, hold +0.005 ns at the fast corner, DRC 0, LVS clean, antennas 0, gate-level runs 22 of 22, mutants pass.
+- **rng_top:** **SIGNOFF PASS rng_top, 30 passed** (not applicable: frozen, rebuilt, faults, record): setup 0.000 ns, hold +0.030 ns, electrical, routing, DRC 0, LVS, antennas 0, levels and gate-level runs 22 of 22 pass. The ECO stage's buffer on scan_en at its far loads' centroid (6ae2ba1) closed the electrical miss of record 41 in this build.
+- **Project scripts:** flat timing passes in both modes at both corners (setup 0.000 ns, hold +0.007 ns fast), scan shift through all 20 chains, the four-state check, the floorplan and scan checks (channel 58.5%, top 55.3%), the IR split (0.459% VDD, run by hand on the two sign-off reports) and the hand-off read-back (143 items, model within 0.028 ns of flat timing) pass.
+- **Missed, in signoff/pending:** at the slow corner the clock report fails on the skew within a domain, 0.932 ns against 0.7 ns (clk_half, between registers of two channels), and the spread report on one class, 0.990 ns against 0.7 ns at the enable of a clock gate on clk_quarter in rng_channel_link. The crossing skew (0.674 ns), the register-pair spread (0.642 ns) and the mismatch (0.310 ns) pass in this build. The fast corner passes every figure. Design review F3 holds the history of three attempts and the next step.
 
 The RTL was frozen at f8b537e (specification, section RTL freeze). One change came after it, with its reason in design review T1: rng_prefix_adder keeps its prefix levels through synthesis, and the fold bank's sums use it (0f466a3).
 
 ## Targets and results
 
-Both columns come from the clean-checkout `make signoff` of a9ba377 (record 41), with the sign-off command and the project's scripts run by make.
+Both columns come from the clean-checkout `make signoff` of c578d35 (record 42), with the sign-off command and the project's scripts run by make; the IR split and the hand-off read-back ran on the same build after make.
 
-| Target | Limit | rng_channel (record 41, release build of a9ba377) | rng_top (record 41, release build of a9ba377) |
+| Target | Limit | rng_channel (record 42, release build of c578d35) | rng_top (record 42, release build of c578d35) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | FAIL on electrical, 29 checks pass |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks |
 | Testbench, RTL | pass | 16 of 16 | 16 of 16 |
 | Gate-level runs, 3 random starts and all ones | pass | 22 of 22 | 22 of 22 |
 | IF and bank throughput | 100% | 100, 100 | 100, 100 |
 | Coverage, lines and branches | 90% | 100%, 98.6% | 99.0%, 97.8% |
 | Mutants caught, all and control | 85% and 70% | 93.3%, 95.0% | 86.7%, 75.0% |
-| Setup, slow corner, 5% OCV | 0 ns | +0.015 ns | passes in every mode (0.000 ns) |
-| Hold, every corner | 0 ns | +0.016 ns (fast) | +0.039 ns func fast, +0.039 ns shift fast |
-| Slew, capacitance | Liberty and SDC limits | passes | **fails**: 6 pins over slew (2.646 ns against 2.507 ns), 1 over capacitance (321.8 fF against 300 fF), slow corner |
-| Clock slew, typical | 150 ps | 109 ps | 94.8 ps |
-| Port skew at port registers | each clock's own limit in signoff/ | passes; worst 0.449 ns (test_clk in shift, limit 1.2 ns) | passes; worst 0.431 ns (test_clk in shift, limit 1.2 ns) |
-| Skew within a domain, flat | 0.7 ns | | 0.920 ns slow, 0.513 ns fast |
-| Skew at crossing registers, flat | 0.7 ns | | 0.838 ns slow, 0.461 ns fast |
-| Launch-to-capture spread, flat (spread report) | 0.7 ns | | 0.870 ns slow, 0.461 ns fast |
-| Insertion after the root gates, mismatch | 3.0 ns, 0.35 ns | | 3.297 and 0.520 ns slow; 1.513 and 0.325 ns fast |
-| Flat timing across the hierarchy | 0 ns | | FLAT PASS in both modes at both corners: setup 0.000 ns, hold +0.016 ns fast |
+| Setup, slow corner, 5% OCV | 0 ns | +0.005 ns | passes in every mode (0.000 ns) |
+| Hold, every corner | 0 ns | +0.006 ns func fast, +0.005 ns shift fast | +0.030 ns func fast, +0.033 ns shift fast |
+| Slew, capacitance | Liberty and SDC limits | passes | passes |
+| Clock slew, typical | 150 ps | 109 ps | 65 ps |
+| Port skew at port registers | each clock's own limit in signoff/ | passes; worst 0.451 ns (test_clk in shift, limit 1.2 ns) | passes; worst 0.278 ns (test_clk in shift, limit 1.2 ns) |
+| Skew within a domain, flat | 0.7 ns | | **0.932 ns slow (fails)**, 0.470 ns fast |
+| Skew at crossing registers, flat | 0.7 ns | | 0.674 ns slow, 0.363 ns fast |
+| Launch-to-capture spread, flat, register pairs (clock report) | 0.7 ns | | 0.642 ns slow, 0.346 ns fast |
+| Launch-to-capture spread, flat, every cross-ratio endpoint (spread report) | 0.7 ns | | **0.990 ns slow (fails)**, 0.393 ns fast |
+| Insertion after the root gates, mismatch | 3.0 ns, 0.35 ns (plan) | | 3.252 and 0.310 ns slow; 1.470 and 0.204 ns fast |
+| Flat timing across the hierarchy | 0 ns | | FLAT PASS in both modes at both corners: setup 0.000 ns, hold +0.007 ns fast |
 | Crossings | pass | passes | passes |
 | Router check | 0 | 0 | 0 |
-| DRC deck | clean | 0 | 0 |
+| DRC deck | clean | 0 | 0 (main rules) |
 | LVS | clean | clean | clean |
 | Antennas | 0 | 0 | 0 |
-| Static IR drop | 1.5% per level | 0.193% | 0.262% |
-| Power on the workload | | 36.50 mW | 155.35 mW |
+| Static IR drop | 1.5% per level, 3% summed | 0.193% | 0.266%; sum 0.459% VDD, 0.364% VSS |
+| Power on the workload | | 36.49 mW | 155.34 mW |
 | Scan shift, all chains | pass | 4 chains pass | 20 chains pass |
 | Four-state check after reset | pass | | passes |
-| Floorplan and scan check | 56% | passes | passes, 55.3% of spine and column rows |
-| Hand-off views read back | pass | | not run on this build; 143 checks pass on the build of record 39 |
-| Outline goal | 1,155,000 and 5,800,000 um2 | 1,147,400 um2 (passes) | 5,761,111 um2 (passes) |
-| Cell area, routed | | 493,696 um2 | 435,850 um2 |
+| Floorplan and scan check | 56% | passes, 58.5% of rows | passes, 55.3% of spine and column rows |
+| Hand-off views read back | pass | | HANDOFF PASS, 143 items; model within 0.028 ns of flat timing |
+| Outline goal | 1,155,000 and 5,800,000 um2 | 1,147,419 um2 (passes) | 5,761,111 um2 (passes) |
+| Cell area, routed | | 493,528 um2 | 434,872 um2 |
 
 ## Closed in this release
 
+Closed in record 42:
+- Both levels give SIGNOFF PASS from one clean-checkout `make signoff` (c578d35, 113 minutes), with flat timing, scan shift, the four-state check, the floorplan checks, the IR split and the hand-off read-back passing on the same build.
+- The top's slew and capacitance after the ECO's diodes (record 41): with the shift round's repair (ad6171b) and the buffer of scan_en at its far loads' centroid (6ae2ba1), the electrical check passes at both modes and all corners; the worst slew is 0.281 ns on an SRAM data pin against 0.595 ns.
+- The slow-corner crossing skew, register-pair spread and mismatch of the clock report pass in this build (0.674, 0.642 and 0.310 ns); the skew within a domain does not (open items).
+
 Closed in record 41:
 - The top's slow detailed routing at the estimator spot of the east column (design review F6, records 39 and 40): the partial blockage of a9ba377 holds the spot to 55% during global placement, and the release build's detailed routing is clean in its twelfth pass, with no spot round.
-- A release build of the top with the passing channel ran to its sign-off: the build of a9ba377, where only the electrical check fails (open items).
+- A release build of the top with the passing channel ran to its sign-off: the build of a9ba377, where only the electrical check failed (closed in record 42).
 
 Closed in record 40:
 - The channel's slack in a release build (record 39: setup -0.052 ns, hold -0.008 ns): the clean-checkout build of adaa293, with the channel's ECO stage of 1e77142, gives SIGNOFF PASS rng_channel, 29 passed. Its pending row is removed.
@@ -103,22 +108,25 @@ Closed earlier:
 
 ## Open items
 
-- **The top's slew and capacitance after the ECO's diodes (record 41).** In the release build of a9ba377 sign-off reads six pins over the slew limit (scan_en_fanout_3_1_buffer/A and its diode ANTENNA_212/A, 2.646 ns against 2.507 ns) and one over the capacitance limit (u_register_file/g_channel[0].aid_ratio_value[13] Q, 321.8 fF against 300 fF) at the slow corner, in both modes. The ECO's func round repaired six nets and then put in 157 antenna diodes, which loaded four more past its margin; the shift round did not read slew or capacitance. ad6171b has the shift round repair both again, and 6ae2ba1 puts the buffer of an input port's net at its far loads' centroid: a buffer beside the scan_en pin, 3 mm from its loads in the column, made the slew 3.29 ns. On a scratch run of the shift round of 6ae2ba1 on this routed top, with the finishing stage run by hand, sign-off gives SIGNOFF PASS rng_top, 31 passed (record 41); that is not a clean-checkout build, and the project's scripts did not run on it. No clean-checkout build has run 6ae2ba1 yet (see Release).
-- Top clocks at the slow corner: the best figure is the release build of record 39, spread 0.813 ns, domain skew 0.948 ns and crossing skew 0.830 ns against 0.7 ns, insertion after the root gates 3.366 ns against the plan's 3.0 ns and mismatch 0.489 ns against 0.35 ns. The release build of record 41 reads 0.838, 0.920 and 0.838 ns, 3.297 and 0.520 ns. The fast corner passes every figure (mismatch 0.325 ns in record 41). Three routed release builds with different trees and floorplans missed it before: 1.176 ns (record Closure on the turned column), 1.086 ns (record Release run with registered forwarding) and 0.839 ns (record 38). What limits it is the insertion: about 2 ns of it lies inside the channel, from its clock pins on the west edge along its 2.86 mm length, and the SDC's 5% derates turn 3.4 ns of unshared tree into about 0.34 ns of spread before any mismatch. Design review F3 names the next step, the divided clocks gated inside each partition, which changes the architecture and needs its own review.
-- The spread report fails at the slow corner, 0.813 ns in record 39 (classes b setup and hold, c setup, d hold) and 0.870 ns in record 41 (b setup and hold, d hold), and passes at the fast corner (0.482 and 0.461 ns). Its limit is the clock report's.
+- **Top clocks at the slow corner (design review F3).** The clock report of the release build (record 42) fails on the skew within a domain, 0.932 ns against 0.7 ns: clk_half's latest sink is u_channel2/u_fold_bank/pending_saturated and its earliest u_channel0/u_interval_control/aid_ratio_order[7], registers of two channels that share no path. The best figure of any routed build is 0.920 ns (record 41). The insertion after the root gates is 3.252 ns against the plan's 3.0 ns. Three routed release builds with different trees and floorplans missed the clock report before: 1.176 ns (record Closure on the turned column), 1.086 ns (record Release run with registered forwarding) and 0.839 ns (record 38). What limits it is the insertion: about 2 ns of it lies inside the channel, from its clock pins on the west edge along its 2.86 mm length, and the SDC's 5% derates turn 3.4 ns of unshared tree into about 0.34 ns of spread before any mismatch. Design review F3 names the next step, the divided clocks gated inside each partition, which changes the architecture and needs its own review.
+- **The spread report at the slow corner**: 0.990 ns in record 42, in class (b) setup only, at the enable of the clock gate g_link[2].u_link/u_ack_gate (bank_rd_ack from u_channel2 on clk_half into a gate on clk_quarter, whose clock pin sits about 1 ns ahead of the channel's launch clock); every other class is within 0.7 ns (worst 0.642 ns). The best slow figure was 0.813 ns (record 39). The fast corner passes (0.393 ns).
+- `make signoff` does not run the IR split; for release 1.0 it was run by hand on the build's two sign-off reports (record 42).
 - The channel's constraints give clk_quarter to clk_half the plain 0.05 ns of hold uncertainty, where the top's pins put up to 0.105 ns of skew on that pair at the fast corner (record 39). Its paths are the east inputs, which the route stage repairs with 0.35 ns more, and flat hold passes on them; the SDC does not yet carry it.
 - The route stage reads one extraction set at both corners, while sign-off reads the slow corner with 1.12 and the fast corner with 0.88 times the extracted capacitance. The channel's ECO stage now reads its own extraction scaled that way; the route stage and the top's ECO stage do not.
+- Slack margins are thin at both levels in the release build: channel setup +0.005 ns and hold +0.005 ns, top setup 0.000 ns, flat hold +0.007 ns.
+- The channel's place stage is not repeatable to the byte: the release build's placement differs from that of record 41, with the same files, in the detailed placer's mirroring (one log line, 5.3 um of wire).
 - The top's DRC deck runs the kit's main rules only, as a release of over 10,000 cells does (signoff/rng_top.toml).
 - The design is larger than estimated: 4 x 25,850 + 15,119 cells after synthesis against about 78,000 (specification, section Planned size).
 - Mutant survivors: 3 in the channel and 9 in the top, each invisible at the ports under the stimulus that the documents allow (record 24).
 
 ## Release
 
-Release 1.0 is not tagged: no clean-checkout `make signoff` has yet passed both levels.
+**Release 1.0** is tagged `release-1.0`: commit c578d35, on which the clean-checkout `make signoff` of record 42 ran (19:35 to about 21:39, 113 minutes, into an empty build folder), with one commit on top of it that adds record 42 and its documents (README, runs table, design review, signoff/pending, layout pictures, runs/signoff.csv) and changes no design, constraint or flow file.
 
-- The release build of record 41 is the clean clone of a9ba377, `make signoff` into an empty build folder from 14:49 to 17:24. Its channel passes sign-off (SIGNOFF PASS rng_channel, 29 passed); its top fails the electrical check only (SIGNOFF FAIL rng_top, 29 passed). Both layout pictures, runs/signoff.csv and the figures of the table above come from this build. `make handoff-check` was not run on it.
-- A clean-checkout `make signoff` of ad6171b started at 17:26. Its channel passed sign-off for the third time in this session; it was stopped at 18:21 in the top's route stage, once a scratch run had shown that its ECO stage made the scan_en slew worse.
-- The candidate for release 1.0 is a clean-checkout `make signoff` of 6ae2ba1 or a later commit with the same stages. Its channel and its top up to detailed routing are those of a9ba377, and its ECO stage is the one that passes the electrical check on the scratch run. The slow-corner clock and spread figures stay in signoff/pending (design review F3).
+- Signed off: SIGNOFF PASS rng_channel (29 passed) and SIGNOFF PASS rng_top (30 passed) from that run; flat timing, scan shift, the four-state check, the floorplan and scan checks, the IR split and the hand-off read-back pass on the same build.
+- Not signed off, in signoff/pending: the clock report and the spread report at the slow corner (0.932 ns skew within a domain, 0.990 ns spread, against 0.7 ns).
+- Both layout pictures, runs/signoff.csv and every figure of the table above come from that build. `make handoff` builds the integrator's views into build/handoff/ (Integration notes).
+- Earlier candidates: the release build of a9ba377 (record 41) failed the top's electrical check; those of ed61523 and ad6171b were stopped in the top's route stage.
 
 ## Using the repository
 
