@@ -208,6 +208,7 @@ signoff:
 	-scripts/scan_shift.sh rng_channel
 	-scripts/scan_shift.sh rng_top
 	-scripts/xprop_check.sh
+	-python3 scripts/ir_split.py --channel $(so_channel)/report.json --top $(so_top)/report.json
 	$(MAKE) --no-print-directory channel-check top-check
 
 signoff-channel: channel-final channel-views

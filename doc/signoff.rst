@@ -227,9 +227,10 @@ the top's run. A run fed over every TopMetal1 pin would understate the top's
 drop.
 
 scripts/power_sources.tcl writes those points into signoff/rng_top.power.toml
-from the top's routed database (``ODB`` selects another one), which the
-top's configuration includes. After both levels have run,
-``python3 scripts/ir_split.py`` reads each level's report.json, adds the two
+from the top's database (the routed one by default; ``make signoff`` gives
+it the power-grid database with ``ODB``), which the top's configuration
+includes. After both levels have run, ``make signoff`` runs
+``python3 scripts/ir_split.py``, which reads each level's report.json, adds the two
 drops for each rail and passes only if every sum is at most 3.0%. A missing
 report, figure or rail fails it.
 

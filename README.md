@@ -110,7 +110,7 @@ Closed earlier:
 
 - **Top clocks at the slow corner (design review F3).** The clock report of the release build (record 42) fails on the skew within a domain, 0.932 ns against 0.7 ns: clk_half's latest sink is u_channel2/u_fold_bank/pending_saturated and its earliest u_channel0/u_interval_control/aid_ratio_order[7], registers of two channels that share no path. The best figure of any routed build is 0.920 ns (record 41). The insertion after the root gates is 3.252 ns against the plan's 3.0 ns. Three routed release builds with different trees and floorplans missed the clock report before: 1.176 ns (record Closure on the turned column), 1.086 ns (record Release run with registered forwarding) and 0.839 ns (record 38). What limits it is the insertion: about 2 ns of it lies inside the channel, from its clock pins on the west edge along its 2.86 mm length, and the SDC's 5% derates turn 3.4 ns of unshared tree into about 0.34 ns of spread before any mismatch. Design review F3 names the next step, the divided clocks gated inside each partition, which changes the architecture and needs its own review.
 - **The spread report at the slow corner**: 0.990 ns in record 42, in class (b) setup only, at the enable of the clock gate g_link[2].u_link/u_ack_gate (bank_rd_ack from u_channel2 on clk_half into a gate on clk_quarter, whose clock pin sits about 1 ns ahead of the channel's launch clock); every other class is within 0.7 ns (worst 0.642 ns). The best slow figure was 0.813 ns (record 39). The fast corner passes (0.393 ns).
-- `make signoff` does not run the IR split; for release 1.0 it was run by hand on the build's two sign-off reports (record 42).
+- `make signoff` did not run the IR split at release 1.0; it was run by hand on the build's two sign-off reports (record 42). The commit after the release adds it to `make signoff`; no build has run that target since.
 - The channel's constraints give clk_quarter to clk_half the plain 0.05 ns of hold uncertainty, where the top's pins put up to 0.105 ns of skew on that pair at the fast corner (record 39). Its paths are the east inputs, which the route stage repairs with 0.35 ns more, and flat hold passes on them; the SDC does not yet carry it.
 - The route stage reads one extraction set at both corners, while sign-off reads the slow corner with 1.12 and the fast corner with 0.88 times the extracted capacitance. The channel's ECO stage now reads its own extraction scaled that way; the route stage and the top's ECO stage do not.
 - Slack margins are thin at both levels in the release build: channel setup +0.005 ns and hold +0.005 ns, top setup 0.000 ns, flat hold +0.007 ns.
