@@ -234,6 +234,21 @@ about 1 ns before the channel's launch clock. The release run of a9ba377
 had the same endpoint worst (0.870 ns). The fast corner passes every
 class (0.393 ns).
 
+**Probe of the gate's clock path.** ``report_checks -format
+full_clock_expanded`` to the gate's enable and to one of its registers,
+on this build's sign-off netlists and slow SPEF with the func SDC (OpenSTA
+at four threads, run by hand after the release, 22:20): the launch clock
+reaches u_channel2/u_channel_port/bank_rd_ack at 3.327 ns through the
+channel's own tree and its port gate; the capture clock reaches the gate's
+clock pin at 2.322 ns, after the column's gate tree and four padding
+buffers, and its registers (g_link[2].u_link/ack_data_q_r) at 3.057 ns,
+through the gate (0.217 ns) and three buffer stages of the gated tree
+(0.516 ns). So 0.735 ns of the 1.005 ns lies in the gated tree below the
+gate, and 0.270 ns between the channel's launch and the top's clk_quarter
+leaves. The setup check at the gate has 7.210 ns of slack. A shallower
+gated tree or an enable registered on clk_quarter ahead of the gate would
+move this endpoint; neither was built.
+
 Hand-off views
 --------------
 
