@@ -950,3 +950,21 @@ c578d35).
      - not applicable
      - not applicable
      - not applicable
+   * - 42-release-1.0: IR split by hand on the two sign-off reports of the release build of c578d35
+     - both
+     - IR SPLIT PASS: VDD 0.459%, VSS 0.364% against 3%
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - 42-release-1.0: probe of the clock path to g_link[2].u_link/u_ack_gate (OpenSTA, four threads, on the release build's sign-off netlists and slow SPEF)
+     - rng_top
+     - slow spread 1.005 ns at the gate's enable: 0.735 ns in the gated tree below the gate, 0.270 ns between the channel's launch and the top's clk_quarter leaves; setup slack at the gate 7.210 ns
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
