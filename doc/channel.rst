@@ -331,8 +331,9 @@ cycle of output t is decided by rng_fold_bank in the next cycle. It is
 accepted only when no update of that bank is in flight or about to start,
 so the clear and the last updates of a bank never meet. It is refused while
 the core is in reset or zeroing, and when the deciding cycle is one of the
-cycles of outputs m_end to m_end + 3 around a swap. In m_end the next update
-of the idle bank is about to start, and in the three cycles that follow the
+cycles of outputs m_end + 1 to m_end + 3 around a swap, or of m_end when the
+run goes on after it. In m_end the next update of the idle bank is then
+about to start, and in the three cycles that follow the
 last update of the bank just filled is captured, added and written. The window
 at the ports is given in the document Interface, section Channel operation.
 

@@ -229,7 +229,7 @@ for it to return.
    * - Byte
      - Content
    * - 0
-     - command: bits 7:6 operation (01 write, 10 read, other values pass unchanged), bits 3:0 node number
+     - command: bits 7:6 operation (01 write, 10 read, other values pass unchanged), bits 5:4 ignored, bits 3:0 node number
    * - 1, 2
      - word address, bits 15:8 then 7:0
    * - 3 to 6
@@ -343,7 +343,8 @@ Registers written while a channel is enabled take effect at the channel's
 next loop interval boundary. The reset value of every register is zero except
 INT_LEN (1), LOOP_LEN (64) and COMPONENT (1).
 
-The predict table is a window of 2,048 words:
+The predict table takes two windows of 512 words, and 0x600 to 0xBFF and
+0xE00 to 0xFFFF hold no register:
 
 .. list-table:: Predict table
    :header-rows: 1
@@ -388,7 +389,8 @@ pointer's segment is valid, the sequencer delivers the eight carrier and
 eight range words to the channel, commits them, clears both ready bits and
 advances the pointer by one (modulo 16). A write that reaches a segment
 while it is being delivered is refused. The pending set becomes empty when
-an epoch takes it, at reset and at the channel's soft reset.
+an epoch takes it, at reset and at the channel's soft reset. rst_n clears
+the ready bits and the pointers and leaves the stored words.
 
 At an epoch a channel loads its NCOs from the pending set only if a commit
 has arrived. Otherwise both NCOs keep running on the current polynomial and
@@ -404,13 +406,18 @@ Channel operation
 
 A channel with CONTROL.enable set starts at the first epoch after the banks
 have been zeroed. From that sample it counts loop intervals of LOOP_LEN
-clk_half samples and integration intervals of INT_LEN loop intervals. At the
-end of each loop interval its correlators are dumped to the top; at the end
+clk_half samples and integration intervals of INT_LEN loop intervals. An
+INT_LEN written below the loop intervals already counted ends the interval
+at the next loop interval boundary. At the end of each loop interval its correlators are dumped to the top; at the end
 of each integration interval its banks swap, and the estimator reads and
 clears the bank just filled. The bank must be read before it becomes active
 again. With all four channels ending their intervals together the last bin
 of channel 3 is read about 2,060 samples after the interval ended, so INT_LEN
-times LOOP_LEN must be at least 2,560 samples, or the overrun flag is set.
+times LOOP_LEN must be at least 2,560 samples in every channel, or the
+overrun flag can be set in any channel. Below it, a stat_bank_done of a
+channel whose job has not started replaces that job, the job after a dropped
+one may start at any later cycle, and the sums of a record with the overrun
+flag are undefined.
 
 Clearing CONTROL.enable stops the channel at the end of the integration
 interval in progress. The channel samples enable at the last output of every
@@ -440,17 +447,19 @@ clk_half cycle that follows the cycle of output t:
 
 * the channel is in reset (rst_n or its soft reset) or its banks are being
   zeroed, or
-* that cycle is the cycle of one of the outputs m_end to m_end + 3, where
-  m_end is the last output of an integration interval.
+* that cycle is the cycle of one of the outputs m_end + 1 to m_end + 3, or
+  of m_end when the run goes on after it, where m_end is the last output of
+  an integration interval.
 
-Around a swap this refuses the reads presented at t = m_end - 1 and
-m_end + 1 when m_end is odd, and at t = m_end and m_end + 2 when m_end is
+Around a swap this refuses the reads presented at t = m_end - 1 (when the
+run goes on) and m_end + 1 when m_end is odd, and at t = m_end and m_end + 2 when m_end is
 even. The estimator reads a bank well clear of its swaps, so in normal
 operation only resets and overruns lead to refused reads.
 
 Soft reset of channel c resets the whole partition, clears the channel's
 slot in the range loop, aborts an estimator job on the channel without a
-record, and empties its pending predict set. The sequencer's pointer stays.
+record, and empties its pending predict set. The sequencer's pointer and the
+channel's registers stay.
 The other channels go on unchanged.
 
 Resources where requests meet

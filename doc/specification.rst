@@ -672,8 +672,9 @@ After reset the channel zeroes all 256 bins of both banks (256 clk_half
 cycles). An enabled channel then starts at the output m_e of the next epoch.
 From m_e it counts loop intervals of LOOP_LEN outputs and integration
 intervals of INT_LEN loop intervals. Interval numbers start at 0. The
-channel counts the epochs after its start epoch; stat_epochs is that count
-at the last output of each integration interval.
+channel counts each epoch after its start epoch at that epoch's output m_e,
+and stat_epochs is that count at the last output of each integration
+interval.
 
 Range loop
 ~~~~~~~~~~
@@ -733,5 +734,5 @@ For each completed bank, over all bins b:
 
 When the record is formed, bit k-1 of the channel's AMBIGUITY register
 becomes 1 if component_sum is negative, else 0, with k the COMPONENT value.
-cycles[7:0] is AMBIGUITY[7:0] converted from Gray code to binary (bit 7
-unchanged, each lower bit the xor of the bits above it), and cycles[15:8] is 0.
+cycles[7:0] is AMBIGUITY[7:0] converted from Gray code to binary (bit i the
+xor of Gray bits 7 down to i), and cycles[15:8] is 0.
