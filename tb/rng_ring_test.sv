@@ -100,18 +100,95 @@ module rng_ring_test;
     end
   endtask
 
-  task automatic check_unknown_addresses();
-    logic [15:0] unknown[14] = '{16'h004, 16'h00F, 16'h030, 16'h0FF, 16'h3FF, 16'h600, 16'h7FF, 16'h800,
-                                 16'hBFF, 16'hE00, 16'h1400, 16'h8C00, 16'hF000, 16'hFFFF};
-    foreach (unknown[index]) begin
-      expect_answer(OP_READ, unknown[index], '0, STATUS_DONE | STATUS_ERROR, 32'd0);
-      expect_answer(OP_WRITE, unknown[index], 32'hDEAD_BEEF, STATUS_DONE | STATUS_ERROR, 32'd0);
-      expect_answer(OP_READ, unknown[index], '0, STATUS_DONE | STATUS_ERROR, 32'd0);
-    end
+  // Every channel register holds a value of its own, so that a read of an
+  // empty address that returns a register shows. CONTROL holds the soft
+  // reset alone in every channel, which also sets STATUS.in_reset.
+  function automatic logic [31:0] distinct_value(int channel, int offset);
+    case (offset)
+      REG_CONTROL: return 32'h0000_0002;
+      REG_INT_LEN: return 32'h0001_0011 * (channel + 1);
+      REG_LOOP_LEN: return 32'h0000_0102 + 16 * channel;
+      REG_AID_RATIO: return 32'h0000_0303 + 16 * channel;
+      REG_LOOP_GAIN: return {19'h0, 5'(channel + 4), 3'h0, 5'(channel + 1)};
+      REG_COMPONENT: return 32'(channel + 2);
+      REG_AMBIGUITY: return {24'h0, 4'(channel + 8), 4'h7};
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  // the channel register that bits 5:3 and 2:0 would select in a short decode
+  function automatic logic [31:0] fold_value(logic [15:0] address);
+    return distinct_value(int'(2'(address[5:3] - 3'd2)), int'(address[2:0]));
+  endfunction
+
+  task automatic check_distinct_values();
     rng_tb.u_ring.check(ADDR_ID, ID_VALUE, '1);
+    rng_tb.u_ring.check(ADDR_FIFO_DROPS, 32'd0, '1);
+    rng_tb.u_ring.check(ADDR_FIFO_LEVEL, 32'd0, '1);
     for (int channel = 0; channel < 4; channel++)
       for (int offset = 0; offset < 8; offset++)
-        rng_tb.u_ring.check(channel_address(channel, offset), reset_value(offset), '1);
+        if (offset == REG_STATUS)
+          rng_tb.u_ring.check(channel_address(channel, offset), 32'h1, 32'h1);
+        else
+          rng_tb.u_ring.check(channel_address(channel, offset), distinct_value(channel, offset), '1);
+  endtask
+
+  // Addresses that hold no register read zero with status 0x03 and drop
+  // writes. Every address up to 0x3FF is read, the windows above it are
+  // sampled, and writes go to a sample of all of them.
+  task automatic check_unknown_addresses();
+    logic [15:0] middle[14] = '{16'h0600, 16'h0612, 16'h0638, 16'h06FF, 16'h07FF, 16'h0800, 16'h0803,
+                                16'h0810, 16'h0827, 16'h0839, 16'h0A00, 16'h0A1E, 16'h0B2C, 16'h0BFF};
+    logic [15:0] upper[18] = '{16'h0E00, 16'h0E38, 16'h0EF8, 16'h0FFF, 16'h1000, 16'h1011, 16'h1400,
+                               16'h2022, 16'h2C00, 16'h4033, 16'h4438, 16'h8014, 16'h84F8, 16'h8C00,
+                               16'hC025, 16'hF000, 16'hF02F, 16'hFFFF};
+    logic [15:0] reads[$];
+    logic [15:0] writes[$];
+    for (int address = 16'h004; address < 16'h400; address++)
+      if (address < 16'h010 || address >= 16'h030)
+        reads.push_back(16'(address));
+    foreach (middle[index])
+      reads.push_back(middle[index]);
+    foreach (upper[index])
+      reads.push_back(upper[index]);
+
+    // The write sample below 0x400 is 0x004 to 0x07F whole and then every
+    // 13th word, a step prime to 64 that runs through every value of bits 5:0.
+    for (int address = 16'h004; address < 16'h080; address++)
+      if (address < 16'h010 || address >= 16'h030)
+        writes.push_back(16'(address));
+    for (int address = 16'h080; address < 16'h400; address += 13)
+      writes.push_back(16'(address));
+    writes.push_back(16'h3FF);
+    foreach (middle[index])
+      writes.push_back(middle[index]);
+    foreach (upper[index])
+      writes.push_back(upper[index]);
+
+    for (int channel = 0; channel < 4; channel++)
+      for (int offset = 0; offset < 8; offset++)
+        if (offset != REG_STATUS)
+          rng_tb.u_ring.write(channel_address(channel, offset), distinct_value(channel, offset));
+
+    // each write carries the inverse of the register that a short decode would hit
+    foreach (writes[index])
+      expect_answer(OP_WRITE, writes[index], ~fold_value(writes[index]), STATUS_DONE | STATUS_ERROR, 32'd0);
+    foreach (reads[index])
+      expect_answer(OP_READ, reads[index], '0, STATUS_DONE | STATUS_ERROR, 32'd0);
+    check_distinct_values();
+
+    // predict words that a decode of too few bits would fold the sample onto
+    rng_tb.u_ring.check(carrier_address(0, 0, 0), predict_word(0, 0, 0, 0), '1);
+    rng_tb.u_ring.check(carrier_address(0, 7, 0), predict_word(0, 0, 7, 0), '1);
+    rng_tb.u_ring.check(carrier_address(1, 15, 0), predict_word(0, 1, 15, 0), '1);
+    rng_tb.u_ring.check(range_address(0, 0, 0), predict_word(1, 0, 0, 0), '1);
+    rng_tb.u_ring.check(range_address(0, 7, 0), predict_word(1, 0, 7, 0), '1);
+    rng_tb.u_ring.check(range_address(1, 15, 0), predict_word(1, 1, 15, 0), '1);
+
+    for (int channel = 0; channel < 4; channel++)
+      for (int offset = 0; offset < 8; offset++)
+        if (offset != REG_STATUS)
+          rng_tb.u_ring.write(channel_address(channel, offset), reset_value(offset));
   endtask
 
   // Word 7 goes to the carrier table alone, so no segment becomes valid and
@@ -196,7 +273,7 @@ module rng_ring_test;
   endtask
 
   task automatic run();
-    rng_tb.watchdog_cycles = 120_000;
+    rng_tb.watchdog_cycles = 350_000;
     rng_tb.test_clk_running = 1'b1;
     rng_tb.reset_block();
     rng_tb.u_source.start_generated(12'd0, 12000, 4096);
@@ -204,9 +281,9 @@ module rng_ring_test;
     check_reset_values();
     check_pass_through();
     check_held_frame();
-    check_unknown_addresses();
     check_channel_registers();
     check_predict_window();
+    check_unknown_addresses();
     check_epoch_count();
   endtask
 
