@@ -141,6 +141,149 @@ module rng_reset_test;
     rng_tb.u_ring.check(ADDR_FIFO_LEVEL, 32'h0, '1);
   endtask
 
+  // One access with rst_n falling `delay` ns after the last byte of its
+  // frame was taken and rising at the twelfth falling edge of clk_fast
+  // after that. The block is out of reset again on return.
+  task automatic access_across_reset(input logic [1:0] operation, input logic [15:0] address,
+                                     input logic [31:0] data, input real delay, output logic [7:0] status,
+                                     output logic [31:0] read_data, output bit answered,
+                                     output bit answer_first);
+    realtime answer_time;
+    realtime fall_time;
+    fork
+      begin
+        rng_tb.u_ring.access(operation, address, data, 1'b0, read_data, status, answered);
+        answer_time = $realtime;
+      end
+      begin
+        @(negedge rng_tb.ring_in_frame);
+        #(delay - rng_tb.RING_PERIOD_NS / 2.0);
+        fall_time = $realtime;
+        rng_tb.drive_rst_n(1'b0);
+        rng_tb.u_source.wait_cycles(12);
+        rng_tb.drive_rst_n(1'b1);
+      end
+    join
+    answer_first = answered && answer_time < fall_time;
+    rng_tb.wait_for_rec_clk(64);
+    rng_tb.u_ring.wait_cycles(4);
+  endtask
+
+  // rst_n swept across a write and a read of an address that holds no
+  // register, from the last byte of the frame to after the answer. Every
+  // answer must carry the error bit, whether the access was completed or
+  // dropped by the reset.
+  task automatic reset_sweep_empty_address();
+    logic [7:0] status;
+    logic [31:0] read_data;
+    bit answered;
+    bit answer_first;
+    bit write_passed;
+    bit read_passed;
+    real delay;
+    int steps;
+    write_passed = 1'b0;
+    read_passed = 1'b0;
+    steps = 0;
+    for (delay = rng_tb.RING_PERIOD_NS / 2.0 + 0.5; !(write_passed && read_passed) && delay < 1000.0; delay += 3.0) begin
+      access_across_reset(OP_WRITE, 16'h0007, 32'h0000_0012, delay, status, read_data, answered, answer_first);
+      if (!answered)
+        fail($sformatf("no answer to the write of 007 with rst_n falling %.1f ns after its last byte", delay));
+      else if (status != (STATUS_DONE | STATUS_ERROR))
+        fail($sformatf("write of 007 with rst_n falling %.1f ns after its last byte: status %02h, expected %02h",
+                       delay, status, STATUS_DONE | STATUS_ERROR));
+      write_passed |= answer_first;
+
+      access_across_reset(OP_READ, 16'h0007, '0, delay, status, read_data, answered, answer_first);
+      if (!answered)
+        fail($sformatf("no answer to the read of 007 with rst_n falling %.1f ns after its last byte", delay));
+      else if (status != (STATUS_DONE | STATUS_ERROR) || read_data != 0)
+        fail($sformatf("read of 007 with rst_n falling %.1f ns after its last byte: %08h status %02h, expected 0 status %02h",
+                       delay, read_data, status, STATUS_DONE | STATUS_ERROR));
+      read_passed |= answer_first;
+      steps++;
+    end
+    if (!(write_passed && read_passed))
+      fail("the rst_n sweep did not pass the answer within 1,000 ns of the last byte");
+    $display("rst_n sweep across an empty address: %0d steps of 3 ns", steps);
+  endtask
+
+  // Segment 0 of channel 0 is delivered at once and waits for an epoch,
+  // and segment 1 waits for its delivery, which the epoch at sample
+  // DELIVERY_EPOCH of a new stream starts. The probe is a write of range
+  // word 7 of segment 1, sent `offset` samples after that epoch and refused
+  // if it meets the delivery.
+  localparam int DELIVERY_EPOCH = 64;
+
+  task automatic probe_delivery(input int offset, input real delay, output logic [7:0] status, output bit answered,
+                                output bit answer_first);
+    logic [31:0] read_data;
+    rng_tb.u_ring.write(carrier_address(0, 0, 7), 32'd0);
+    rng_tb.u_ring.write(range_address(0, 0, 7), 32'd0);
+    rng_tb.u_ring.write(carrier_address(0, 1, 7), 32'd0);
+    rng_tb.u_ring.write(range_address(0, 1, 7), 32'd0);
+
+    // a single epoch
+    rng_tb.u_source.start_generated(12'd0, DELIVERY_EPOCH, 1 << 30);
+    rng_tb.u_source.wait_for_sample(DELIVERY_EPOCH + offset);
+    access_across_reset(OP_WRITE, range_address(0, 1, 7), 32'd0, delay, status, read_data, answered, answer_first);
+    rng_tb.u_source.stop();
+  endtask
+
+  // The documents give no latency from adc_epoch to the sequencer, so the
+  // probe offsets that meet the delivery are found first, with rst_n
+  // falling after the answer. rst_n is then swept across the acknowledge
+  // of a probe sent in the middle of them. A refused write must never be
+  // answered as done, whether the reset completes it or drops it.
+  task automatic reset_sweep_refused_write();
+    logic [7:0] status;
+    bit answered;
+    bit answer_first;
+    int refused;
+    int first_refused;
+    int last_refused;
+    int middle;
+    int answered_refused;
+    int steps;
+    refused = 0;
+    for (int offset = -64; offset <= 32; offset += 8) begin
+      probe_delivery(offset, 600.0, status, answered, answer_first);
+      if (!answered || !answer_first) begin
+        fail($sformatf("probe write sent %0d samples after the epoch was not answered before rst_n fell", offset));
+      end else if (status == (STATUS_DONE | STATUS_REFUSED)) begin
+        if (refused == 0)
+          first_refused = offset;
+        last_refused = offset;
+        refused++;
+      end else if (status != STATUS_DONE) begin
+        fail($sformatf("probe write sent %0d samples after the epoch: status %02h", offset, status));
+      end
+    end
+    if (refused == 0) begin
+      fail("no probe write met the delivery of its segment");
+      return;
+    end
+    middle = (first_refused + last_refused) / 2;
+
+    answered_refused = 0;
+    steps = 0;
+    for (real delay = 100.0; delay <= 240.0; delay += 4.0) begin
+      probe_delivery(middle, delay, status, answered, answer_first);
+      if (!answered)
+        fail($sformatf("no answer to the write during a delivery with rst_n falling %.1f ns after its last byte", delay));
+      else if (status == (STATUS_DONE | STATUS_REFUSED))
+        answered_refused++;
+      else if (status != (STATUS_DONE | STATUS_ERROR))
+        fail($sformatf("write during a delivery with rst_n falling %.1f ns after its last byte: status %02h, expected %02h or %02h",
+                       delay, status, STATUS_DONE | STATUS_REFUSED, STATUS_DONE | STATUS_ERROR));
+      steps++;
+    end
+    if (answered_refused == 0)
+      fail("no write during a delivery was answered as refused in the rst_n sweep, so none met the delivery");
+    $display("rst_n sweep across a refused write: probes %0d to %0d samples after the epoch refused, %0d steps of 4 ns at %0d, %0d refused",
+             first_refused, last_refused, steps, middle, answered_refused);
+  endtask
+
   task automatic check_records();
     int missing;
     int first;
@@ -159,8 +302,10 @@ module rng_reset_test;
   endtask
 
   task automatic run();
-    rng_tb.watchdog_cycles = 70_000;
+    rng_tb.watchdog_cycles = 200_000;
     rng_tb.reset_block();
+    reset_sweep_empty_address();
+    reset_sweep_refused_write();
     rng_tb.start_traffic();
     rng_tb.wait_for_new_records(20_000);
     rng_tb.wait_for_new_records(6_000);
