@@ -460,7 +460,7 @@ tests/cases.
      - register map and ring node, no traffic, test_clk running
      - R6 (ring answers)
    * - resets
-     - rst_n and ring_rst_n each alone in mid-traffic
+     - rst_n swept across single accesses, then rst_n and ring_rst_n each alone in mid-traffic
      - R6, S4, S5
    * - fifo
      - rec_ready low until the FIFO overflows
@@ -520,10 +520,6 @@ all 32 channel registers at their reset values, then checks:
 * a write to AMBIGUITY of channel 3 that arrives two cycles after a held read
   is discarded, the read is answered with its own header, and AMBIGUITY stays
   0;
-* reads and writes of 14 unmapped addresses, among them 0x030, 0x1400,
-  0x8C00 and 0xF000 (which a decoder of too few address bits would fold onto
-  a register), return zero with status 0x03, and leave every register as it
-  was;
 * two patterns in every writable channel register, written to all four
   channels before any is read back, read back under the field masks of the
   document Interface, section Registers;
@@ -532,12 +528,43 @@ all 32 channel registers at their reset values, then checks:
 * words 0 to 7 of segments 0, 7 and 15 of the carrier table and words 0 to 6
   of the range table for every channel, read back after all are written
   (no segment becomes valid, so the sequencer leaves them alone);
+* addresses that hold no register, with every channel register holding a
+  value of its own and every channel in soft reset. Every address from 0x004
+  to 0x00F and from 0x030 to 0x3FF is read, and 32 addresses of 0x600 to
+  0xBFF and 0xE00 to 0xFFFF, among them 0x810 and 0x1011, whose low bits
+  select a channel register, and 0x1400 and 0x8C00, whose low twelve bits
+  select a predict word. Each read must return zero with status 0x03.
+  Writes to 194 of these addresses, each with the inverse of the channel
+  register that address bits 5:3 and 2:0 would select, must return status
+  0x03 and change no register, nor the predict words that a decoder of too
+  few address bits would fold them onto;
 * EPOCH_COUNT against the epochs driven.
 
 resets
 ~~~~~~
 
-With the constant traffic running on all four channels:
+Before any traffic, rst_n is swept across single accesses. Each time it
+falls at a set delay after the last byte of the frame was taken, asynchronous
+to every clock, and rises at the twelfth falling edge of clk_fast after that.
+
+#. A write and a read of 0x007, which holds no register, with the fall moved
+   from 10.5 ns after the last byte in steps of 3 ns until the answer leaves
+   before it (111 steps). Every answer must carry status 0x03, and the read
+   must return 0. An access that the reset lets complete sets the error bit,
+   and one that it drops is answered as an access to a core in reset, also
+   with the error bit.
+#. A write refused during a delivery. After each rst_n, segment 0 of channel
+   0 is made valid and delivered at once, segment 1 is made valid, and a
+   single epoch starts its delivery. A write of range word 7 of segment 1 is
+   first sent 64 samples before to 32 samples after the epoch, in steps of
+   8, with rst_n falling after the answer, to find where it is refused. The
+   documents give no latency from adc_epoch to the sequencer, and the run
+   fails if no write is refused. The write is then sent in the middle of
+   those offsets, with the fall 100 to 240 ns after its last byte in steps
+   of 4 ns. Every answer must be 0x05 (refused) or 0x03, and at least one
+   must be 0x05.
+
+Then, with the constant traffic running on all four channels:
 
 #. ring_rst_n is asserted while a write to LOOP_GAIN is held. No frame
    leaves the ring during the reset, every channel gives at least one record
