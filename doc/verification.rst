@@ -726,14 +726,14 @@ machine, so the CPU times are upper figures.
      -
    * - ring
      - pass
-     - 62,757
-     - 1.3
-     -
+     - 174,349
+     - 2.5
+     - 1,020 reads of empty addresses
    * - resets
      - pass
-     - 48,227
-     - 1.1
-     - shortest rec_clk period 22.224 ns, high pulse 2.778 ns
+     - 100,110
+     - 1.6
+     - shortest rec_clk period 22.224 ns, high pulse 2.778 ns, 23 of 36 writes in the second sweep refused
    * - fifo
      - pass
      - 73,359
