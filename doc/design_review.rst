@@ -6,7 +6,8 @@ no part in it and were given only the requirements and the plan. Each
 finding below came with a concrete failing case. The plan and this
 specification carry the fix. A second reading of the plan and the
 requirements gave the findings S1 to S6, which are handled the same way.
-The findings G1, T1 and F1 to F6 came from the implementation's own runs.
+The findings G1, T1 and F1 to F6 came from the implementation's own runs,
+and P1 and P2 from simulation at the ports of rng_top after layout.
 The last column names the testbench run (see Verification, section Runs) or
 the flow step that covers the finding, and says where it has not run yet.
 
@@ -159,3 +160,13 @@ the flow step that covers the finding, and says where it has not run yet.
      - medium
      - A partial blockage holds the spot to 55% of the rows during global placement, as the gap between the channel's SRAM rows is held (a9ba377). Detailed routing keeps its 64 passes, and up to three spot rounds take what they leave (ff6fd99). A lower density target for the whole top (0.624 in place of 0.714) did not thin the spot and cost 0.048 ns of setup; spot rounds after only 16 passes (adaa293) restarted the router's schedule and ended at 46 and 72 markers.
      - record Release run with the estimator spot held to 55%: the spot holds 41% of its rows placed and 49% with the tree in, and the release build of a9ba377 routes clean in its twelfth pass (20,788 to 9 markers in ten passes, then 0), so no spot round runs. Closed
+   * - P1
+     - A read of an address that holds no register returns a channel register. After 0x00000012 is written to 0x0027 (AMBIGUITY of channel 2), a read of 0x0007 answers status 0x03 with data 0x00000012, and every address of 0x0004 to 0x000F and 0x0030 to 0x03FF answers with the channel register that address bits 5:3 minus 2 and bits 2:0 select. The register file loaded its read data with the global or the channel register and had no term for an address that is neither.
+     - medium
+     - The read data is zero unless the address hits a global or a channel register (Interface, section Register ring).
+     - ring: every empty address up to 0x03FF and a sample of the empty predict windows, read with every channel register holding its own value. On the unmended RTL all 1,020 reads fail (read of 007: 000000a7, expected 00000000)
+   * - P2
+     - A core reset during the acknowledge clears the error and refused bits of the answer. A write to 0x0007 is answered 0x01 (done, no error) when rst_n falls about 20 to 50 ns after core_ack rises, and a refused write to a predict segment under delivery can be answered as done in the same way. The register file cleared both bits with its asynchronous reset while the ring segment's synchronizer could already hold the acknowledge, and the ring segment then took them asynchronously to ring_clk.
+     - high
+     - The error and refused bits have no reset, as the read data, and are loaded with the rising acknowledge, so they stay still while the ring segment may sample them (Top level, section Resets). The crossing entry that has the register file hold them while it acknowledges is then true.
+     - resets: rst_n swept in 3 ns steps across a write and a read of 0x0007, and in 4 ns steps across a refused write. On the unmended RTL the answers to falls 103.5 to 148.5 ns after the last byte are 0x01, and 9 of the 36 refused-write steps fail

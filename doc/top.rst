@@ -153,8 +153,9 @@ Each domain's reset reaches the other through rng_sync. The ring segment sees
 ``~rst_quarter_n`` and the register file sees ``~rst_ring_n``, both after two
 stages. Each side clears its own end of the handshake synchronously on that
 signal and never takes the other domain's asynchronous reset. The access
-fields held by the ring segment and the read data held by the register file
-have no reset, so they stay still while the other side may sample them.
+fields held by the ring segment and the answer held by the register file
+(read data, error and refused bits) have no reset, so they stay still while
+the other side may sample them.
 
 An access whose request has not reached the register file when either reset
 is asserted is dropped. One that the register file has already taken is done
@@ -274,7 +275,8 @@ Register file
    * - ANSWER
      - hold the acknowledge until the request falls
 
-An address outside the registers and the predict window sets the error bit.
+An address outside the registers and the predict window sets the error bit
+and reads zero.
 Writes to read-only registers are ignored without an error. Where the ring and
 the hardware change a register in the same cycle, the outcome is fixed:
 

@@ -120,8 +120,6 @@ module rng_register_file (
     if (!rst_n) begin
       state <= IDLE;
       core_ack <= 1'b0;
-      core_error <= 1'b0;
-      core_refused <= 1'b0;
     end else if (ring_in_reset) begin
       state <= IDLE;
       core_ack <= 1'b0;
@@ -138,16 +136,12 @@ module rng_register_file (
           end else begin
             state <= ANSWER;
             core_ack <= 1'b1;
-            core_error <= ~(global_hit | channel_hit);
-            core_refused <= 1'b0;
           end
         end
         PREDICT: begin
           if (access_done) begin
             state <= ANSWER;
             core_ack <= 1'b1;
-            core_error <= 1'b0;
-            core_refused <= access_refused;
           end
         end
         default: begin
@@ -160,11 +154,22 @@ module rng_register_file (
     end
   end
 
-  // Read data has no reset, so a core reset never moves it while the ring
-  // samples it. It is loaded before the acknowledge rises.
+  // The answer has no reset, so a core reset never moves it while the ring
+  // samples it. It is loaded with the rising acknowledge and read data
+  // before it.
+  always_ff @(posedge clk) begin
+    if (state == ACCESS && !predict_hit) begin
+      core_error <= ~(global_hit | channel_hit);
+      core_refused <= 1'b0;
+    end else if (state == PREDICT && access_done) begin
+      core_error <= 1'b0;
+      core_refused <= access_refused;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == ACCESS) begin
-      core_read_data <= global_hit ? global_read : channel_read;
+      core_read_data <= global_hit ? global_read : (channel_hit ? channel_read : 32'h0);
     end else if (state == PREDICT) begin
       core_read_data <= access_read_data;
     end
