@@ -189,35 +189,42 @@ ci:
 # netlists and parasitics that the command wrote. It takes hours.
 so_channel := build/signoff/rng_channel
 so_top := build/signoff/rng_top
-signoff_env = TOP_OUT=$(so_top) CHANNEL_OUT=$(so_channel) REPORTS=build/signoff/scripts
+so_reports := build/signoff/scripts
+signoff_env = TOP_OUT=$(so_top) CHANNEL_OUT=$(so_channel) REPORTS=$(so_reports)
 
 # Each level's sign-off run starts as soon as its own files exist, so the
-# channel's run and the top's synthesis overlap the top's back end.
+# channel's run and the top's synthesis overlap the top's back end. A failed
+# check does not stop the target: every report is written, and the last step
+# prints one line for each verdict and fails unless all of them pass.
 signoff:
-	$(MAKE) --no-print-directory -j2 signoff-channel signoff-top
-	@mkdir -p build/signoff/scripts
+	-$(MAKE) --no-print-directory -j2 signoff-channel signoff-top
+	@mkdir -p $(so_reports)
 	-for mode in func shift; do for corner in slow fast; do \
 	  $(signoff_env) MODE=$$mode CORNER=$$corner sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl \
-	    > build/signoff/scripts/flat_$${mode}_$${corner}.log 2>&1; tail -1 build/signoff/scripts/flat_$${mode}_$${corner}.log; done; done
+	    > $(so_reports)/flat_$${mode}_$${corner}.log 2>&1; tail -1 $(so_reports)/flat_$${mode}_$${corner}.log; done; done
 	-for corner in slow fast; do \
 	  $(signoff_env) CORNER=$$corner sta -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl \
-	    > build/signoff/scripts/clocks_$$corner.log 2>&1; tail -1 build/signoff/scripts/clocks_$$corner.log; done
+	    > $(so_reports)/clocks_$$corner.log 2>&1; tail -1 $(so_reports)/clocks_$$corner.log; done
 	-for corner in slow fast; do \
 	  $(signoff_env) CORNER=$$corner sta -no_init -no_splash -threads 4 -exit scripts/spread_report.tcl \
-	    > build/signoff/scripts/spread_report_$$corner.log 2>&1; tail -1 build/signoff/scripts/spread_report_$$corner.log; done
-	-scripts/scan_shift.sh rng_channel
-	-scripts/scan_shift.sh rng_top
-	-scripts/xprop_check.sh
-	-python3 scripts/ir_split.py --channel $(so_channel)/report.json --top $(so_top)/report.json
-	$(MAKE) --no-print-directory channel-check top-check
+	    > $(so_reports)/spread_report_$$corner.log 2>&1; tail -1 $(so_reports)/spread_report_$$corner.log; done
+	-for level in rng_channel rng_top; do \
+	  scripts/scan_shift.sh $$level > $(so_reports)/scan_$$level.log 2>&1; tail -1 $(so_reports)/scan_$$level.log; done
+	-scripts/xprop_check.sh > $(so_reports)/xprop.log 2>&1; tail -1 $(so_reports)/xprop.log
+	-python3 scripts/ir_split.py --channel $(so_channel)/report.json --top $(so_top)/report.json \
+	  > $(so_reports)/ir_split.log 2>&1; cat $(so_reports)/ir_split.log
+	-$(MAKE) --no-print-directory channel-check top-check
+	scripts/signoff_verdicts.sh
 
+# each run's output goes to a log beside its report folder, which the run empties
 signoff-channel: channel-final channel-views
-	-signoff run signoff/rng_channel.toml -j 8 --record
+	@mkdir -p build/signoff
+	signoff run signoff/rng_channel.toml -j 8 --record 2>&1 | tee build/signoff/rng_channel.log
 
 # the IR run's feed points follow the top's grid
 signoff-top: top-final signoff-channel
 	ODB=$(top)/3_pdn.odb openroad -no_init -exit scripts/power_sources.tcl > $(top)/logs/power_sources.log 2>&1
-	-signoff run signoff/rng_top.toml -j 8 --record
+	signoff run signoff/rng_top.toml -j 8 --record 2>&1 | tee build/signoff/rng_top.log
 
 clean:
 	rm -rf $(channel) $(top)

@@ -11,6 +11,16 @@ it passes. A missing input, or one that does not match the netlist, ends the
 script with a FAIL line, and an error of the tool ends it with a non-zero
 status and no PASS line.
 
+``make signoff`` runs the command at both levels and every script even when
+an earlier one fails, so that every report is written. Each run's output
+is kept in build/signoff/ (``rng_channel.log``, ``rng_top.log`` and
+``scripts/``). Its last step, scripts/signoff_verdicts.sh, prints one line
+for each verdict (each level's sign-off, flat timing in each mode and corner,
+the clock and spread reports at each corner, scan shift at each level, the
+four-state check, the IR split and the floorplan check of each level) and
+exits with a non-zero status unless every one is a pass. A log without its
+verdict line counts as a failure.
+
 Inputs
 ------
 

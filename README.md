@@ -143,8 +143,9 @@ reports and floorplan checks), `make channel-final` and `make top-final`
 (GDS), `make channel-views` (the channel's abstract and timing views),
 `make handoff` (GDS, LEF, Liberty at each corner, netlists, SPEF and SDC in
 build/handoff/; `make handoff-check` reads them back), and `make signoff`, which builds both levels from a clean
-checkout to GDS and runs the sign-off command and the project's own
-scripts. The build folder `build/` is not part of the repository.
+checkout to GDS, runs the sign-off command and the project's own
+scripts past any failed check, prints one line for each verdict and exits
+with a non-zero status unless every one is a pass. The build folder `build/` is not part of the repository.
 
 ## Documents
 
