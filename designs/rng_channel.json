@@ -82,6 +82,7 @@
       "tb/rng_enable_test.sv",
       "tb/rng_fifo_test.sv",
       "tb/rng_if_source.sv",
+      "tb/rng_jobs_test.sv",
       "tb/rng_record_monitor.sv",
       "tb/rng_reset_test.sv",
       "tb/rng_ring_master.sv",

@@ -80,7 +80,8 @@
       "+test=resets",
       "+test=fifo",
       "+test=enable",
-      "+test=delivery"
+      "+test=delivery",
+      "+test=jobs"
     ],
     "files": [
       "tb/rng_bench_pkg.sv",
@@ -89,6 +90,7 @@
       "tb/rng_enable_test.sv",
       "tb/rng_fifo_test.sv",
       "tb/rng_if_source.sv",
+      "tb/rng_jobs_test.sv",
       "tb/rng_record_monitor.sv",
       "tb/rng_reset_test.sv",
       "tb/rng_ring_master.sv",

@@ -112,6 +112,7 @@ module rng_tb;
   rng_fifo_test u_fifo_test ();
   rng_enable_test u_enable_test ();
   rng_delivery_test u_delivery_test ();
+  rng_jobs_test u_jobs_test ();
 
   // run selection
   initial begin
@@ -124,6 +125,7 @@ module rng_tb;
       "fifo": u_fifo_test.run();
       "enable": u_enable_test.run();
       "delivery": u_delivery_test.run();
+      "jobs": u_jobs_test.run();
       default: u_case_player.run(test_name);
     endcase
     finish_run();
