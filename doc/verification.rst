@@ -308,8 +308,8 @@ same runs. The bench reads the case files of tests/cases and writes no file.
        rate before then
    * - rng_case_player
      - runs a case of tests/cases, compares the records and computes the throughput figures
-   * - rng_ring_test, rng_reset_test, rng_fifo_test, rng_enable_test, rng_delivery_test
-     - the model-free runs ring, resets, fifo, enable and delivery
+   * - rng_ring_test, rng_reset_test, rng_fifo_test, rng_enable_test, rng_delivery_test, rng_jobs_test
+     - the model-free runs ring, resets, fifo, enable, delivery and jobs
 
 tb/monitor/rng_monitor_check_tb.sv drives the record monitor alone, and
 scripts/monitor_check.sh (part of ``make ci``) runs it twice: rec_clk at
@@ -428,8 +428,8 @@ by each run (about twice the length of a case).
 Runs
 ----
 
-Each run is selected by ``+test=NAME``. ring, resets, fifo, enable and
-delivery are written in the bench. Any other name is a case folder of
+Each run is selected by ``+test=NAME``. ring, resets, fifo, enable,
+delivery and jobs are written in the bench. Any other name is a case folder of
 tests/cases.
 
 .. list-table::
@@ -471,6 +471,9 @@ tests/cases.
    * - delivery
      - ring reads and writes of a predict segment around its delivery
      - R9
+   * - jobs
+     - consecutive estimator jobs of one channel, LOOP_LEN 518 to 538 and beside channel 3
+     -
 
 R1 has no check of its own at the ports: a transfer between clock ratios
 taken twice or lost changes the records, so it shows in every case.
@@ -478,8 +481,8 @@ taken twice or lost changes the records, so it shows in every case.
 Model-free traffic
 ~~~~~~~~~~~~~~~~~~
 
-ring, resets, fifo, enable and delivery run without the model. The traffic
-of resets, fifo and enable is chosen so that every record can be written
+ring, resets, fifo, enable, delivery and jobs run without the model. The
+traffic of resets, fifo, enable and jobs is chosen so that every record can be written
 down by hand. No predict is
 loaded, so the carrier phase stays 0, the mixer gives I = floor(1000 x 511 /
 256) = 1,996 and Q = 0 for the constant sample 1,000, and the halfband, whose
@@ -649,6 +652,69 @@ give no latency from adc_epoch to the sequencer.
 
 The run answers a refusal that also takes reads, which none of the cases
 can show, because they place no access near a delivery.
+
+jobs
+~~~~
+
+Only channel 1 is enabled, with INT_LEN 1 and the constant traffic from the
+epoch at sample 400. Its first two intervals have 538 outputs. LOOP_LEN then
+goes from 518 to 538 in steps of one, four intervals each, and enable is
+cleared in the last of the 86 intervals. Each new LOOP_LEN is written in the
+middle of the interval before it, and the run fails if the write's first
+byte or its answer comes within 32 outputs of either end of that interval.
+An interval of n outputs gives the constant record of n outputs, so word 7
+(n x 1,996) shows which interval a record's fields come from and confirms
+where each write landed.
+
+From the start epoch and the lengths the run computes, for every interval,
+its last output m_end, the slot a of its stat_bank_done (the first even
+output at or after m_end + 3) and the output a + 8 + 2b at which its job
+reads bin b when the job starts 4 clk_quarter cycles after stat_bank_done.
+A read is refused by the window of the document Interface, section Channel
+operation. These intervals are below the 2,560-sample rule, so a job with a
+refused read is dropped, its bank is not clean when it becomes active two
+intervals later, which sets the overrun flag, and the job after it starts at
+no defined cycle.
+
+The first record sets the latency from stat_bank_done to the record on the
+port. A record that arrives within one clk_quarter cycle of a job's on-time
+finish is taken as that job's record, and any other as the record of its own
+interval. The margin is allowed because the documents give no cycle count
+from the FIFO writes to rec_data. A job starts on time when the job before it
+started on time without a refused read, or when the record of the job before
+it came on time. The run checks that:
+
+* records come in strictly increasing interval order, with no interval twice;
+* every record carries the interval number, saturation and overrun bits,
+  cycles and word 7 of the job that gave it, and a record without the
+  overrun flag is the constant record of its interval (word 1 and predict
+  late aside);
+* a job that starts on time and reads clear of every swap gives its record,
+  and one that starts on time with a refused read gives none;
+* the overrun flag is set exactly on the intervals whose bank was left
+  unclean, wherever that is known, and STATUS.overrun is then set;
+* FIFO_DROPS stays 0, and at least 50 records are checked.
+
+After a core reset, channel 1 runs with INT_LEN 4 beside channel 3 with
+INT_LEN 1 for 32 intervals of channel 1. Channel 1's LOOP_LEN is written in
+the second loop interval of each of its intervals, in turn 155, 152 and 153,
+so that neighbouring intervals have 610, 614 or 616 outputs. Channel 3 runs a
+third of the time each at LOOP_LEN 124, 105 and 98. Every job of channel 3
+reads across one of its own swaps and is dropped, so channel 3 must give no
+record. Channel 1 waits behind those jobs, and its jobs start at no defined
+cycle. Its records must come in increasing order without a repeat, each must
+match its own interval as above (overrun is expected clear only when the
+record of the interval two before it came), none may come earlier than its
+job can finish, and at least 16 must come.
+
+The run answers an estimator that keeps one set of job fields for each
+channel: a job that finishes after the next stat_bank_done of its channel
+gives a record with that interval's header and component sum, and the
+interval is then reported twice. A job that is ended by the error answer of
+the job before it cannot be told at the ports from a job that started late
+and read across a swap, which the document Interface allows below the
+2,560-sample rule, so the record of a job after a dropped one is not
+required.
 
 Throughput
 ~~~~~~~~~~
