@@ -7,7 +7,7 @@ finding below came with a concrete failing case. The plan and this
 specification carry the fix. A second reading of the plan and the
 requirements gave the findings S1 to S6, which are handled the same way.
 The findings G1, T1 and F1 to F6 came from the implementation's own runs,
-and P1 and P2 from simulation at the ports of rng_top after layout.
+and P1 to P3 from simulation at the ports of rng_top after layout.
 The last column names the testbench run (see Verification, section Runs) or
 the flow step that covers the finding, and says where it has not run yet.
 
@@ -170,3 +170,8 @@ the flow step that covers the finding, and says where it has not run yet.
      - high
      - The error and refused bits have no reset, as the read data, and are loaded with the rising acknowledge, so they stay still while the ring segment may sample them (Top level, section Resets). The crossing entry that has the register file hold them while it acknowledges is then true.
      - resets: rst_n swept in 3 ns steps across a write and a read of 0x0007, and in 4 ns steps across a refused write. On the unmended RTL the answers to falls 103.5 to 148.5 ns after the last byte are 0x01, and 9 of the 36 refused-write steps fail
+   * - P3
+     - A channel's next estimator job shares the state of the job that is still finishing. With one channel at INT_LEN 1 and LOOP_LEN 523, the record of interval 0x0F comes out as a5580010 00000000 ffffad44 00000000 ff000000 ffffffad ffffffad 00003460, with the number, overrun flag and component sum of interval 0x10 and the sums of 0x0F. The estimator kept one set of job fields and one live bit per channel, while the channel's next job may start one idle cycle after the last request and the finish or an error answer of the previous job comes up to six cycles later. A later stat_bank_done overwrote the fields that the finish read, an error answer to the old job ended the new one, and a finish ended a newer job of the same channel.
+     - high
+     - A job that starts takes one of two job slots, which holds its fields until the record, and each request carries its slot through a five-stage tag pipeline to the select stage. An error answer drops only the job of its own request, a finish ends only its own job, and a dropped job's requests in flight lose their tag (Top level, sections Estimator and Readout).
+     - jobs: LOOP_LEN 518 to 538 on one channel and a channel beside channel 3, at the ports. On the unmended RTL it fails 18 times, among them a record of interval 0x0018 at the finish of the job of 0x0017 (overrun 1/0, interval 24/23) and interval 0x001d reported twice. A job ended by the previous job's error answer cannot be told at the ports from one that started late and was refused, which the Interface allows below the 2,560-sample rule, so the run does not catch that effect alone

@@ -448,7 +448,8 @@ At stat_bank_done the estimator latches the channel's interval number,
 saturation and overrun bits, stat_epochs (record word 1) and the component
 sum. The component sum adds dump_comp_i of every dump of the
 channel and is closed by the dump with dump_last, which arrives in the same
-cycle as stat_bank_done.
+cycle as stat_bank_done. These fields wait with the channel's pending job,
+and a stat_bank_done that arrives before the job has started replaces them.
 
 Readout
 ~~~~~~~
@@ -458,6 +459,15 @@ bins 0 to 255 in 256 consecutive clk_quarter cycles. The next job's requests
 follow after one idle cycle, while the last answers of the previous job are
 still arriving. Answers are taken from whichever link register holds an
 acknowledge, one per cycle, and are counted in order, so the count is the bin.
+
+A job that starts takes the next of two job slots, which holds its fields
+until the record is formed. The channel's next stat_bank_done can then
+arrive, and its job can start, while the answers of the previous job are
+still in flight. Each request carries its slot number through a tag
+pipeline of five registers, from the request register to the select stage,
+which matches the answer latency below. A job starts only when its slot is
+free, which delays a start only when the job started in between was dropped
+within a few cycles.
 
 .. list-table:: Readout pipeline (clk_quarter cycles)
    :header-rows: 1
@@ -478,9 +488,10 @@ acknowledge, one per cycle, and are counted in order, so the count is the bin.
      - record words written to the FIFO
 
 Each accumulator stage is one 40-bit add or subtract per clk_quarter cycle.
-An answer with bank_rd_error, or a soft reset of the channel, drops the job.
-Answers still in flight for a dropped job are ignored, and no record is
-formed.
+An answer with bank_rd_error drops the job of its own request, and a soft
+reset of the channel drops the channel's jobs. The dropped job's requests
+still in flight lose their tag, so their answers are ignored, and no record
+is formed. A newer job of the same channel goes on.
 
 The first request is presented 4 clk_quarter cycles after stat_bank_done is
 presented on the channel's pins. With all four channels completing together,
@@ -533,6 +544,9 @@ rng_clock_gate with test_enable = scan_en gates these register groups:
    * - rng_estimator
      - job fields of channel c
      - stat_bank_done
+   * - rng_estimator
+     - fields of job slot s
+     - start of a job in slot s
    * - rng_estimator
      - select stage, accumulators, record
      - answer present, answer accepted, finish

@@ -815,6 +815,11 @@ machine, so the CPU times are upper figures.
      - 62,862
      - 1.3
      - 4 of 7 writes refused
+   * - jobs
+     - pass
+     - 135,180
+     - 1.8
+     - 64 records checked in the sweep (2 with the overrun flag), 31 records of channel 1 in 32 intervals beside channel 3
 
 A fault that drops one bank update was made by hand in a copy of the RTL
 outside the repository: in rng_fold_bank the last update of every

@@ -43,15 +43,25 @@ module rng_estimator (
   logic [3:0][31:0] component_running;
   logic [3:0][31:0] component_total;
   logic [3:0]       job_pending;
-  logic [3:0]       job_live;
-  logic [3:0][15:0] job_interval;
-  logic [3:0][15:0] job_epoch;
-  logic [3:0]       job_saturated;
-  logic [3:0]       job_overrun;
-  logic [3:0][31:0] job_component;
+  logic [3:0][15:0] pending_interval;
+  logic [3:0][15:0] pending_epoch;
+  logic [3:0]       pending_saturated;
+  logic [3:0]       pending_overrun;
+  logic [3:0][31:0] pending_component;
+
+  logic [1:0]       slot_live;
+  logic [1:0]       slot_kill;
+  logic [1:0][1:0]  slot_channel;
+  logic [1:0][15:0] slot_interval;
+  logic [1:0][15:0] slot_epoch;
+  logic [1:0]       slot_saturated;
+  logic [1:0]       slot_overrun;
+  logic [1:0][31:0] slot_component;
+  logic             next_slot;
 
   logic             request_active;
   logic [1:0]       request_channel;
+  logic             request_slot;
   logic [7:0]       request_address;
   logic [3:0]       startable;
   logic             start;
@@ -59,26 +69,29 @@ module rng_estimator (
   logic             request_abort;
 
   logic             select_valid;
-  logic [1:0]       select_channel;
   logic             select_error;
   logic [31:0]      select_data_i;
   logic [31:0]      select_data_q;
   logic [1:0]       ack_channel;
+  logic [4:0]       tag_valid;
+  logic [4:0]       tag_slot;
+  logic             answer_slot;
 
   logic             accumulate;
   logic             first_bin;
   logic [7:0]       bin;
   logic [7:0]       bin_count;
-  logic [1:0]       sum_channel;
+  logic             sum_slot;
   logic [39:0]      sum_i;
   logic [39:0]      sum_q;
   logic [39:0]      fold_i;
   logic [39:0]      fold_q;
   logic [39:0]      term_i;
   logic [39:0]      term_q;
-  logic [3:0]       abort_live;
+  logic [1:0]       abort;
 
   logic             finish;
+  logic             finish_slot;
   logic [1:0]       finish_channel;
   logic             finish_abort;
   logic [3:0]       order;
@@ -146,31 +159,22 @@ module rng_estimator (
       end
     end
 
-    assign job_interval[c] = interval_value;
-    assign job_epoch[c] = epoch_value;
-    assign job_saturated[c] = saturated_bit;
-    assign job_overrun[c] = overrun_bit;
-    assign job_component[c] = component_value;
+    assign pending_interval[c] = interval_value;
+    assign pending_epoch[c] = epoch_value;
+    assign pending_saturated[c] = saturated_bit;
+    assign pending_overrun[c] = overrun_bit;
+    assign pending_component[c] = component_value;
 
-    // a job is pending from bank_done until its requests start, and live until its record
+    // a job is pending from bank_done until its requests start
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         job_pending[c] <= 1'b0;
-        job_live[c] <= 1'b0;
       end else if (soft_reset[c]) begin
         job_pending[c] <= 1'b0;
-        job_live[c] <= 1'b0;
-      end else begin
-        if (bank_done[c]) begin
-          job_pending[c] <= 1'b1;
-        end else if (start && start_channel == 2'(c)) begin
-          job_pending[c] <= 1'b0;
-        end
-        if (start && start_channel == 2'(c)) begin
-          job_live[c] <= 1'b1;
-        end else if (abort_live[c] || (finish && finish_channel == 2'(c))) begin
-          job_live[c] <= 1'b0;
-        end
+      end else if (bank_done[c]) begin
+        job_pending[c] <= 1'b1;
+      end else if (start && start_channel == 2'(c)) begin
+        job_pending[c] <= 1'b0;
       end
     end
 
@@ -182,6 +186,51 @@ module rng_estimator (
       end else begin
         bank_rd_valid[c] <= request_active & ~request_abort & (request_channel == 2'(c));
         bank_rd_addr[c] <= request_address;
+      end
+    end
+  end
+
+  // Started jobs take one of two slots, which hold their fields until the
+  // record. A channel's next job may start while the answers of its previous
+  // job are still in flight, so every request carries its slot down to the
+  // select stage.
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic slot_clk;
+
+    assign slot_kill[s] = slot_live[s] & (soft_reset[slot_channel[s]] | abort[s]);
+
+    rng_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      ((start & (next_slot == 1'(s))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_channel[s] <= '0;
+        slot_interval[s] <= '0;
+        slot_epoch[s] <= '0;
+        slot_saturated[s] <= 1'b0;
+        slot_overrun[s] <= 1'b0;
+        slot_component[s] <= '0;
+      end else begin
+        slot_channel[s] <= start_channel;
+        slot_interval[s] <= pending_interval[start_channel];
+        slot_epoch[s] <= pending_epoch[start_channel];
+        slot_saturated[s] <= pending_saturated[start_channel];
+        slot_overrun[s] <= pending_overrun[start_channel];
+        slot_component[s] <= pending_component[start_channel];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_live[s] <= 1'b0;
+      end else if (start && next_slot == 1'(s)) begin
+        slot_live[s] <= 1'b1;
+      end else if (slot_kill[s] || (finish && finish_slot == 1'(s))) begin
+        slot_live[s] <= 1'b0;
       end
     end
   end
@@ -198,18 +247,24 @@ module rng_estimator (
     end
   end
 
-  assign start = ~request_active & |startable;
-  assign request_abort = soft_reset[request_channel] | ~job_live[request_channel];
+  // A job waits for its slot, which is still busy only when the job started
+  // in between was dropped within a few cycles of its start.
+  assign start = ~request_active & |startable & ~slot_live[next_slot];
+  assign request_abort = ~slot_live[request_slot] | slot_kill[request_slot];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_active <= 1'b0;
       request_channel <= '0;
+      request_slot <= 1'b0;
       request_address <= '0;
+      next_slot <= 1'b0;
     end else if (start) begin
       request_active <= 1'b1;
       request_channel <= start_channel;
+      request_slot <= next_slot;
       request_address <= '0;
+      next_slot <= ~next_slot;
     end else if (request_active) begin
       request_address <= request_address + 8'd1;
       if (request_abort || request_address == 8'hFF) begin
@@ -247,29 +302,46 @@ module rng_estimator (
 
   always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
-      select_channel <= '0;
       select_error <= 1'b0;
       select_data_i <= '0;
       select_data_q <= '0;
     end else begin
-      select_channel <= ack_channel;
       select_error <= ack_error[ack_channel];
       select_data_i <= ack_data_i[ack_channel];
       select_data_q <= ack_data_q[ack_channel];
     end
   end
 
-  // An answer with the error bit means that the channel went into reset, so
-  // its job is dropped and answers still in flight are ignored.
-  always_comb begin
-    abort_live = '0;
-    if (select_valid && job_live[select_channel] && select_error) begin
-      abort_live[select_channel] = 1'b1;
+  // Slot of each request from the request register (Q) to the select stage
+  // (Q + 4), the answer latency of the readout pipeline. A dropped job's
+  // requests still in flight lose their tag.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+      tag_slot <= '0;
+    end else begin
+      tag_valid[0] <= request_active & ~request_abort;
+      tag_slot[0] <= request_slot;
+      for (int stage = 1; stage < 5; stage++) begin
+        tag_valid[stage] <= tag_valid[stage - 1] & ~slot_kill[tag_slot[stage - 1]];
+        tag_slot[stage] <= tag_slot[stage - 1];
+      end
     end
   end
 
-  assign accumulate = select_valid & job_live[select_channel] & ~select_error & ~soft_reset[select_channel];
-  assign first_bin = (bin_count == 8'd0) | (select_channel != sum_channel);
+  assign answer_slot = tag_slot[4];
+
+  // An answer with the error bit drops the job of its own request. The
+  // channel refuses reads while in reset and around a swap of its banks.
+  always_comb begin
+    abort = '0;
+    if (select_valid && tag_valid[4] && select_error) begin
+      abort[answer_slot] = 1'b1;
+    end
+  end
+
+  assign accumulate = select_valid & tag_valid[4] & ~select_error & ~slot_kill[answer_slot];
+  assign first_bin = (bin_count == 8'd0);
   assign bin = first_bin ? 8'd0 : bin_count;
 
   // sums and folds
@@ -291,9 +363,9 @@ module rng_estimator (
       sum_q <= '0;
       fold_i <= '0;
       fold_q <= '0;
-      sum_channel <= '0;
+      sum_slot <= 1'b0;
     end else begin
-      sum_channel <= select_channel;
+      sum_slot <= answer_slot;
       sum_i <= (first_bin ? 40'd0 : sum_i) + term_i;
       sum_q <= (first_bin ? 40'd0 : sum_q) + term_q;
       if (bin[7]) begin
@@ -313,23 +385,24 @@ module rng_estimator (
     if (!rst_n) begin
       bin_count <= '0;
       finish <= 1'b0;
-      finish_channel <= '0;
+      finish_slot <= 1'b0;
     end else begin
       finish <= accumulate & (bin == 8'hFF);
-      finish_channel <= select_channel;
+      finish_slot <= answer_slot;
       if (accumulate) begin
         bin_count <= bin + 8'd1;
-      end else if (soft_reset[sum_channel] || abort_live[sum_channel]) begin
+      end else if (slot_kill[sum_slot]) begin
         bin_count <= '0;
       end
     end
   end
 
   // record: ambiguity bit of the current component, then the FIFO check
+  assign finish_channel = slot_channel[finish_slot];
   assign order = component[finish_channel];
   assign order_valid = (order != 4'd0) & (order <= 4'd8);
   assign order_bit = 3'(order - 4'd1);
-  assign finish_component = job_component[finish_channel];
+  assign finish_component = slot_component[finish_slot];
   assign component_negative = finish_component[31];
   assign finish_abort = soft_reset[finish_channel];
 
@@ -362,9 +435,9 @@ module rng_estimator (
     if (!rst_n) begin
       record <= '0;
     end else begin
-      record[0] <= {8'hA5, finish_channel, job_saturated[finish_channel], predict_late[finish_channel],
-                    job_overrun[finish_channel], 3'b000, job_interval[finish_channel]};
-      record[1] <= {16'd0, job_epoch[finish_channel]};
+      record[0] <= {8'hA5, finish_channel, slot_saturated[finish_slot], predict_late[finish_channel],
+                    slot_overrun[finish_slot], 3'b000, slot_interval[finish_slot]};
+      record[1] <= {16'd0, slot_epoch[finish_slot]};
       record[2] <= sum_i[31:0];
       record[3] <= sum_q[31:0];
       record[4] <= {sum_i[39:32], sum_q[39:32], 8'h00, cycles};
