@@ -265,8 +265,11 @@ take_snapshot
 global_route -start_incremental
 repair_electrical $electrical
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+# The diodes' incremental routing may find a congested gcell in the column,
+# which stopped the route stage's diode round with GRT-0232. Congestion
+# left over goes to the detailed router, which reports what it cannot route.
 if {$antennas} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion
 }
 if {[route_changes $round]} { keep_input }
 set remaining [check_antennas -report_file $reports/antenna_eco_$round.rpt]
@@ -279,7 +282,7 @@ set pass 1
 while {$remaining && $pass <= 2} {
   take_snapshot
   global_route -start_incremental
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion
   if {[route_changes ${round}_antenna_$pass]} { keep_input }
   set remaining [check_antennas -report_file $reports/antenna_eco_${round}_antenna_$pass.rpt]
   puts "eco $round: antenna nets after antenna pass $pass: $remaining"

@@ -162,18 +162,21 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 estimate_parasitics -global_routing
 report_stage_timing global_route
 
-# Diodes on the global routes, with a 20% margin on the ratio, so that the
-# round after detailed routing has little left to do: with no repair here
-# that round met 162 nets, inserted 200 diodes, and its detailed routing
-# started again from 14,417 markers at about 10 minutes a pass (record
-# Closure on the turned column). The repair's incremental routing stopped
-# on congestion in the column (GRT-0232) while global routing left
-# overflow, so it runs only where the last global route left none.
-# The global router writes its congestion report only when edges are left
-# over, in the same form as the detailed router's.
+# Jumpers on the global routes, with a 20% margin on the ratio, so that the
+# ECO stage has fewer antenna nets to take: with no repair here the round
+# after detailed routing met 162 nets (record Closure on the turned
+# column). Diodes are left to the ECO stage. With the estimator's job slots
+# in the column, each diode round here moved cells in the column and routed
+# its nets again incrementally for about an hour, and the third stopped on
+# congestion (GRT-0232); jumpers move no cell (168 nets to 88 in that run,
+# record Layout and sign-off after the register file and estimator
+# repairs). The repair's incremental routing also stopped on congestion
+# while global routing left overflow, so it runs only where the last global
+# route left none. The global router writes its congestion report only
+# when edges are left over, in the same form as the detailed router's.
 set overflow [router_markers $reports/congestion_repair_timing.rpt]
 if {$overflow == 0} {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -jumper_only
 } else {
   puts "antenna repair on the global routes left out: $overflow gcell edges over"
 }
