@@ -162,24 +162,15 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 estimate_parasitics -global_routing
 report_stage_timing global_route
 
-# Jumpers on the global routes, with a 20% margin on the ratio, so that the
-# ECO stage has fewer antenna nets to take: with no repair here the round
-# after detailed routing met 162 nets (record Closure on the turned
-# column). Diodes are left to the ECO stage. With the estimator's job slots
-# in the column, each diode round here moved cells in the column and routed
-# its nets again incrementally for about an hour, and the third stopped on
-# congestion (GRT-0232); jumpers move no cell (168 nets to 88 in that run,
-# record Layout and sign-off after the register file and estimator
-# repairs). The repair's incremental routing also stopped on congestion
-# while global routing left overflow, so it runs only where the last global
-# route left none. The global router writes its congestion report only
-# when edges are left over, in the same form as the detailed router's.
-set overflow [router_markers $reports/congestion_repair_timing.rpt]
-if {$overflow == 0} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -jumper_only
-} else {
-  puts "antenna repair on the global routes left out: $overflow gcell edges over"
-}
+# No antenna repair on the global routes: every antenna net goes to the ECO
+# stage on the routed database. With the estimator's job slots in the
+# column, diode rounds here moved cells and routed their nets again for
+# about an hour each, and the third stopped with GRT-0232; jumpers alone
+# (168 nets to 88) left guides that the detailed router refused as
+# congested (DRT-0352), where the global route before them had no edge
+# over (record Layout and sign-off after the register file and estimator
+# repairs). Without a repair here the round after detailed routing met 162
+# nets in record Closure on the turned column.
 check_placement -verbose
 
 global_connect
