@@ -6,8 +6,9 @@ Rows up to placement use ideal clocks and placement parasitics; later rows
 say which parasitics and which channel views they rest on. Area is
 standard-cell area unless marked.
 
-runs/signoff.csv is written by ``signoff run CONFIG --record``, both
-levels' rows by record 42-release-1.0 (the clean-checkout make signoff of
+runs/signoff.csv is written by ``signoff run CONFIG --record``: the
+channel's rows by record 43-rtl-repairs-layout (make signoff of 9183e68),
+the top's by record 42-release-1.0 (the clean-checkout make signoff of
 c578d35).
 
 .. list-table::
@@ -968,3 +969,39 @@ c578d35).
      - not applicable
      - not applicable
      - not applicable
+   * - 43-rtl-repairs-layout: make signoff of 9183e68 (working tree, empty build folder; channel built by make signoff-channel from 14:26), rng_channel
+     - rng_channel
+     - SIGNOFF PASS, 29 passed; routed clean, two antenna rounds (10 nets to 0); scan shift 4 chains pass
+     - +0.015
+     - 0.000
+     - +0.016 (fast)
+     - 0
+     - 0
+     - 493,696 (routed)
+   * - 43-rtl-repairs-layout: make signoff of 9183e68, rng_top
+     - rng_top
+     - route stage stopped at 17:54 with GRT-0232 in the third diode round of the antenna repair on the global routes (15:27 to 17:54); global route clk_quarter setup -0.540 on a scan lockup path; make signoff printed 13 FAIL lines and exited 2
+     - -0.540 (global route)
+     - -0.540
+     - +0.046 (fast, global route)
+     - 26 gcells before repair, 0 after
+     - not run
+     - not recorded
+   * - 43-rtl-repairs-layout: make signoff of 0b8f783 (jumpers only on the global routes), rng_top
+     - rng_top
+     - jumpers took 168 antenna nets to 88; detailed routing refused the guides (DRT-0352, input route guides are congested)
+     - -0.540 (global route)
+     - -0.540
+     - +0.046 (fast, global route)
+     - 0 before the jumpers
+     - not run
+     - not recorded
+   * - 43-rtl-repairs-layout: make signoff of 1e67d68 (no antenna repair on the global routes), rng_top
+     - rng_top
+     - detailed routing 0 markers in 22 passes (18:20 to 19:34), 158 antenna nets left; ECO functional round stopped at 19:45 in its incremental detailed routing (894 nets, 16,233 markers); no GDS or sign-off
+     - +0.000 (flow, routed)
+     - 0.000
+     - -0.238 (fast, flow, before the ECO stage)
+     - 0
+     - 0 (router)
+     - not recorded
