@@ -15,18 +15,18 @@ and the register-ring segment.
 
 The channel's layout picture from the same build is [runs/rng_channel_layout.png](runs/rng_channel_layout.png).
 
-**Status: release 1.0. Both levels give SIGNOFF PASS; two slow-corner clock figures of the requirements are missed and stand in signoff/pending, so the design is not signed off against every target.** This release's record is 42-release-1.0: one clean-checkout `make signoff` of c578d35, from 19:35 to about 21:39 (113 minutes), then `make handoff-check` in the same folder.
+**Status: release 1.0, then three repairs of the RTL (design review P1 to P3), each with a testbench run that fails on the RTL before it. The layout was run again on them (record 43): the channel gives SIGNOFF PASS again, but the top was routed and did not reach sign-off in this session, so the repaired design is not signed off.**
 
-- **rng_channel:** **SIGNOFF PASS rng_channel, 29 passed** (not applicable: frozen, rebuilt, levels, faults, record): setup +0.005 ns at the slow corner, hold +0.005 ns at the fast corner, DRC 0, LVS clean, antennas 0, gate-level runs 22 of 22, mutants pass.
-- **rng_top:** **SIGNOFF PASS rng_top, 30 passed** (not applicable: frozen, rebuilt, faults, record): setup 0.000 ns, hold +0.030 ns, electrical, routing, DRC 0, LVS, antennas 0, levels and gate-level runs 22 of 22 pass. The ECO stage's buffer on scan_en at its far loads' centroid (6ae2ba1) closed the electrical miss of record 41 in this build.
-- **Project scripts:** flat timing passes in both modes at both corners (setup 0.000 ns, hold +0.007 ns fast), scan shift through all 20 chains, the four-state check, the floorplan and scan checks (channel 58.5%, top 55.3%), the IR split (0.459% VDD, run by hand on the two sign-off reports) and the hand-off read-back (143 items, model within 0.028 ns of flat timing) pass.
-- **Missed, in signoff/pending:** at the slow corner the clock report fails on the skew within a domain, 0.932 ns against 0.7 ns (clk_half, between registers of two channels), and the spread report on one class, 0.990 ns against 0.7 ns at the enable of a clock gate on clk_quarter in rng_channel_link. The crossing skew (0.674 ns), the register-pair spread (0.642 ns) and the mismatch (0.310 ns) pass in this build. The fast corner passes every figure. Design review F3 holds the history of three attempts and the next step.
+- **rng_channel (record 43):** **SIGNOFF PASS rng_channel, 29 passed**, setup +0.015 ns at the slow corner, hold +0.016 ns at the fast corner, DRC 0, LVS clean, antennas 0, gate-level runs 22 of 22; scan shift through its 4 chains passes. The channel's RTL is unchanged by the repairs.
+- **rng_top (record 43): routed, not signed off.** Its route stage stopped twice: the antenna repair on the global routes ran two hours of incremental routing for its diodes in the east column, where the estimator's job slots sit, and stopped with GRT-0232 (9183e68); with jumpers only, the detailed router refused the guides as congested (0b8f783). Without that repair (1e67d68) detailed routing reached 0 markers in its 22nd pass (18:20 to 19:34) and left 158 antenna nets to the ECO stage; on the flow's own extraction setup passed (clk_quarter +0.660 ns) and hold at the fast corner read -0.238 ns before the ECO stage's repair. The ECO stage's functional round then resized 17 drivers and placed the diodes and hold buffers (590 cells new, resized or moved, 894 nets to route); its incremental detailed routing began at 16,233 markers and was stopped at 19:45 so that the session could land. The top's GDS, sign-off run and the project's scripts on it did not run.
+- **Testbench and CI on the repaired RTL:** the bench passes 17 of 17 (twelve runs), coverage 99.2% of lines and 98.3% of branches, mutants 90.0% and 70.0% at the top and 93.3% and 95.0% in the channel; CI passed on 9183e68 (16:00 to 16:17). The ring, resets and jobs runs fail on the RTL before the repairs.
+- **Release 1.0 stands** as the last signed-off layout (record 42, c578d35), of the RTL before the repairs: both levels SIGNOFF PASS, with the slow-corner clock report and spread report missed (signoff/pending). The table below is that build's.
 
-The RTL was frozen at f8b537e (specification, section RTL freeze). One change came after it, with its reason in design review T1: rng_prefix_adder keeps its prefix levels through synthesis, and the fold bank's sums use it (0f466a3).
+The RTL was frozen at f8b537e (specification, section RTL freeze). The changes after it each have their reason in the design review: rng_prefix_adder keeps its prefix levels through synthesis, and the fold bank's sums use it (T1, 0f466a3); an address that holds no register reads zero, and the answer's error and refused bits have no reset, so a core reset during the acknowledge cannot change them (P1 and P2, c1065a4); the estimator's jobs take one of two job slots that carry their fields through the readout pipeline (P3, 9183e68). No ECO script or patch of the release 1.0 layout was set aside: the new layout is built by make from the RTL, with the flow's own ECO stages.
 
 ## Targets and results
 
-Both columns come from the clean-checkout `make signoff` of c578d35 (record 42), with the sign-off command and the project's scripts run by make; the IR split and the hand-off read-back ran on the same build after make.
+Both columns come from the clean-checkout `make signoff` of c578d35 (record 42, release 1.0), of the RTL before the repairs of design review P1 to P3, with the sign-off command and the project's scripts run by make; the IR split and the hand-off read-back ran on the same build after make. The repaired channel's figures of record 43 are in the status above; the repaired top has none yet.
 
 | Target | Limit | rng_channel (record 42, release build of c578d35) | rng_top (record 42, release build of c578d35) |
 |---|---|---|---|
@@ -61,7 +61,14 @@ Both columns come from the clean-checkout `make signoff` of c578d35 (record 42),
 | Outline goal | 1,155,000 and 5,800,000 um2 | 1,147,419 um2 (passes) | 5,761,111 um2 (passes) |
 | Cell area, routed | | 493,528 um2 | 434,872 um2 |
 
-## Closed in this release
+## Closed
+
+Closed in record 43:
+- A read of an address that holds no register returned a channel register (design review P1). It now reads zero; the ring run reads every empty address up to 0x3FF and a sample of the empty predict windows, and fails on the previous RTL (c1065a4).
+- A core reset during the acknowledge could turn an error or refused answer into done (design review P2). The two bits now have no reset; the resets run sweeps rst_n across such accesses and fails on the previous RTL (c1065a4).
+- A channel's next estimator job shared the fields and live bit of the job still finishing, so records carried the next interval's header, intervals were reported twice, and jobs were ended by another job's finish or error answer (design review P3). Jobs now take one of two job slots, tagged through the readout pipeline; the jobs run (LOOP_LEN 518 to 538 on one channel, and a channel beside channel 3) fails 18 times on the previous RTL (9183e68).
+- `make signoff` ignored the exit status of every check and ended with success. It now goes on past a failed check, prints one line for each of its 16 verdicts and exits non-zero unless all pass (17d4e80); in record 43 it printed the failures of a top that did not route and exited 2. It also runs the IR split (ac9f2e6), which release 1.0 ran by hand.
+- The Interface and the specification: three statements corrected (the Gray-to-binary rule, the predict table's address map, the window of refused bank reads) and seven gaps closed (5f97b43).
 
 Closed in record 42:
 - Both levels give SIGNOFF PASS from one clean-checkout `make signoff` (c578d35, 113 minutes), with flat timing, scan shift, the four-state check, the floorplan checks, the IR split and the hand-off read-back passing on the same build.
@@ -110,14 +117,17 @@ Closed earlier:
 
 - **Top clocks at the slow corner (design review F3).** The clock report of the release build (record 42) fails on the skew within a domain, 0.932 ns against 0.7 ns: clk_half's latest sink is u_channel2/u_fold_bank/pending_saturated and its earliest u_channel0/u_interval_control/aid_ratio_order[7], registers of two channels that share no path. The best figure of any routed build is 0.920 ns (record 41). The insertion after the root gates is 3.252 ns against the plan's 3.0 ns. Three routed release builds with different trees and floorplans missed the clock report before: 1.176 ns (record Closure on the turned column), 1.086 ns (record Release run with registered forwarding) and 0.839 ns (record 38). What limits it is the insertion: about 2 ns of it lies inside the channel, from its clock pins on the west edge along its 2.86 mm length, and the SDC's 5% derates turn 3.4 ns of unshared tree into about 0.34 ns of spread before any mismatch. Design review F3 names the next step, the divided clocks gated inside each partition, which changes the architecture and needs its own review.
 - **The spread report at the slow corner**: 0.990 ns in record 42, in class (b) setup only, at the enable of the clock gate g_link[2].u_link/u_ack_gate (bank_rd_ack from u_channel2 on clk_half into a gate on clk_quarter, whose clock pin sits about 1 ns ahead of the channel's launch clock); every other class is within 0.7 ns (worst 0.642 ns). The best slow figure was 0.813 ns (record 39). The fast corner passes (0.393 ns).
-- `make signoff` did not run the IR split at release 1.0; it was run by hand on the build's two sign-off reports (record 42). The commit after the release adds it to `make signoff`; no build has run that target since.
+- **The repaired top is routed but not signed off (record 43).** The estimator's job slots add 136 registers and their multiplexers in the east column, and global routing there now leaves 26 gcells one track over before its repairs (none after). The antenna repair on the global routes no longer finishes there, and detailed routing took 22 passes and 74 minutes (11 passes in record 42), its markers between x 2,900 and 3,300 um and y 600 and 1,300 um. The next run is make signoff of 1e67d68 to its end: the ECO stage's diode repair on the 158 antenna nets, then GDS, sign-off and the scripts. If the column stays this slow, hold its density lower during global placement, as the estimator spot already is (design review F6). Until then `make handoff` gives no top views of the repaired RTL, and the signed-off views are those of release 1.0.
+- Global-route timing of the repaired top read clk_quarter setup -0.540 ns on one scan data path in functional mode (the lockup latch scan_lockup_0_0 into u_estimator/g_channel[3].component_value[9], 3 mm from its clk_fast source); after detailed routing the flow reads clk_quarter setup +0.660 ns. Sign-off has not read it.
+- The jobs run cannot show at the ports a job ended by the error answer of the job before it: below the 2,560-sample rule the Interface lets the job after a dropped one start at any cycle, so that job's record is not required. Its second part (a channel beside channel 3) catches the fault of P3 only for the stimulus timing that was chosen, three times in 32 intervals on the previous RTL.
+- The top's control mutants stand at their bar, 70.0% (14 of 20; CI of 9183e68, all mutants 90.0%). Survivors: a stuck done_pending in rng_fold_bank, the booth multiplier's product and a carrier and range NCO register without reset, rst_ring_n stuck at 1 into the register file, a reset synchronizer's scan_mode select, one term of readout_reject stuck at 0, the clock divider's half_enable stuck at 1, and a dump_valid stuck at 0 in the estimator's component sum. No better test was written for them after the repairs; they stand as found.
 - The channel's constraints give clk_quarter to clk_half the plain 0.05 ns of hold uncertainty, where the top's pins put up to 0.105 ns of skew on that pair at the fast corner (record 39). Its paths are the east inputs, which the route stage repairs with 0.35 ns more, and flat hold passes on them; the SDC does not yet carry it.
 - The route stage reads one extraction set at both corners, while sign-off reads the slow corner with 1.12 and the fast corner with 0.88 times the extracted capacitance. The channel's ECO stage now reads its own extraction scaled that way; the route stage and the top's ECO stage do not.
 - Slack margins are thin at both levels in the release build: channel setup +0.005 ns and hold +0.005 ns, top setup 0.000 ns, flat hold +0.007 ns.
 - The channel's place stage is not repeatable to the byte: the release build's placement differs from that of record 41, with the same files, in the detailed placer's mirroring (one log line, 5.3 um of wire).
 - The top's DRC deck runs the kit's main rules only, as a release of over 10,000 cells does (signoff/rng_top.toml).
 - The design is larger than estimated: 4 x 25,850 + 15,119 cells after synthesis against about 78,000 (specification, section Planned size).
-- Mutant survivors: 3 in the channel and 9 in the top, each invisible at the ports under the stimulus that the documents allow (record 24).
+- Mutant survivors in the channel (3 of 50 in CI of 9183e68): u_reset_sync_quarter.stage1 without reset, '~readout_reject' stuck at 1 in rng_fold_bank, and one inverted phase term of the carrier word strobe (record 24 for the method).
 
 ## Release
 
@@ -127,6 +137,7 @@ Closed earlier:
 - Not signed off, in signoff/pending: the clock report and the spread report at the slow corner (0.932 ns skew within a domain, 0.990 ns spread, against 0.7 ns).
 - Both layout pictures, runs/signoff.csv and every figure of the table above come from that build. `make handoff` builds the integrator's views into build/handoff/ (Integration notes).
 - Earlier candidates: the release build of a9ba377 (record 41) failed the top's electrical check; those of ed61523 and ad6171b were stopped in the top's route stage.
+- After release 1.0 main holds the repairs of design review P1 to P3, the new `make signoff` target and the route-stage changes of record 43. They are not released: their top has not been routed and signed off.
 
 ## Using the repository
 
