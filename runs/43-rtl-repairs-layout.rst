@@ -14,8 +14,8 @@ built first, by ``make signoff-channel`` from 14:26, with the channel's
 files of 1983d82, which are those of 9183e68. That make was stopped by hand
 at 15:11, once the channel's GDS and views were written and before its
 sign-off run began. ``time make signoff`` then ran in the same folder from
-15:11, on a working tree whose design, constraint, flow and bench files are
-those of 9183e68: every checksum in the stages' ``.sum`` files matches the
+15:11, on a working tree whose design, constraint and flow files are those
+of 9183e68: every checksum in the stages' ``.sum`` files matches the
 file of that commit. The channel's synthesis ran again (the top's RTL files
 are among its inputs) and gave the same netlist, so no later channel stage
 ran again.
@@ -52,7 +52,7 @@ A clean clone of 9183e68 into an empty folder started ``make signoff`` at
 15:26 as the release run. Its channel gave SIGNOFF PASS rng_channel, 29
 passed, with the same setup and hold figures, and its top repeated the
 route stage's log line for line, one hour behind. It was stopped at 17:45
-in the top's route stage, because it could not end before the session had
+in the top's route stage, because it could not end before the work had
 to land.
 
 rng_channel
@@ -183,7 +183,7 @@ resized 17 drivers and placed the diodes and hold buffers:
    [INFO DRT-0199]   Number of violations = 16233.
 
 make signoff was stopped at 19:45 in that round's incremental detailed
-routing, so that the session could land. In record Release 1.0 the ECO
+routing, so that the work could land. In record Release 1.0 the ECO
 stage took 103 antenna nets to 0 and, with finishing, 15 minutes.
 
 .. list-table:: The top's route stage in the three runs

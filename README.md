@@ -15,10 +15,10 @@ and the register-ring segment.
 
 The channel's layout picture from the same build is [runs/rng_channel_layout.png](runs/rng_channel_layout.png).
 
-**Status: release 1.0, then three repairs of the RTL (design review P1 to P3), each with a testbench run that fails on the RTL before it. The layout was run again on them (record 43): the channel gives SIGNOFF PASS again, but the top was routed and did not reach sign-off in this session, so the repaired design is not signed off.**
+**Status: release 1.0, then three repairs of the RTL (design review P1 to P3), each with a testbench run that fails on the RTL before it. The layout was run again on them (record 43): the channel gives SIGNOFF PASS again, but the top was routed and did not reach sign-off, so the repaired design is not signed off.**
 
 - **rng_channel (record 43):** **SIGNOFF PASS rng_channel, 29 passed**, setup +0.015 ns at the slow corner, hold +0.016 ns at the fast corner, DRC 0, LVS clean, antennas 0, gate-level runs 22 of 22; scan shift through its 4 chains passes. The channel's RTL is unchanged by the repairs.
-- **rng_top (record 43): routed, not signed off.** Its route stage stopped twice: the antenna repair on the global routes ran two hours of incremental routing for its diodes in the east column, where the estimator's job slots sit, and stopped with GRT-0232 (9183e68); with jumpers only, the detailed router refused the guides as congested (0b8f783). Without that repair (1e67d68) detailed routing reached 0 markers in its 22nd pass (18:20 to 19:34) and left 158 antenna nets to the ECO stage; on the flow's own extraction setup passed (clk_quarter +0.660 ns) and hold at the fast corner read -0.238 ns before the ECO stage's repair. The ECO stage's functional round then resized 17 drivers and placed the diodes and hold buffers (590 cells new, resized or moved, 894 nets to route); its incremental detailed routing began at 16,233 markers and was stopped at 19:45 so that the session could land. The top's GDS, sign-off run and the project's scripts on it did not run.
+- **rng_top (record 43): routed, not signed off.** Its route stage stopped twice: the antenna repair on the global routes ran two hours of incremental routing for its diodes in the east column, where the estimator's job slots sit, and stopped with GRT-0232 (9183e68); with jumpers only, the detailed router refused the guides as congested (0b8f783). Without that repair (1e67d68) detailed routing reached 0 markers in its 22nd pass (18:20 to 19:34) and left 158 antenna nets to the ECO stage; on the flow's own extraction setup passed (clk_quarter +0.660 ns) and hold at the fast corner read -0.238 ns before the ECO stage's repair. The ECO stage's functional round then resized 17 drivers and placed the diodes and hold buffers (590 cells new, resized or moved, 894 nets to route); its incremental detailed routing began at 16,233 markers and was stopped at 19:45 so that the work could land. The top's GDS, sign-off run and the project's scripts on it did not run.
 - **Testbench and CI on the repaired RTL:** the bench passes 17 of 17 (twelve runs), coverage 99.2% of lines and 98.3% of branches, mutants 90.0% and 70.0% at the top and 93.3% and 95.0% in the channel; CI passed on 9183e68 (16:00 to 16:17). The ring, resets and jobs runs fail on the RTL before the repairs.
 - **Release 1.0 stands** as the last signed-off layout (record 42, c578d35), of the RTL before the repairs: both levels SIGNOFF PASS, with the slow-corner clock report and spread report missed (signoff/pending). The table below is that build's.
 
