@@ -1005,3 +1005,21 @@ c578d35).
      - 0
      - 0 (router)
      - not recorded
+   * - 43-rtl-repairs-layout: clean-checkout make signoff of 9183e68 (started 15:26, stopped 17:45 in the top's route stage)
+     - both
+     - rng_channel SIGNOFF PASS, 29 passed, same setup, hold and cell area as the working-tree build; rng_top repeated the first run's route stage line for line, one hour behind, and was stopped
+     - +0.015 (rng_channel)
+     - 0.000
+     - +0.016 (rng_channel, fast)
+     - 26 gcells before repair, 0 after (rng_top)
+     - 0 (rng_channel)
+     - 493,696 (rng_channel, routed)
+   * - 43-rtl-repairs-layout: CI (.ci/run, clean clone, empty HOME) of 9183e68 and of 803abb4
+     - both
+     - pass (rc 0); rng_top bench 17 of 17, lines 99.2%, branches 98.3%, mutants 90.0% and 70.0%; rng_channel mutants 93.3% and 95.0%
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable

@@ -13,7 +13,7 @@ and the register-ring segment.
 
 ![rng_top of release 1.0 (record 42, clean-checkout build of c578d35), with the channels' GDS of that build and the SRAMs merged](runs/rng_top_layout.png)
 
-The channel's layout picture from the same build is [runs/rng_channel_layout.png](runs/rng_channel_layout.png).
+The channel's layout picture, [runs/rng_channel_layout.png](runs/rng_channel_layout.png), is of record 43 (make signoff of 9183e68, the channel that signs off with the repaired RTL). The repaired top has no GDS yet, so no picture of it is committed.
 
 **Status: release 1.0, then three repairs of the RTL (design review P1 to P3), each with a testbench run that fails on the RTL before it. The layout was run again on them (record 43): the channel gives SIGNOFF PASS again, but the top was routed and did not reach sign-off, so the repaired design is not signed off.**
 
