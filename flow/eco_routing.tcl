@@ -41,8 +41,8 @@ proc take_snapshot {} {
 # unlocked as well, and the nets in nets (database nets) are routed again
 # too: the top's route stage spreads the cells at the detailed router's
 # markers and routes the markers' nets again that way
-# (flow/rng_top/route.tcl).
-proc route_changes {name {free {}} {nets {}}} {
+# (flow/rng_top/route.tcl). passes bounds the detailed router's schedule.
+proc route_changes {name {free {}} {nets {}} {passes 16}} {
   global old_pins old_place reports
   set block [ord::get_db_block]
   set unlocked [dict create]
@@ -105,7 +105,7 @@ proc route_changes {name {free {}} {nets {}}} {
   check_supply_pins
   file delete -force $reports/eco_${name}_drc.rpt
   detailed_route -output_drc $reports/eco_${name}_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter 16 -verbose 1
+    -droute_end_iter $passes -verbose 1
   set markers [router_markers $reports/eco_${name}_drc.rpt]
   puts "eco $name: router markers $markers"
   return $markers

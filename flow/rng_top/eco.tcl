@@ -271,7 +271,13 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 if {$antennas} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion
 }
-if {[route_changes $round]} { keep_input }
+# The column's rows are 80 to 100% full, and the round's diodes land among
+# its wires. On the route of the estimator's job slots the round's router
+# read 16233, 5232, 4762, 2922 and 2676 markers in its first five passes,
+# where the route stage itself took 22 passes to reach 0, so the rounds get
+# the route stage's schedule.
+set passes 64
+if {[route_changes $round {} {} $passes]} { keep_input }
 set remaining [check_antennas -report_file $reports/antenna_eco_$round.rpt]
 puts "eco $round: antenna nets after the round $remaining"
 
@@ -283,7 +289,7 @@ while {$remaining && $pass <= 2} {
   take_snapshot
   global_route -start_incremental
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion
-  if {[route_changes ${round}_antenna_$pass]} { keep_input }
+  if {[route_changes ${round}_antenna_$pass {} {} $passes]} { keep_input }
   set remaining [check_antennas -report_file $reports/antenna_eco_${round}_antenna_$pass.rpt]
   puts "eco $round: antenna nets after antenna pass $pass: $remaining"
   incr pass
