@@ -261,9 +261,31 @@ proc keep_input {} {
   exit
 }
 
+# Hold buffers and diodes go to free sites while the placed cells stay put.
+# Legalized among movable cells on the route of the estimator's job slots,
+# they moved placed cells of the column, and the round routed 894 nets
+# again, against 410 with the placed cells locked.
+proc lock_placed {} {
+  global old_place
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[[$inst getMaster] getName] ne [lindex $old_place([$inst getName]) 1]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  return $locked
+}
+proc unlock {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 take_snapshot
 global_route -start_incremental
 repair_electrical $electrical
+set locked [lock_placed]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 # The diodes' incremental routing may find a congested gcell in the column,
 # which stopped the route stage's diode round with GRT-0232. Congestion
@@ -271,6 +293,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 if {$antennas} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion
 }
+unlock $locked
 # The column's rows are 80 to 100% full, and the round's diodes land among
 # its wires. On the route of the estimator's job slots the round's router
 # read 16233, 5232, 4762, 2922 and 2676 markers in its first five passes,
@@ -288,7 +311,9 @@ set pass 1
 while {$remaining && $pass <= 2} {
   take_snapshot
   global_route -start_incremental
+  set locked [lock_placed]
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion
+  unlock $locked
   if {[route_changes ${round}_antenna_$pass {} {} $passes]} { keep_input }
   set remaining [check_antennas -report_file $reports/antenna_eco_${round}_antenna_$pass.rpt]
   puts "eco $round: antenna nets after antenna pass $pass: $remaining"
