@@ -177,9 +177,38 @@ proc electrical_nets {margin} {
   return $nets
 }
 
+# A buffer for the loads more than 100 um from (x, y), at the given
+# fraction of the way from there to their centroid. Returns 0 where no load
+# is that far.
+proc buffer_far_loads {net x y fraction} {
+  global electrical_buffers
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match *antenna* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] ok load_x load_y
+    if {abs($load_x - $x) + abs($load_y - $y) < 100 * $dbu} continue
+    lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set sum_x [expr {$sum_x + $load_x}]
+    set sum_y [expr {$sum_y + $load_y}]
+  }
+  if {![llength $far]} { return 0 }
+  set index [incr electrical_buffers]
+  set buffer_x [expr {($x + $fraction * (double($sum_x) / [llength $far] - $x)) / $dbu}]
+  set buffer_y [expr {($y + $fraction * (double($sum_y) / [llength $far] - $y)) / $dbu}]
+  puts [format "eco electrical: buffer on %s for its %d far loads at (%.1f, %.1f)" [$net getName] [llength $far] $buffer_x $buffer_y]
+  insert_buffer -net [get_nets [$net getName]] -load_pins $far -buffer_cell [lindex [get_lib_cells sg13g2_buf_8] 0] \
+    -location [list $buffer_x $buffer_y] -buffer_name eco_electrical_$index -net_name eco_electrical_net_$index
+  return 1
+}
+
+set electrical_buffers 0
 proc repair_electrical {nets} {
-  set resized 0
-  set buffered 0
+  global electrical_buffers resized_drivers
+  set resized_drivers {}
   dict for {name net} $nets {
     set driver [net_driver $net]
     set master ""
@@ -189,48 +218,60 @@ proc repair_electrical {nets} {
     }
     if {$master ne ""} {
       puts "eco electrical: [$inst getName] [[$inst getMaster] getName] -> $master (net $name)"
+      lappend resized_drivers [list $inst [[$inst getMaster] getName] [$inst getLocation] $net]
       replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $master] 0]
-      incr resized
-    } else {
+      continue
+    }
+    if {$driver ne ""} {
       set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-      if {$driver ne ""} {
-        lassign [$driver getAvgXY] ok x y
-        puts "eco electrical: buffer on $name beside its driver"
-        insert_buffer -net [get_nets $name] -buffer_cell [lindex [get_lib_cells sg13g2_buf_8] 0] \
-          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-          -buffer_name eco_electrical_$buffered -net_name eco_electrical_net_$buffered
-        incr buffered
-        continue
-      }
-      # An input port's net is long where its loads are far from the pin:
-      # scan_en runs 3 mm from the west edge to its eight fanout buffers in
-      # the column. A buffer beside the pin drove that wire at 3.29 ns on a
-      # scratch run, so the buffer goes to the centroid of the loads more
-      # than 100 um from the pin, and the diodes beside the pin stay.
-      set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
-      set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set far {}
-      set sum_x 0
-      set sum_y 0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [$iterm getAvgXY] ok x y
-        if {abs($x - $port_x) + abs($y - $port_y) < 100 * $dbu} continue
-        lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      if {![llength $far]} continue
-      set x [expr {double($sum_x) / [llength $far] / $dbu}]
-      set y [expr {double($sum_y) / [llength $far] / $dbu}]
-      puts [format "eco electrical: buffer on %s at its %d far loads' centroid (%.1f, %.1f)" $name [llength $far] $x $y]
-      insert_buffer -net [get_nets $name] -load_pins $far -buffer_cell [lindex [get_lib_cells sg13g2_buf_8] 0] \
-        -location [list $x $y] -buffer_name eco_electrical_$buffered -net_name eco_electrical_net_$buffered
-      incr buffered
+      lassign [$driver getAvgXY] ok x y
+      set index [incr electrical_buffers]
+      puts "eco electrical: buffer on $name beside its driver"
+      insert_buffer -net [get_nets $name] -buffer_cell [lindex [get_lib_cells sg13g2_buf_8] 0] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_electrical_$index -net_name eco_electrical_net_$index
+      continue
+    }
+    # An input port's net is long where its loads are far from the pin:
+    # scan_en runs 3 mm from the west edge to its eight fanout buffers in
+    # the column. A buffer beside the pin drove that wire at 3.29 ns on a
+    # scratch run, so the buffer goes to the centroid of the loads more
+    # than 100 um from the pin, and the diodes beside the pin stay.
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    buffer_far_loads $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] 1.0
+  }
+  puts "eco electrical: [llength $resized_drivers] drivers resized, $electrical_buffers buffers"
+}
+
+# The column's rows are nearly full, and a driver that grows there can be
+# moved far: on the route of the estimator's job slots the legalizer took
+# sg13g2_sdfrbpq_2 flops of the register file up to 389 um away, each with
+# its clock, scan and data wires. The resized drivers are legalized alone
+# first, and one that moves more than 10 um keeps its cell and place while
+# its far loads get a buffer halfway to them.
+proc settle_resized_drivers {} {
+  global resized_drivers
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set locked [lock_placed]
+  detailed_placement -max_displacement {1000 200}
+  unlock $locked
+  foreach item $resized_drivers {
+    lassign $item inst master location net
+    lassign [$inst getLocation] x y
+    lassign $location old_x old_y
+    set distance [expr {double(abs($x - $old_x) + abs($y - $old_y)) / $dbu}]
+    if {$distance <= 10} continue
+    set new_master [[$inst getMaster] getName]
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $master] 0]
+    $inst setLocation $old_x $old_y
+    lassign [[net_driver $net] getAvgXY] ok x y
+    if {[buffer_far_loads $net $x $y 0.5]} {
+      puts [format "eco electrical: %s stays %s, moved %.1f um as %s" [$inst getName] $master $distance $new_master]
+    } else {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $new_master] 0]
+      puts [format "eco electrical: %s moves %.1f um as %s, no far loads to buffer" [$inst getName] $distance $new_master]
     }
   }
-  puts "eco electrical: $resized drivers resized, $buffered buffers"
 }
 
 set before [worst_slack -min]
@@ -254,6 +295,18 @@ if {$before >= $hold_margin && [dict size $electrical] == 0 && $antennas == 0} {
 
 source $project/flow/eco_routing.tcl
 
+# Resizing and buffering leave some nets of untouched cells without their
+# wires (a driver taken back to its cell keeps its place and pins), so every
+# net without a wire is routed again with the changed ones.
+proc unwired_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] eq "NULL"} { lappend nets $net }
+  }
+  return $nets
+}
+
 proc keep_input {} {
   global build input output round
   puts "eco $round: not kept, router markers left; the database is the round's input"
@@ -269,7 +322,7 @@ proc lock_placed {} {
   global old_place
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[$inst getPlacementStatus] ne "PLACED" || ![info exists old_place([$inst getName])]} continue
     if {[[$inst getMaster] getName] ne [lindex $old_place([$inst getName]) 1]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -285,6 +338,7 @@ proc unlock {locked} {
 take_snapshot
 global_route -start_incremental
 repair_electrical $electrical
+settle_resized_drivers
 set locked [lock_placed]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 # The diodes' incremental routing may find a congested gcell in the column,
@@ -300,7 +354,7 @@ unlock $locked
 # where the route stage itself took 22 passes to reach 0, so the rounds get
 # the route stage's schedule.
 set passes 64
-if {[route_changes $round {} {} $passes]} { keep_input }
+if {[route_changes $round {} [unwired_nets] $passes]} { keep_input }
 set remaining [check_antennas -report_file $reports/antenna_eco_$round.rpt]
 puts "eco $round: antenna nets after the round $remaining"
 
@@ -314,7 +368,7 @@ while {$remaining && $pass <= 2} {
   set locked [lock_placed]
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion
   unlock $locked
-  if {[route_changes ${round}_antenna_$pass {} {} $passes]} { keep_input }
+  if {[route_changes ${round}_antenna_$pass {} [unwired_nets] $passes]} { keep_input }
   set remaining [check_antennas -report_file $reports/antenna_eco_${round}_antenna_$pass.rpt]
   puts "eco $round: antenna nets after antenna pass $pass: $remaining"
   incr pass
