@@ -413,9 +413,14 @@ drive strength, or a buffer beside a channel output), hold with a 0.05 ns
 margin, and antennas, with up to two more passes for the nets routed
 again. repair_design is not used there: on the routed top it repaired only
 fanout, with sg13g2_buf_1 cells sized on wire-load models, and broke a
-maximum delay by 0.889 ns. Only the new and resized cells are legalized;
-the nets whose pins changed are routed again, and a round whose routing
-leaves a marker passes its input on. On the release build the functional
+maximum delay by 0.889 ns. Only the new and resized cells are legalized,
+and the placed cells stay locked while hold buffers and diodes go in. A
+resized driver is legalized alone first, and one that would move more than
+10 um keeps its cell and place, and its loads more than 100 um away get a
+buffer halfway to them. The nets whose pins changed, and those that the
+edits left without wires, are routed again with the route stage's 64
+passes, and a round whose routing leaves a marker passes its input on.
+On the release build the functional
 round took the top's antenna nets from 102 to 0, its hold from -0.014 ns
 to +0.021 ns at sign-off, and its slew and capacitance misses to none, in
 two detailed routings of 8 and 7 passes.
@@ -492,6 +497,17 @@ alone, and their nets and the markers' own nets are routed again
 nets are routed again all the same. A round restarts the router's
 schedule, so it is kept for what the full schedule leaves: after only 16
 passes the rounds of adaa293 ended at 46 and then 72 markers.
+
+The estimator's job slots (design review P3) filled the column further.
+With the clock tree and the shift-mode hold buffers in, the register
+file's spot at (3000 to 3100, 900 to 1,050) um holds 94 to 103% of its
+rows in 50 um bins. The repaired top still routes clean, in 22 passes, but
+the ECO stage's functional round, whose diodes, delay cells and buffers
+land in and around the spot, converges there at a few tens of markers a
+pass (design review F7, record ECO of the repaired top in the full
+column). A partial blockage at 60% over (2990 to 3110, 900 to 1,060) um
+during global placement leaves the spot at 53 to 63% on a scratch
+placement; it is not in the flow.
 
 Timing-driven placement, repair and the clock tree read wire capacitance
 from flow/parasitics.tcl: the platform's values scaled to sign-off's

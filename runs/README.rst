@@ -1023,3 +1023,66 @@ c578d35).
      - not applicable
      - not applicable
      - not applicable
+   * - 44-eco-full-column: make signoff of df62cf1, 30cd9cd, 3f79684 and 79b8757 (working-tree build folder of record 43), rng_channel
+     - rng_channel
+     - SIGNOFF PASS, 29 passed, in each run; the channel's ECO stage ran again for 30cd9cd and wrote the same database and views
+     - +0.015
+     - 0.000
+     - +0.016 (fast)
+     - 0
+     - 0
+     - 493,696 (routed)
+   * - 44-eco-full-column: make signoff of df62cf1 and of 30cd9cd (64 passes), rng_top
+     - rng_top
+     - ECO functional round from the route of 1e67d68: 590 cells new, resized or moved, 894 nets; markers 16233 to 1322 in nine passes; stopped at 20:56 and 22:15
+     - not reached
+     - not reached
+     - -0.238 (fast, flow, before the ECO stage)
+     - 0
+     - 1322 markers (router, ECO round)
+     - not recorded
+   * - 44-eco-full-column: make signoff of 3f79684 (placed cells locked), rng_top
+     - rng_top
+     - ECO functional round 311 cells, 410 nets; markers 10782 to 602 in ten passes, at (3000 to 3100, 950 to 1,050) um on the resized flops' nets; stopped at 23:24
+     - not reached
+     - not reached
+     - -0.238 (fast, flow, before the ECO stage)
+     - 0
+     - 602 markers (router, ECO round)
+     - not recorded
+   * - 44-eco-full-column: make signoff of 79b8757 (resized drivers settled first), rng_top
+     - rng_top
+     - ECO functional round 332 cells, 425 nets (11 drivers kept in place with a buffer for their far loads); markers 10128 to 656 in nine passes; stopped before its end
+     - not reached
+     - not reached
+     - -0.238 (fast, flow, before the ECO stage)
+     - 0
+     - 656 markers after nine passes (router, ECO round)
+     - not recorded
+   * - 44-eco-full-column: scratch placement with the register file's spot held to 60% (stages run by hand on the floorplan of this build)
+     - rng_top
+     - spot 53 to 63% of its rows with the tree in (94 to 103% in the flow); clk_quarter setup +0.552 after the clock tree; detailed routing 21404 8390 8924 in its first passes; not run to its end
+     - -0.550 (clk_fast, global route after repair)
+     - -0.550
+     - not recorded
+     - 0 after extra iterations
+     - not run to its end
+     - not recorded
+   * - 44-eco-full-column: clean-checkout make signoff of df62cf1 (started 20:20, stopped 20:54 in the channel's ECO stage)
+     - both
+     - stopped to leave the cores to the top's ECO stage
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - 44-eco-full-column: CI (.ci/run, clean clone, empty HOME) of 3f79684
+     - both
+     - pass (rc 0), 23:11 to 23:30
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable

@@ -15,10 +15,10 @@ and the register-ring segment.
 
 The channel's layout picture, [runs/rng_channel_layout.png](runs/rng_channel_layout.png), is of record 43 (make signoff of 9183e68, the channel that signs off with the repaired RTL). The repaired top has no GDS yet, so no picture of it is committed.
 
-**Status: release 1.0, then three repairs of the RTL (design review P1 to P3), each with a testbench run that fails on the RTL before it. The layout was run again on them (record 43): the channel gives SIGNOFF PASS again, but the top was routed and did not reach sign-off, so the repaired design is not signed off.**
+**Status: release 1.0, then three repairs of the RTL (design review P1 to P3), each with a testbench run that fails on the RTL before it. The layout was run again on them (records 43 and 44): the channel gives SIGNOFF PASS again, and the top routes clean, but the top's ECO stage does not converge in the register file's corner of the east column, so the repaired design is not signed off.**
 
-- **rng_channel (record 43):** **SIGNOFF PASS rng_channel, 29 passed**, setup +0.015 ns at the slow corner, hold +0.016 ns at the fast corner, DRC 0, LVS clean, antennas 0, gate-level runs 22 of 22; scan shift through its 4 chains passes. The channel's RTL is unchanged by the repairs.
-- **rng_top (record 43): routed, not signed off.** Its route stage stopped twice: the antenna repair on the global routes ran two hours of incremental routing for its diodes in the east column, where the estimator's job slots sit, and stopped with GRT-0232 (9183e68); with jumpers only, the detailed router refused the guides as congested (0b8f783). Without that repair (1e67d68) detailed routing reached 0 markers in its 22nd pass (18:20 to 19:34) and left 158 antenna nets to the ECO stage; on the flow's own extraction setup passed (clk_quarter +0.660 ns) and hold at the fast corner read -0.238 ns before the ECO stage's repair. The ECO stage's functional round then resized 17 drivers and placed the diodes and hold buffers (590 cells new, resized or moved, 894 nets to route); its incremental detailed routing began at 16,233 markers and was stopped at 19:45 so that the work could land. The top's GDS, sign-off run and the project's scripts on it did not run.
+- **rng_channel (records 43 and 44):** **SIGNOFF PASS rng_channel, 29 passed**, setup +0.015 ns at the slow corner, hold +0.016 ns at the fast corner, DRC 0, LVS clean, antennas 0, gate-level runs 22 of 22; scan shift through its 4 chains passes. The channel's RTL is unchanged by the repairs.
+- **rng_top (records 43 and 44): routed, not signed off.** Detailed routing reaches 0 markers in its 22nd pass (1e67d68) and leaves 158 antenna nets, 17 nets over the slew and capacitance margin and a fast-corner hold miss of -0.238 ns to the ECO stage. That stage's functional round did not converge in four runs: its markers fell from about 10,000 to 600 in ten passes at 2 to 10 minutes a pass, in one spot, (3000 to 3100, 950 to 1,050) um, where the register file fills 94 to 103% of the rows once the clock tree is in. Three changes to the ECO stage (64 passes, placed cells locked, resized drivers that would move far left in place with a buffer for their far loads) did not make it converge (design review F7). The remaining step is a partial blockage over that spot during global placement, as the estimator's spot is held; on a scratch placement it thins the spot to 53 to 63% of its rows. The top's GDS, sign-off run and the project's scripts on it did not run.
 - **Testbench and CI on the repaired RTL:** the bench passes 17 of 17 (twelve runs), coverage 99.2% of lines and 98.3% of branches, mutants 90.0% and 70.0% at the top and 93.3% and 95.0% in the channel; CI passed on 9183e68 (16:00 to 16:17). The ring, resets and jobs runs fail on the RTL before the repairs.
 - **Release 1.0 stands** as the last signed-off layout (record 42, c578d35), of the RTL before the repairs: both levels SIGNOFF PASS, with the slow-corner clock report and spread report missed (signoff/pending). The table below is that build's.
 
@@ -117,11 +117,12 @@ Closed earlier:
 
 - **Top clocks at the slow corner (design review F3).** The clock report of the release build (record 42) fails on the skew within a domain, 0.932 ns against 0.7 ns: clk_half's latest sink is u_channel2/u_fold_bank/pending_saturated and its earliest u_channel0/u_interval_control/aid_ratio_order[7], registers of two channels that share no path. The best figure of any routed build is 0.920 ns (record 41). The insertion after the root gates is 3.252 ns against the plan's 3.0 ns. Three routed release builds with different trees and floorplans missed the clock report before: 1.176 ns (record Closure on the turned column), 1.086 ns (record Release run with registered forwarding) and 0.839 ns (record 38). What limits it is the insertion: about 2 ns of it lies inside the channel, from its clock pins on the west edge along its 2.86 mm length, and the SDC's 5% derates turn 3.4 ns of unshared tree into about 0.34 ns of spread before any mismatch. Design review F3 names the next step, the divided clocks gated inside each partition, which changes the architecture and needs its own review.
 - **The spread report at the slow corner**: 0.990 ns in record 42, in class (b) setup only, at the enable of the clock gate g_link[2].u_link/u_ack_gate (bank_rd_ack from u_channel2 on clk_half into a gate on clk_quarter, whose clock pin sits about 1 ns ahead of the channel's launch clock); every other class is within 0.7 ns (worst 0.642 ns). The best slow figure was 0.813 ns (record 39). The fast corner passes (0.393 ns).
-- **The repaired top is routed but not signed off (record 43).** The estimator's job slots add 136 registers and their multiplexers in the east column, and global routing there now leaves 26 gcells one track over before its repairs (none after). The antenna repair on the global routes no longer finishes there, and detailed routing took 22 passes and 74 minutes (11 passes in record 42), its markers between x 2,900 and 3,300 um and y 600 and 1,300 um. The next run is make signoff of 1e67d68 to its end: the ECO stage's diode repair on the 158 antenna nets, then GDS, sign-off and the scripts. If the column stays this slow, hold its density lower during global placement, as the estimator spot already is (design review F6). Until then `make handoff` gives no top views of the repaired RTL, and the signed-off views are those of release 1.0.
+- **The repaired top is routed but not signed off (records 43 and 44, design review F7).** The estimator's job slots add 136 registers and their multiplexers in the east column. Detailed routing of the repaired top takes 22 passes, and the ECO stage's functional round then leaves about 600 router markers after ten passes in the register file's spot at (3000 to 3100, 950 to 1,050) um, which holds 94 to 103% of its rows with the clock tree in. A round that ends with a marker is not kept, which would leave the 158 antenna nets and the -0.238 ns hold miss. The ECO rounds now route with 64 passes, lock the placed cells and keep far-moving resized drivers in place (30cd9cd, 3f79684, 79b8757); none of them made the spot converge, and the last was stopped before its end. The next run holds the spot to 60% during global placement (a scratch placement leaves 53 to 63% there, and reads clk_fast setup -0.550 ns on scan_out[3] after the route stage's repair at global route) and routes the top again from placement. Until then `make handoff` gives no top views of the repaired RTL, and the signed-off views are those of release 1.0.
 - Global-route timing of the repaired top read clk_quarter setup -0.540 ns on one scan data path in functional mode (the lockup latch scan_lockup_0_0 into u_estimator/g_channel[3].component_value[9], 3 mm from its clk_fast source); after detailed routing the flow reads clk_quarter setup +0.660 ns. Sign-off has not read it.
 - The jobs run cannot show at the ports a job ended by the error answer of the job before it: below the 2,560-sample rule the Interface lets the job after a dropped one start at any cycle, so that job's record is not required. Its second part (a channel beside channel 3) catches the fault of P3 only for the stimulus timing that was chosen, three times in 32 intervals on the previous RTL.
 - The top's control mutants stand at their bar, 70.0% (14 of 20; CI of 9183e68, all mutants 90.0%). Survivors: a stuck done_pending in rng_fold_bank, the booth multiplier's product and a carrier and range NCO register without reset, rst_ring_n stuck at 1 into the register file, a reset synchronizer's scan_mode select, one term of readout_reject stuck at 0, the clock divider's half_enable stuck at 1, and a dump_valid stuck at 0 in the estimator's component sum. No better test was written for them after the repairs; they stand as found.
 - The channel's constraints give clk_quarter to clk_half the plain 0.05 ns of hold uncertainty, where the top's pins put up to 0.105 ns of skew on that pair at the fast corner (record 39). Its paths are the east inputs, which the route stage repairs with 0.35 ns more, and flat hold passes on them; the SDC does not yet carry it.
+- The top's route stage sources flow/eco_routing.tcl for its spot rounds, but its checksum file does not list it, so a change there does not redo the route stage. 30cd9cd changed that file without changing what the route stage runs (its spot rounds keep 16 passes).
 - The route stage reads one extraction set at both corners, while sign-off reads the slow corner with 1.12 and the fast corner with 0.88 times the extracted capacitance. The channel's ECO stage now reads its own extraction scaled that way; the route stage and the top's ECO stage do not.
 - Slack margins are thin at both levels in the release build: channel setup +0.005 ns and hold +0.005 ns, top setup 0.000 ns, flat hold +0.007 ns.
 - The channel's place stage is not repeatable to the byte: the release build's placement differs from that of record 41, with the same files, in the detailed placer's mirroring (one log line, 5.3 um of wire).
@@ -137,7 +138,7 @@ Closed earlier:
 - Not signed off, in signoff/pending: the clock report and the spread report at the slow corner (0.932 ns skew within a domain, 0.990 ns spread, against 0.7 ns).
 - Both layout pictures, runs/signoff.csv and every figure of the table above come from that build. `make handoff` builds the integrator's views into build/handoff/ (Integration notes).
 - Earlier candidates: the release build of a9ba377 (record 41) failed the top's electrical check; those of ed61523 and ad6171b were stopped in the top's route stage.
-- After release 1.0 main holds the repairs of design review P1 to P3, the new `make signoff` target and the route-stage changes of record 43. They are not released: their top has not been routed and signed off.
+- After release 1.0 main holds the repairs of design review P1 to P3, the new `make signoff` target, the route-stage changes of record 43 and the ECO-stage changes of record 44. They are not released: their top has not been signed off.
 
 ## Using the repository
 
