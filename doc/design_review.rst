@@ -161,10 +161,10 @@ the flow step that covers the finding, and says where it has not run yet.
      - A partial blockage holds the spot to 55% of the rows during global placement, as the gap between the channel's SRAM rows is held (a9ba377). Detailed routing keeps its 64 passes, and up to three spot rounds take what they leave (ff6fd99). A lower density target for the whole top (0.624 in place of 0.714) did not thin the spot and cost 0.048 ns of setup; spot rounds after only 16 passes (adaa293) restarted the router's schedule and ended at 46 and 72 markers.
      - record Release run with the estimator spot held to 55%: the spot holds 41% of its rows placed and 49% with the tree in, and the release build of a9ba377 routes clean in its twelfth pass (20,788 to 9 markers in ten passes, then 0), so no spot round runs. Closed
    * - F7
-     - The top's ECO stage does not converge in the column after the estimator's job slots (P3). The repaired top routes clean in 22 passes, and the ECO stage's functional round (17 drivers over their margin, hold -0.238 ns at the fast corner, 158 antenna nets) then leaves hundreds of router markers after ten passes at 2 to 10 minutes a pass, in one spot, (3000 to 3100, 950 to 1,050) um, where the register file fills 94 to 103% of the rows with the clock tree and the shift-mode hold buffers in. The round's legalization had moved 279 placed cells and the resized register flops up to 389 um.
+     - The top's ECO stage converges slowly in the column after the estimator's job slots (P3). The repaired top routes clean in 22 passes, and the ECO stage's functional round (17 drivers over their margin, hold -0.238 ns at the fast corner, 158 antenna nets) kept 1,322 router markers after nine passes, at 2 to 10 minutes a pass, in one spot, (3000 to 3100, 950 to 1,050) um, where the register file fills 94 to 103% of the rows with the clock tree and the shift-mode hold buffers in. The round's legalization had moved 279 placed cells and the resized register flops up to 389 um.
      - high
-     - The ECO rounds route with the route stage's 64 passes (30cd9cd), keep the placed cells locked while hold delay cells and diodes go in (3f79684), and leave a resized driver that would move more than 10 um in its cell, with a buffer halfway to its far loads (79b8757). None of the three made the spot converge. The remaining step is at placement: a partial blockage that holds the register file's spot to 60% during global placement, as the estimator's spot is held (F6); on a scratch placement it leaves 53 to 63% of the spot's rows with the tree in. It is not in the flow yet.
-     - record ECO of the repaired top in the full column: markers after ten passes 602 (3f79684); the scratch placement's detailed routing was not run to its end. Open
+     - The ECO rounds route with the route stage's 64 passes (30cd9cd), keep the placed cells locked while hold delay cells and diodes go in (3f79684), and leave a resized driver that would move more than 10 um in its cell, with a buffer halfway to its far loads (79b8757). A partial blockage that holds the register file's spot to 60% during global placement, as the estimator's spot is held (F6), leaves 53 to 63% of the spot's rows with the tree in on a scratch placement. It is not in the flow.
+     - record ECO of the repaired top in the full column: with 79b8757 the functional round reached 0 markers in its 28th pass, after two hours, and left 5 antenna nets (602 markers after ten passes with 3f79684); the run was stopped in its first antenna pass, and the shift round and sign-off did not run. The scratch placement's route had 19 markers after 17 passes, as the flow's had. Open
    * - P1
      - A read of an address that holds no register returns a channel register. After 0x00000012 is written to 0x0027 (AMBIGUITY of channel 2), a read of 0x0007 answers status 0x03 with data 0x00000012, and every address of 0x0004 to 0x000F and 0x0030 to 0x03FF answers with the channel register that address bits 5:3 minus 2 and bits 2:0 select. The register file loaded its read data with the global or the channel register and had no term for an address that is neither.
      - medium

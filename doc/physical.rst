@@ -503,9 +503,9 @@ With the clock tree and the shift-mode hold buffers in, the register
 file's spot at (3000 to 3100, 900 to 1,050) um holds 94 to 103% of its
 rows in 50 um bins. The repaired top still routes clean, in 22 passes, but
 the ECO stage's functional round, whose diodes, delay cells and buffers
-land in and around the spot, converges there at a few tens of markers a
-pass (design review F7, record ECO of the repaired top in the full
-column). A partial blockage at 60% over (2990 to 3110, 900 to 1,060) um
+land in and around the spot, needs 28 passes and two hours there, against
+8 passes for the same round in release 1.0 (design review F7, record ECO
+of the repaired top in the full column). A partial blockage at 60% over (2990 to 3110, 900 to 1,060) um
 during global placement leaves the spot at 53 to 63% on a scratch
 placement; it is not in the flow.
 

@@ -37,8 +37,8 @@ routed database that reached 0 router markers in 22 passes.
      - stopped at 23:24 after ten passes
    * - make signoff of 79b8757 (resized drivers settled first)
      - 23:24
-     - 332 cells, 425 nets
-     - see below
+     - 332 cells, 425 nets; 0 markers in the 28th pass
+     - stopped in the round's first antenna pass, so that the work could land
 
 A clean clone of df62cf1 started ``make signoff`` at 20:20 as the release
 run. It was stopped at 20:54 in the channel's ECO stage, to leave the
@@ -84,7 +84,7 @@ each pass:
    * - 3f79684
      - 10782 2755 2443 1373 992 890 781 716 656 602
    * - 79b8757
-     - 10128 2745 2396 1473 1131 998 826 759 656
+     - 10128 2745 2396 1473 1131 998 826 759 656 397 176 145 120 119 99 56 53 53 13 8 4 2 2 2 2 2 2 0
 
 The round ran with the route stage's 16-pass limit first. The markers
 fell too slowly for 16 passes, and a round that ends with a marker is not
@@ -128,9 +128,24 @@ move more than 10 um keeps its cell and place, and its loads more than
 phase register, which has no far load, is moved as before. The round
 then has 6 resized drivers, 11 buffers, 88 delay cells and 227 diodes,
 and routes 425 nets, those that the edits left without wires among
-them. Its markers did not fall faster than those of 3f79684, and they
-stayed at the same spot, now on the register file's own nets
-(int_len[107], aid_ratio[40] and others) as well.
+them. For nine passes its markers fell no faster than those of 3f79684,
+at the same spot and now on the register file's own nets (int_len[107],
+aid_ratio[40] and others) as well. Then they fell from 656 to 397 and
+176, and detailed routing reached 0 markers in its 28th pass, from 23:33
+to 01:39. The diodes took the antenna nets from 158 to 5:
+
+.. code-block:: text
+
+   eco func: 332 cells new, resized or moved, 425 nets to route, 0 wires removed
+   eco func: router markers 0
+   eco func: antenna nets after the round 5
+   eco func_antenna_1: 5 cells new, resized or moved, 43 nets to route, 0 wires removed
+
+The first antenna pass began its detailed routing at 638 markers and was
+stopped before its end, so that the work could land. The shift round,
+finishing, GDS and sign-off did not run. Figures of the round's timing
+after the repair were not reached either: the round writes its report
+after its antenna passes.
 
 The spot is the register file. In 50 um bins it holds 79 to 83% of its
 rows after placement and 94 to 103% with the clock tree and the hold
@@ -145,7 +160,8 @@ buffers of the shift mode in:
 
 The estimator's job slots (design review P3) filled the column around it.
 The route stage reached 0 markers there in 22 passes, and any edit of the
-ECO stage inside the spot leaves the router few free tracks.
+ECO stage inside the spot leaves the router few free tracks, so the round
+needs 28 passes and two hours where the ECO stage of release 1.0 needed 8.
 
 Scratch placement with the register file's spot held down
 ---------------------------------------------------------
@@ -179,19 +195,23 @@ it take what it gives up:
    * - clk_fast setup at global route after repair
      - 0.000 ns
      - -0.550 ns (scan_out[3] from g_link[0].u_link/predict_late_r)
-   * - detailed routing, first three passes
-     - 23014 10072 10170
-     - 21404 8390 8924
+   * - detailed routing, passes 1 to 17
+     - 23014 10072 10170 2414 1178 810 602 369 340 288 187 151 61 35 21 19 19
+     - 21404 8390 8924 2194 719 596 487 342 259 258 99 98 98 29 29 29 19
 
-The scratch run is not a build of the flow, and the blockage is not in
-the flow.
+The scratch route was stopped after 17 passes at 19 markers, which sat
+at (3050 to 3100, 650 to 700) um, north of the estimator's spot; the flow's
+route had 19 after 17 passes too, and 0 after 22. The scratch run is not a
+build of the flow, and the blockage is not in the flow.
 
 Not run
 -------
 
-On the repaired top: the end of the ECO stage, GDS, the sign-off command,
-flat timing, the clock and spread reports, scan shift, the IR split and
-the hand-off read-back.
+On the repaired top: the functional round's antenna passes to their end,
+the shift round, GDS, the sign-off command, flat timing, the clock and
+spread reports, scan shift, the IR split and the hand-off read-back. The
+ECO stage writes no database until both rounds end, so the next run
+starts the ECO stage again.
 
 CI
 --

@@ -1052,21 +1052,21 @@ c578d35).
      - not recorded
    * - 44-eco-full-column: make signoff of 79b8757 (resized drivers settled first), rng_top
      - rng_top
-     - ECO functional round 332 cells, 425 nets (11 drivers kept in place with a buffer for their far loads); markers 10128 to 656 in nine passes; stopped before its end
+     - ECO functional round 332 cells, 425 nets (11 drivers kept in place with a buffer for their far loads); detailed routing 0 markers in its 28th pass (23:33 to 01:39), antenna nets 158 to 5; stopped in the first antenna pass; no shift round, GDS or sign-off
      - not reached
      - not reached
      - -0.238 (fast, flow, before the ECO stage)
      - 0
-     - 656 markers after nine passes (router, ECO round)
+     - 0 (router, ECO functional round)
      - not recorded
    * - 44-eco-full-column: scratch placement with the register file's spot held to 60% (stages run by hand on the floorplan of this build)
      - rng_top
-     - spot 53 to 63% of its rows with the tree in (94 to 103% in the flow); clk_quarter setup +0.552 after the clock tree; detailed routing 21404 8390 8924 in its first passes; not run to its end
+     - spot 53 to 63% of its rows with the tree in (94 to 103% in the flow); clk_quarter setup +0.552 after the clock tree; detailed routing 21404 to 19 markers in 17 passes (the flow's route also had 19), at (3050 to 3100, 650 to 700) um; stopped
      - -0.550 (clk_fast, global route after repair)
      - -0.550
      - not recorded
      - 0 after extra iterations
-     - not run to its end
+     - 19 markers after 17 passes (router, stopped)
      - not recorded
    * - 44-eco-full-column: clean-checkout make signoff of df62cf1 (started 20:20, stopped 20:54 in the channel's ECO stage)
      - both
