@@ -218,7 +218,7 @@ proc repair_electrical {nets} {
     }
     if {$master ne ""} {
       puts "eco electrical: [$inst getName] [[$inst getMaster] getName] -> $master (net $name)"
-      lappend resized_drivers [list $inst [[$inst getMaster] getName] [$inst getLocation] $net]
+      lappend resized_drivers [list $inst [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $net]
       replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $master] 0]
       continue
     }
@@ -256,13 +256,14 @@ proc settle_resized_drivers {} {
   detailed_placement -max_displacement {1000 200}
   unlock $locked
   foreach item $resized_drivers {
-    lassign $item inst master location net
+    lassign $item inst master location orient net
     lassign [$inst getLocation] x y
     lassign $location old_x old_y
     set distance [expr {double(abs($x - $old_x) + abs($y - $old_y)) / $dbu}]
     if {$distance <= 10} continue
     set new_master [[$inst getMaster] getName]
     replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $master] 0]
+    $inst setOrient $orient
     $inst setLocation $old_x $old_y
     lassign [[net_driver $net] getAvgXY] ok x y
     if {[buffer_far_loads $net $x $y 0.5]} {
