@@ -38,7 +38,7 @@ routed database that reached 0 router markers in 22 passes.
    * - make signoff of 79b8757 (resized drivers settled first)
      - 23:24
      - 332 cells, 425 nets; 0 markers in the 28th pass
-     - stopped in the round's first antenna pass, so that the work could land
+     - ECO stage ended at 02:08, GDS at 02:09; the top's sign-off run was stopped at 02:20, after its gatesim check, so that the work could land
 
 A clean clone of df62cf1 started ``make signoff`` at 20:20 as the release
 run. It was stopped at 20:54 in the channel's ECO stage, to leave the
@@ -141,11 +141,65 @@ to 01:39. The diodes took the antenna nets from 158 to 5:
    eco func: antenna nets after the round 5
    eco func_antenna_1: 5 cells new, resized or moved, 43 nets to route, 0 wires removed
 
-The first antenna pass began its detailed routing at 638 markers and was
-stopped before its end, so that the work could land. The shift round,
-finishing, GDS and sign-off did not run. Figures of the round's timing
-after the repair were not reached either: the round writes its report
-after its antenna passes.
+Two antenna passes took the last 5 nets to 0, the first in 7 passes
+(638 to 0 markers), and the round wrote its database at 01:51. On its
+own extraction it then read:
+
+.. code-block:: text
+
+   eco func: antenna nets after antenna pass 1: 1
+   eco func: antenna nets after antenna pass 2: 0
+   eco func: worst hold after 0.039 ns, 1 nets over a slew or capacitance limit, 2 over the margin
+   clk_fast       setup  slow       0.000      0.000       422
+   clk_quarter    setup  slow       0.135      0.000      7455
+   clk_quarter    hold   fast       0.039      0.000      7455
+
+The shift round then resized 2 drivers, kept one flop in place with a
+buffer for its far loads (g_link[2].u_link/dump_rc_q_r[20], which would
+have moved 162.9 um), inserted 7 hold buffers and routed 18 nets, clean
+in six passes (569 105 65 29 29 0). It read hold +0.051 ns in shift at
+the fast corner and left one net over a slew or capacitance limit. The
+ECO stage ended at 02:08, and finishing wrote the GDS at 02:09.
+
+The top's sign-off run started at 02:09 and was stopped at 02:20, after
+its gatesim check, so that the work could land. Its verdicts up to then:
+
+.. code-block:: text
+
+   FAIL  grid         5 of 7 items passed, 53 s
+           fail connected/VSS: 74 pins and shapes are cut off: g_link[2].u_link/dump_rc_q_r[20]$_DFF_PN0_/VSS, u_register_file/g_channel[0].loop_len_value[12]$_DFFE_PN0P_/VSS, ...
+   FAIL  electrical   15 of 19 items passed, 106 s
+           fail slew/func/slow_1p08V_125C: 3 pins over; worst scan_en_fanout_1_306_buffer/A 3.333 ns (at most 2.507), ANTENNA_212/A 3.309 ns (at most 2.507)
+   PASS  slack        42 of 42 items passed, 112 s
+   PASS  clocks       16 of 16 items passed, 140 s
+   PASS  bench        17 of 17 items passed, 431 s
+   FAIL  routing      5 of 6 items passed, 486 s
+           fail shorts: 1 shorts: VDD to VSS on Metal1 at 2962.800 797.580 um
+   FAIL  lvs          11 of 12 items passed, 588 s
+           fail shorts: 1 shorts: VDD [_3_/VDD (3357.12, 1124.55)] with VSS [_3_/VSS (3357.12, 1124.55)]
+   PASS  drc          3 of 3 items passed, 617 s
+   PASS  gatesim      24 of 24 items passed, 643 s
+
+Every other check that ran passed: size, placement, antenna, structure,
+equiv, parasitics, corners, crossings, design, constrained, exceptions,
+sdc, coverage, power and macros. The ir and mutants checks, flat timing,
+the clock and spread reports, scan shift, the four-state check and the
+IR split did not run.
+
+The cells that the grid check names are drivers that the ECO rounds took
+back to their cells. Such a driver gets its old place but keeps the
+orientation of the row that the legalizer had moved it to (79b8757), so
+its supply pins face the wrong rails. The VDD-to-VSS shorts of the
+routing check and of LVS are taken to have the same cause; that has not
+been shown. The next commit restores the orientation as well; it has not
+run. The electrical failure is on scan_en_fanout_2_39, a scan-enable net
+of about 3 mm that one sg13g2_buf_8 at (2288, 1276) um drives to loads
+from x 37 to 3,026 um. The ECO stage's report after the shift round
+counted one net over a slew or capacitance limit; its log does not name
+the net.
+
+The layout picture of this GDS is runs/rng_top_layout_repaired.png. It is
+not a signed-off layout.
 
 The spot is the register file. In 50 um bins it holds 79 to 83% of its
 rows after placement and 94 to 103% with the clock tree and the hold
@@ -207,11 +261,9 @@ build of the flow, and the blockage is not in the flow.
 Not run
 -------
 
-On the repaired top: the functional round's antenna passes to their end,
-the shift round, GDS, the sign-off command, flat timing, the clock and
-spread reports, scan shift, the IR split and the hand-off read-back. The
-ECO stage writes no database until both rounds end, so the next run
-starts the ECO stage again.
+On the repaired top: the ir and mutants checks of the sign-off run, flat
+timing, the clock and spread reports, scan shift, the four-state check,
+the IR split and the hand-off read-back.
 
 CI
 --

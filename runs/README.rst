@@ -1052,12 +1052,12 @@ c578d35).
      - not recorded
    * - 44-eco-full-column: make signoff of 79b8757 (resized drivers settled first), rng_top
      - rng_top
-     - ECO functional round 332 cells, 425 nets (11 drivers kept in place with a buffer for their far loads); detailed routing 0 markers in its 28th pass (23:33 to 01:39), antenna nets 158 to 5; stopped in the first antenna pass; no shift round, GDS or sign-off
-     - not reached
-     - not reached
-     - -0.238 (fast, flow, before the ECO stage)
+     - ECO functional round 332 cells, 425 nets (11 drivers kept in place with a buffer for their far loads); detailed routing 0 markers in its 28th pass (23:33 to 01:39), antenna nets 158 to 0 in two antenna passes, round ended 01:51; shift round clean in six passes; GDS 02:09; sign-off stopped after gatesim: FAIL grid, routing, LVS (drivers taken back with a wrong orientation) and electrical (slew on scan_en_fanout_2_39); slack, clocks, DRC, antennas, bench and gatesim pass
+     - 0.000 (flow, after the functional round)
+     - 0.000
+     - +0.039 (fast, flow, after the functional round)
      - 0
-     - 0 (router, ECO functional round)
+     - 0 (DRC deck); 1 short (routing check)
      - not recorded
    * - 44-eco-full-column: scratch placement with the register file's spot held to 60% (stages run by hand on the floorplan of this build)
      - rng_top
