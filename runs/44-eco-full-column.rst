@@ -35,7 +35,7 @@ routed database that reached 0 router markers in 22 passes.
      - 22:15
      - 311 cells, 410 nets
      - stopped at 23:24 after ten passes
-   * - make signoff of 79b8757 (resized drivers settled first)
+   * - make signoff of 2891e92 (resized drivers settled first)
      - 23:24
      - 332 cells, 425 nets; 0 markers in the 28th pass
      - ECO stage ended at 02:08, GDS at 02:09; the top's sign-off run was stopped at 02:20, after its gatesim check, so that the work could land
@@ -83,7 +83,7 @@ each pass:
      - 16233 5232 4762 2922 2676 2293 1976 1574 1322
    * - 3f79684
      - 10782 2755 2443 1373 992 890 781 716 656 602
-   * - 79b8757
+   * - 2891e92
      - 10128 2745 2396 1473 1131 998 826 759 656 397 176 145 120 119 99 56 53 53 13 8 4 2 2 2 2 2 2 0
 
 The round ran with the route stage's 16-pass limit first. The markers
@@ -122,7 +122,7 @@ register file, and each took its clock, scan and data wires along:
    u_range_loop/g_channel[1].phase_value[31]        moved 305.2 um
    g_link[1].u_link/cfg_int_len[18]                 moved 248.5 um
 
-79b8757 legalizes the resized drivers alone first. A driver that would
+2891e92 legalizes the resized drivers alone first. A driver that would
 move more than 10 um keeps its cell and place, and its loads more than
 100 um away get a buffer halfway to them: 11 of the 12 drivers, and the
 phase register, which has no far load, is moved as before. The round
@@ -188,7 +188,7 @@ IR split did not run.
 
 The cells that the grid check names are drivers that the ECO rounds took
 back to their cells. Such a driver gets its old place but keeps the
-orientation of the row that the legalizer had moved it to (79b8757), so
+orientation of the row that the legalizer had moved it to (2891e92), so
 its supply pins face the wrong rails. The VDD-to-VSS shorts of the
 routing check and of LVS are taken to have the same cause; that has not
 been shown. The next commit restores the orientation as well; it has not
@@ -269,5 +269,5 @@ CI
 --
 
 ``.ci/run`` on a clean clone of 3f79684 with an empty HOME passed, 23:11
-to 23:30. 79b8757 changes only the top's ECO stage, which CI does not
+to 23:30. 2891e92 changes only the top's ECO stage, which CI does not
 run.

@@ -1023,7 +1023,7 @@ c578d35).
      - not applicable
      - not applicable
      - not applicable
-   * - 44-eco-full-column: make signoff of df62cf1, 30cd9cd, 3f79684 and 79b8757 (working-tree build folder of record 43), rng_channel
+   * - 44-eco-full-column: make signoff of df62cf1, 30cd9cd, 3f79684 and 2891e92 (working-tree build folder of record 43), rng_channel
      - rng_channel
      - SIGNOFF PASS, 29 passed, in each run; the channel's ECO stage ran again for 30cd9cd and wrote the same database and views
      - +0.015
@@ -1050,7 +1050,7 @@ c578d35).
      - 0
      - 602 markers (router, ECO round)
      - not recorded
-   * - 44-eco-full-column: make signoff of 79b8757 (resized drivers settled first), rng_top
+   * - 44-eco-full-column: make signoff of 2891e92 (resized drivers settled first), rng_top
      - rng_top
      - ECO functional round 332 cells, 425 nets (11 drivers kept in place with a buffer for their far loads); detailed routing 0 markers in its 28th pass (23:33 to 01:39), antenna nets 158 to 0 in two antenna passes, round ended 01:51; shift round clean in six passes; GDS 02:09; sign-off stopped after gatesim: FAIL grid, routing, LVS (drivers taken back with a wrong orientation) and electrical (slew on scan_en_fanout_2_39); slack, clocks, DRC, antennas, bench and gatesim pass
      - 0.000 (flow, after the functional round)

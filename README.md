@@ -13,12 +13,12 @@ and the register-ring segment.
 
 ![rng_top of release 1.0 (record 42, clean-checkout build of c578d35), with the channels' GDS of that build and the SRAMs merged](runs/rng_top_layout.png)
 
-The channel's layout picture, [runs/rng_channel_layout.png](runs/rng_channel_layout.png), is of record 43 (make signoff of 9183e68, the channel that signs off with the repaired RTL). The repaired top's GDS of record 44 (make signoff of 79b8757, not signed off) is pictured in [runs/rng_top_layout_repaired.png](runs/rng_top_layout_repaired.png).
+The channel's layout picture, [runs/rng_channel_layout.png](runs/rng_channel_layout.png), is of record 43 (make signoff of 9183e68, the channel that signs off with the repaired RTL). The repaired top's GDS of record 44 (make signoff of 2891e92, not signed off) is pictured in [runs/rng_top_layout_repaired.png](runs/rng_top_layout_repaired.png).
 
 **Status: release 1.0, then three repairs of the RTL (design review P1 to P3), each with a testbench run that fails on the RTL before it. The layout was run again on them (records 43 and 44): the channel gives SIGNOFF PASS again; the top was laid out to GDS, and its sign-off run, stopped before its end, failed the grid, routing, LVS and electrical checks, so the repaired design is not signed off.**
 
 - **rng_channel (records 43 and 44):** **SIGNOFF PASS rng_channel, 29 passed**, setup +0.015 ns at the slow corner, hold +0.016 ns at the fast corner, DRC 0, LVS clean, antennas 0, gate-level runs 22 of 22; scan shift through its 4 chains passes. The channel's RTL is unchanged by the repairs.
-- **rng_top (records 43 and 44): routed, not signed off.** Detailed routing reaches 0 markers in its 22nd pass (1e67d68) and leaves 158 antenna nets, 17 nets over the slew and capacitance margin and a fast-corner hold miss of -0.238 ns to the ECO stage. That stage's functional round converges slowly in one spot, (3000 to 3100, 950 to 1,050) um, where the register file fills 94 to 103% of the rows once the clock tree is in (design review F7). With 64 passes, the placed cells locked and resized drivers that would move far left in place with a buffer for their far loads (30cd9cd, 3f79684, 79b8757), the round's detailed routing reached 0 markers in its 28th pass, after two hours, and two antenna passes took the antenna nets from 158 to 0; on its own extraction the round then read hold +0.039 ns at the fast corner, setup 0.000 ns (clk_fast) and +0.135 ns (clk_quarter), and one net over a slew or capacitance limit. The shift round routed clean and the top's GDS was written. Its sign-off run (stopped after gatesim so that the work could land) passed slack (42 of 42), clocks, crossings, bench 17 of 17, gate-level runs 24 of 24, DRC and antennas, and failed four checks: grid (74 supply pins cut off on the drivers that the ECO rounds took back to their cells, which kept a wrong orientation, fixed in the flow but not yet run), routing and LVS (one VDD-to-VSS short each, taken to have the same cause), and electrical (slew 3.333 ns against 2.507 ns on the 3 mm scan-enable net scan_en_fanout_2_39). The project's scripts did not run on it. A partial blockage over the spot during global placement, as the estimator's spot is held, thins it to 53 to 63% of its rows on a scratch placement.
+- **rng_top (records 43 and 44): routed, not signed off.** Detailed routing reaches 0 markers in its 22nd pass (1e67d68) and leaves 158 antenna nets, 17 nets over the slew and capacitance margin and a fast-corner hold miss of -0.238 ns to the ECO stage. That stage's functional round converges slowly in one spot, (3000 to 3100, 950 to 1,050) um, where the register file fills 94 to 103% of the rows once the clock tree is in (design review F7). With 64 passes, the placed cells locked and resized drivers that would move far left in place with a buffer for their far loads (30cd9cd, 3f79684, 2891e92), the round's detailed routing reached 0 markers in its 28th pass, after two hours, and two antenna passes took the antenna nets from 158 to 0; on its own extraction the round then read hold +0.039 ns at the fast corner, setup 0.000 ns (clk_fast) and +0.135 ns (clk_quarter), and one net over a slew or capacitance limit. The shift round routed clean and the top's GDS was written. Its sign-off run (stopped after gatesim so that the work could land) passed slack (42 of 42), clocks, crossings, bench 17 of 17, gate-level runs 24 of 24, DRC and antennas, and failed four checks: grid (74 supply pins cut off on the drivers that the ECO rounds took back to their cells, which kept a wrong orientation, fixed in the flow but not yet run), routing and LVS (one VDD-to-VSS short each, taken to have the same cause), and electrical (slew 3.333 ns against 2.507 ns on the 3 mm scan-enable net scan_en_fanout_2_39). The project's scripts did not run on it. A partial blockage over the spot during global placement, as the estimator's spot is held, thins it to 53 to 63% of its rows on a scratch placement.
 - **Testbench and CI on the repaired RTL:** the bench passes 17 of 17 (twelve runs), coverage 99.2% of lines and 98.3% of branches, mutants 90.0% and 70.0% at the top and 93.3% and 95.0% in the channel; CI passed on 9183e68 (16:00 to 16:17). The ring, resets and jobs runs fail on the RTL before the repairs.
 - **Release 1.0 stands** as the last signed-off layout (record 42, c578d35), of the RTL before the repairs: both levels SIGNOFF PASS, with the slow-corner clock report and spread report missed (signoff/pending). The table below is that build's.
 
@@ -117,7 +117,7 @@ Closed earlier:
 
 - **Top clocks at the slow corner (design review F3).** The clock report of the release build (record 42) fails on the skew within a domain, 0.932 ns against 0.7 ns: clk_half's latest sink is u_channel2/u_fold_bank/pending_saturated and its earliest u_channel0/u_interval_control/aid_ratio_order[7], registers of two channels that share no path. The best figure of any routed build is 0.920 ns (record 41). The insertion after the root gates is 3.252 ns against the plan's 3.0 ns. Three routed release builds with different trees and floorplans missed the clock report before: 1.176 ns (record Closure on the turned column), 1.086 ns (record Release run with registered forwarding) and 0.839 ns (record 38). What limits it is the insertion: about 2 ns of it lies inside the channel, from its clock pins on the west edge along its 2.86 mm length, and the SDC's 5% derates turn 3.4 ns of unshared tree into about 0.34 ns of spread before any mismatch. Design review F3 names the next step, the divided clocks gated inside each partition, which changes the architecture and needs its own review.
 - **The spread report at the slow corner**: 0.990 ns in record 42, in class (b) setup only, at the enable of the clock gate g_link[2].u_link/u_ack_gate (bank_rd_ack from u_channel2 on clk_half into a gate on clk_quarter, whose clock pin sits about 1 ns ahead of the channel's launch clock); every other class is within 0.7 ns (worst 0.642 ns). The best slow figure was 0.813 ns (record 39). The fast corner passes (0.393 ns).
-- **The repaired top is routed but not signed off (records 43 and 44, design review F7).** The estimator's job slots add 136 registers and their multiplexers in the east column. Detailed routing of the repaired top takes 22 passes, and the ECO stage's functional round (79b8757) needs 28 passes and two hours in the register file's spot at (3000 to 3100, 950 to 1,050) um, which holds 94 to 103% of its rows with the clock tree in; the three earlier forms of the round were stopped at 1322 and 602 markers. The ECO stage with the orientation fix has not run; it reruns from the route in the next `make signoff` (about two and a half hours), and the scan-enable net scan_en_fanout_2_39 needs a repair of its own. Holding the spot to 60% during global placement may shorten it: a scratch placement leaves 53 to 63% there, and its route reached 19 markers after 17 passes as the flow's did, with clk_fast setup -0.550 ns on scan_out[3] after the route stage's repair at global route. Until the top is signed off `make handoff` gives no top views of the repaired RTL, and the signed-off views are those of release 1.0.
+- **The repaired top is routed but not signed off (records 43 and 44, design review F7).** The estimator's job slots add 136 registers and their multiplexers in the east column. Detailed routing of the repaired top takes 22 passes, and the ECO stage's functional round (2891e92) needs 28 passes and two hours in the register file's spot at (3000 to 3100, 950 to 1,050) um, which holds 94 to 103% of its rows with the clock tree in; the three earlier forms of the round were stopped at 1322 and 602 markers. The ECO stage with the orientation fix has not run; it reruns from the route in the next `make signoff` (about two and a half hours), and the scan-enable net scan_en_fanout_2_39 needs a repair of its own. Holding the spot to 60% during global placement may shorten it: a scratch placement leaves 53 to 63% there, and its route reached 19 markers after 17 passes as the flow's did, with clk_fast setup -0.550 ns on scan_out[3] after the route stage's repair at global route. Until the top is signed off `make handoff` gives no top views of the repaired RTL, and the signed-off views are those of release 1.0.
 - Global-route timing of the repaired top read clk_quarter setup -0.540 ns on one scan data path in functional mode (the lockup latch scan_lockup_0_0 into u_estimator/g_channel[3].component_value[9], 3 mm from its clk_fast source); after detailed routing the flow reads clk_quarter setup +0.660 ns. Sign-off has not read it.
 - The jobs run cannot show at the ports a job ended by the error answer of the job before it: below the 2,560-sample rule the Interface lets the job after a dropped one start at any cycle, so that job's record is not required. Its second part (a channel beside channel 3) catches the fault of P3 only for the stimulus timing that was chosen, three times in 32 intervals on the previous RTL.
 - The top's control mutants stand at their bar, 70.0% (14 of 20; CI of 9183e68, all mutants 90.0%). Survivors: a stuck done_pending in rng_fold_bank, the booth multiplier's product and a carrier and range NCO register without reset, rst_ring_n stuck at 1 into the register file, a reset synchronizer's scan_mode select, one term of readout_reject stuck at 0, the clock divider's half_enable stuck at 1, and a dump_valid stuck at 0 in the estimator's component sum. No better test was written for them after the repairs; they stand as found.
