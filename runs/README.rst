@@ -1059,6 +1059,15 @@ c578d35).
      - 0
      - 0 (DRC deck); 1 short (routing check)
      - not recorded
+   * - 44-eco-full-column: scratch probes of the ECO functional round (a copy of the route of 1e67d68, stage script run by hand; one stopped before detailed routing to list moved cells)
+     - rng_top
+     - locked placed cells: 311 cells, 410 nets, markers 10782 2755 2443 1373 992 in five passes (stopped); probe before detailed routing: 12 of 17 resized drivers moved more than 10 um, up to 388.8 um
+     - not reached
+     - not reached
+     - -0.238 (fast, flow, before the ECO stage)
+     - 0
+     - 992 markers after five passes (router, stopped)
+     - not recorded
    * - 44-eco-full-column: scratch placement with the register file's spot held to 60% (stages run by hand on the floorplan of this build)
      - rng_top
      - spot 53 to 63% of its rows with the tree in (94 to 103% in the flow); clk_quarter setup +0.552 after the clock tree; detailed routing 21404 to 19 markers in 17 passes (the flow's route also had 19), at (3050 to 3100, 650 to 700) um; stopped

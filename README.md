@@ -26,7 +26,7 @@ The RTL was frozen at f8b537e (specification, section RTL freeze). The changes a
 
 ## Targets and results
 
-Both columns come from the clean-checkout `make signoff` of c578d35 (record 42, release 1.0), of the RTL before the repairs of design review P1 to P3, with the sign-off command and the project's scripts run by make; the IR split and the hand-off read-back ran on the same build after make. The repaired channel's figures of record 43 are in the status above; the repaired top has none yet.
+Both columns come from the clean-checkout `make signoff` of c578d35 (record 42, release 1.0), of the RTL before the repairs of design review P1 to P3, with the sign-off command and the project's scripts run by make; the IR split and the hand-off read-back ran on the same build after make. The repaired channel's figures of records 43 and 44 are in the status above. The repaired top's sign-off run of record 44 (make signoff of 2891e92, stopped after gatesim) failed grid, routing, LVS and electrical, so its figures are in the status and in signoff/pending, not in this table.
 
 | Target | Limit | rng_channel (record 42, release build of c578d35) | rng_top (record 42, release build of c578d35) |
 |---|---|---|---|
@@ -62,6 +62,9 @@ Both columns come from the clean-checkout `make signoff` of c578d35 (record 42, 
 | Cell area, routed | | 493,528 um2 | 434,872 um2 |
 
 ## Closed
+
+Closed in record 44:
+- The repaired top's ECO stage did not finish in the full column (design review F7, partly). With 64 passes, locked placed cells and far-moving resized drivers left in place (30cd9cd, 3f79684, 2891e92) its functional round routes clean in 28 passes and takes the antenna nets from 158 to 0, and the shift round routes clean; the stage ends and the top's GDS is written. Its sign-off failures are open items.
 
 Closed in record 43:
 - A read of an address that holds no register returned a channel register (design review P1). It now reads zero; the ring run reads every empty address up to 0x3FF and a sample of the empty predict windows, and fails on the previous RTL (c1065a4).
