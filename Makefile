@@ -195,8 +195,16 @@ signoff_env = TOP_OUT=$(so_top) CHANNEL_OUT=$(so_channel) REPORTS=$(so_reports)
 # Each level's sign-off run starts as soon as its own files exist, so the
 # channel's run and the top's synthesis overlap the top's back end. A failed
 # check does not stop the target: every report is written, and the last step
-# prints one line for each verdict and fails unless all of them pass.
+# prints one line for each verdict and fails unless all of them pass. Every
+# file that a verdict is read from is removed first, and a file older than
+# the start stamp counts as a failure, so that no verdict comes from an
+# earlier run when a build or a run of this one fails.
+so_stamp := build/signoff/started
 signoff:
+	@mkdir -p build/signoff
+	rm -rf $(so_reports) $(so_channel) $(so_top) build/signoff/rng_channel.log build/signoff/rng_top.log \
+	  $(channel)/reports/check_floorplan.txt $(top)/reports/check_floorplan.txt
+	touch $(so_stamp)
 	-$(MAKE) --no-print-directory -j2 signoff-channel signoff-top
 	@mkdir -p $(so_reports)
 	-for mode in func shift; do for corner in slow fast; do \
@@ -214,7 +222,7 @@ signoff:
 	-python3 scripts/ir_split.py --channel $(so_channel)/report.json --top $(so_top)/report.json \
 	  > $(so_reports)/ir_split.log 2>&1; cat $(so_reports)/ir_split.log
 	-$(MAKE) --no-print-directory channel-check top-check
-	scripts/signoff_verdicts.sh
+	STAMP=$(so_stamp) scripts/signoff_verdicts.sh
 
 # each run's output goes to a log beside its report folder, which the run empties
 signoff-channel: channel-final channel-views

@@ -21,6 +21,14 @@ four-state check, the IR split and the floorplan check of each level) and
 exits with a non-zero status unless every one is a pass. A log without its
 verdict line counts as a failure.
 
+The target first removes every file that a verdict is read from: both
+levels' sign-off logs and output folders, the scripts' logs and the two
+floorplan check reports, which are then written again. It then touches
+build/signoff/started, and a verdict whose file is not newer than that stamp
+counts as a failure. So when a level's build fails, its sign-off and the
+scripts that read its outputs fail in that run, whatever an earlier run left
+in the folder.
+
 Inputs
 ------
 

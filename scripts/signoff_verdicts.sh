@@ -1,22 +1,33 @@
 #!/usr/bin/env bash
 # Prints one line for each verdict of make signoff and exits 1 unless every
-# one is a pass. A log without its verdict line counts as a failure.
+# one is a pass. A log without its verdict line counts as a failure, and so
+# does a log that is not newer than STAMP, which make signoff touches when it
+# starts: such a log was left by an earlier run.
 set -u
 
 project=$(cd "$(dirname "$0")/.." && pwd)
 signoff_dir=${SIGNOFF_DIR:-$project/build/signoff}
 reports=${REPORTS:-$signoff_dir/scripts}
 build=${BUILD:-$project/build}
+stamp=${STAMP:?STAMP names the file that make signoff touches at its start}
 failed=0
+
+if [ ! -f "$stamp" ]; then
+  echo "FAIL start stamp $stamp is missing"
+  failed=1
+fi
 
 # name, log, pattern of its verdict line, pattern of a pass
 verdict() {
-  local line
+  local line stale=0
   line=$(grep -E "$3" "$2" 2>/dev/null | tail -1)
   if [ -z "$line" ]; then
     line="no verdict in $2"
+  elif [ ! "$2" -nt "$stamp" ]; then
+    line="older than this run's start: $2"
+    stale=1
   fi
-  if echo "$line" | grep -qE "$4"; then
+  if [ $stale -eq 0 ] && echo "$line" | grep -qE "$4"; then
     printf '%-4s %-22s %s\n' PASS "$1" "$line"
   else
     printf '%-4s %-22s %s\n' FAIL "$1" "$line"
