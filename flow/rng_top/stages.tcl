@@ -44,30 +44,65 @@ proc hold_record_port {value} {
 
 # The kit's fanout limit of 8 holds for clock nets and for the static scan
 # nets too, which repair_design leaves alone: scan_en is under case
-# analysis in both modes. Loads are taken in groups of eight along 40 um
-# bands, each group behind a buffer at its centre, until the net itself
-# drives eight or fewer. Every load of one pass gets the same one buffer of
-# delay, so a clock net stays balanced.
+# analysis in both modes. Loads are taken in groups of eight, each group
+# behind a buffer at its centre, until the net itself drives eight or fewer.
+# A clock net's groups run along 40 um bands, so that every load of one pass
+# gets the same one buffer of delay and the net stays balanced. A static
+# net's loads are halved across the longer side of their box instead, since
+# in bands the sparse buffers of a later pass made groups that spanned the
+# block: one scan_en net of 3 mm read a slew of 3.333 ns at sign-off (record
+# ECO of the repaired top in the full column).
+proc band_groups {loads} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set keyed {}
+  foreach load $loads {
+    lassign $load x y
+    set band [expr {int($y / (40.0 * $dbu))}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] {*}$load]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  set groups {}
+  for {set first 0} {$first < [llength $keyed]} {incr first 8} {
+    set group {}
+    foreach member [lrange $keyed $first [expr {$first + 7}]] { lappend group [lrange $member 2 end] }
+    lappend groups $group
+  }
+  return $groups
+}
+
+proc halved_groups {loads} {
+  set count [llength $loads]
+  if {$count <= 8} { return [list $loads] }
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half [expr {8 * (($count + 15) / 16)}]
+  return [concat [halved_groups [lrange $sorted 0 [expr {$half - 1}]]] [halved_groups [lrange $sorted $half end]]]
+}
+
 proc limit_fanout {net master} {
   set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set pass 0
   while {1} {
     set loads {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       lassign [$iterm getAvgXY] ok x y
-      set band [expr {int($y / (40.0 * $dbu))}]
-      lappend loads [list $band [expr {$band % 2 ? -$x : $x}] $x $y $iterm]
+      lappend loads [list $x $y $iterm]
     }
     if {[llength $loads] <= 8} return
     incr pass
-    set loads [lsort -integer -index 1 $loads]
-    set loads [lsort -integer -index 0 $loads]
+    if {[$net getSigType] eq "CLOCK"} {
+      set groups [band_groups $loads]
+    } else {
+      set groups [halved_groups $loads]
+    }
     set group 0
-    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    foreach members $groups {
       incr group
-      set members [lrange $loads $first [expr {$first + 7}]]
       set name [string map {/ _ \\ {} [ _ ] _ . _} [$net getName]]_fanout_${pass}_$group
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
       set output [odb::dbNet_create $block $name]
@@ -75,11 +110,11 @@ proc limit_fanout {net master} {
       set sum_x 0
       set sum_y 0
       foreach member $members {
-        set iterm [lindex $member 4]
+        lassign $member x y iterm
         $iterm disconnect
         $iterm connect $output
-        set sum_x [expr {$sum_x + [lindex $member 2]}]
-        set sum_y [expr {$sum_y + [lindex $member 3]}]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
       }
       [$inst findITerm A] connect $net
       [$inst findITerm X] connect $output
