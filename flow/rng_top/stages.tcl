@@ -51,7 +51,12 @@ proc hold_record_port {value} {
 # net's loads are halved across the longer side of their box instead, since
 # in bands the sparse buffers of a later pass made groups that spanned the
 # block: one scan_en net of 3 mm read a slew of 3.333 ns at sign-off (record
-# ECO of the repaired top in the full column).
+# ECO of the repaired top in the full column). The loads lie in two clusters
+# 2.9 mm apart, the column and the cells and channel pins at the block's west
+# edge, so a gap of over 500 um splits them first, and only the net above
+# both clusters crosses. A load alone in its group stays on the net. A
+# static group whose box is over 1 mm across gets a sg13g2_buf_16, and so
+# does the crossing net, at its source.
 proc band_groups {loads} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set keyed {}
@@ -78,9 +83,25 @@ proc halved_groups {loads} {
   set ys [lmap load $loads { lindex $load 1 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $loads]
   set half [expr {8 * (($count + 15) / 16)}]
+  set gap 0
+  for {set index 1} {$index < $count} {incr index} {
+    set step [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$step > $gap} { set gap $step; set widest $index }
+  }
+  if {$gap > 500 * [[ord::get_db_tech] getDbUnitsPerMicron]} { set half $widest }
   return [concat [halved_groups [lrange $sorted 0 [expr {$half - 1}]]] [halved_groups [lrange $sorted $half end]]]
+}
+
+# half-perimeter of a group's box, in um
+proc group_span {members} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set xs [lmap member $members { lindex $member 0 }]
+  set ys [lmap member $members { lindex $member 1 }]
+  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
 }
 
 proc limit_fanout {net master} {
@@ -93,18 +114,22 @@ proc limit_fanout {net master} {
       lassign [$iterm getAvgXY] ok x y
       lappend loads [list $x $y $iterm]
     }
-    if {[llength $loads] <= 8} return
+    if {[llength $loads] <= 8} break
     incr pass
     if {[$net getSigType] eq "CLOCK"} {
       set groups [band_groups $loads]
     } else {
       set groups [halved_groups $loads]
     }
+    if {[tcl::mathfunc::max {*}[lmap members $groups { llength $members }]] < 2} break
     set group 0
     foreach members $groups {
+      if {[llength $members] < 2 && [$net getSigType] ne "CLOCK"} continue
       incr group
       set name [string map {/ _ \\ {} [ _ ] _ . _} [$net getName]]_fanout_${pass}_$group
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+      set group_master $master
+      if {[$net getSigType] ne "CLOCK" && [group_span $members] > 1000.0} { set group_master sg13g2_buf_16 }
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $group_master] ${name}_buffer]
       set output [odb::dbNet_create $block $name]
       $output setSigType [$net getSigType]
       set sum_x 0
@@ -122,6 +147,33 @@ proc limit_fanout {net master} {
       $inst setPlacementStatus PLACED
     }
   }
+
+  # a static net still over 1 mm across is driven by a sg13g2_buf_16 at its source
+  if {[$net getSigType] eq "CLOCK" || [group_span $loads] <= 1000.0} return
+  set source {}
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] ok x y
+    if {$ok} { set source [list $x $y] }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    set source [list $x $y]
+  }
+  if {![llength $source]} return
+  set name [string map {/ _ \\ {} [ _ ] _ . _} [$net getName]]_fanout_source
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${name}_buffer]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType [$net getSigType]
+  foreach load $loads {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  $inst setLocation {*}$source
+  $inst setPlacementStatus PLACED
 }
 
 # Clock arrival at every flop and SRAM of the level, the channels' pins
