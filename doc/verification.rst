@@ -296,7 +296,7 @@ same runs. The bench reads the case files of tests/cases and writes no file.
    * - rng_tb
      - clocks, the design, run selection, watchdog, verdict and the steps shared by the model-free runs
    * - rng_bench_pkg
-     - register map, record fields, failure count and the expected record of the constant traffic
+     - register map, record fields, failure count and the expected records of the constant traffic
    * - rng_if_source
      - drives adc_if_data and adc_epoch from if.hex or from a generator, and counts samples
    * - rng_ring_master
@@ -472,7 +472,7 @@ tests/cases.
      - ring reads and writes of a predict segment around its delivery
      - R9
    * - jobs
-     - consecutive estimator jobs of one channel, LOOP_LEN 518 to 538 and beside channel 3
+     - consecutive estimator jobs of one channel, LOOP_LEN 518 to 538 and beside channel 3, then the reads of a job dropped at a swap
      -
 
 R1 has no check of its own at the ports: a transfer between clock ratios
@@ -483,9 +483,9 @@ Model-free traffic
 
 ring, resets, fifo, enable, delivery and jobs run without the model. The
 traffic of resets, fifo, enable and jobs is chosen so that every record can be written
-down by hand. No predict is
-loaded, so the carrier phase stays 0, the mixer gives I = floor(1000 x 511 /
-256) = 1,996 and Q = 0 for the constant sample 1,000, and the halfband, whose
+down by hand. No predict is loaded (the last phase of jobs aside), so the
+carrier phase stays 0, the mixer gives I = floor(1000 x 511 / 256) = 1,996
+and Q = 0 for the constant sample 1,000, and the halfband, whose
 coefficients sum to 1,024, passes that value unchanged. The range NCO stays
 at F = 0, so every output adds 1,996 to bin 0 of the I bank. Every channel
 runs with LOOP_LEN 256, INT_LEN 10, COMPONENT 1 and the loop off, and epochs
@@ -716,6 +716,46 @@ and read across a swap, which the document Interface allows below the
 2,560-sample rule, so the record of a job after a dropped one is not
 required.
 
+After a further core reset, channel 1 runs once more on the constant
+sample, now with segment 0 of its predicts written. The carrier words are
+zero and the range words give phase 0 and rate 2^56, so F steps one bin per
+output from the start and every bin of a bank collects one or two outputs
+of 1,996. With F left at 0 every output would land in bin 0, which a job
+reads first, so the reads below would clear nothing that is held. The
+start epoch is at sample 402, so the run starts at output S = 201. With
+LOOP_LEN 389 and INT_LEN 1, interval 0 ends at output S + 388 and interval
+1 at S + 777, an even output. A LOOP_LEN of 2,560 written in the middle of
+interval 1 makes interval 2 long enough for the job of interval 1, and
+enable is cleared in interval 2. The job of interval 0 starts on time and
+presents bin b at output S + 399 + 2b, so bins 189 and 190 fall in the
+refusal window of the swap at S + 777 and the job is dropped. Its requests
+for bins 191 to 193 are presented before the error answer of bin 189
+reaches the estimator, and they reach the bank that became idle at that
+swap, which holds the sums of interval 1.
+
+The phase checks that interval 0 gives no record and that the record of
+interval 1 either carries the overrun flag or equals the record of the
+outputs that the interval folded, computed in the bench (word 1 and
+predict late aside). For the steps j = 389 to 777 after the start, output j
+adds 1,996 to bin j mod 256, the range clock is F[47] and COMPONENT 1 chops
+it with F[48], which gives sum_i, fold_i, fold_q, component_sum and cycles.
+The record of interval 1 must come, although the documents let the job
+after a dropped one start at any later cycle, because interval 2 leaves it
+2,560 outputs. The record of interval 2, whose bank the dropped job left
+unread, must carry the overrun flag, and STATUS.overrun must be set.
+STATUS.predict_late must be clear after the start epoch, which shows that
+segment 0 was taken.
+
+The constant sample was chosen because it turns the sums of interval 1 into
+a count of outputs per bin, which follows from the documents in a few
+lines. A case of the model cannot hold this phase, because the generator
+rejects a case in which a bank is not read before it becomes active again
+and takes the estimator's start as a bound, while the refused bin depends
+on its exact cycle. A second run of the same interval at a LOOP_LEN that
+keeps the job clear of the swap would compare the RTL only with itself. A
+cleared bin lowers sum_i by 1,996 or 3,992, so no cleared bin is missed,
+but a sum moved to another bin shows only through fold_i and fold_q.
+
 Throughput
 ~~~~~~~~~~
 
@@ -817,9 +857,27 @@ machine, so the CPU times are upper figures.
      - 4 of 7 writes refused
    * - jobs
      - pass
-     - 135,180
-     - 1.8
-     - 64 records checked in the sweep (2 with the overrun flag), 31 records of channel 1 in 32 intervals beside channel 3
+     - 145,619
+     - 3.2
+     - 64 records checked in the sweep (2 with the overrun flag), 31 records of channel 1 in 32 intervals beside channel 3, record of interval 1 after the swap reads without the overrun flag and equal to the computed one
+
+The jobs run was repeated on its own while layout runs loaded the machine,
+which explains its CPU time. The whole bench, all twelve runs under
+``signoff run signoff/rng_top.toml --only bench -j 4``, took 26.3 s of
+simulation.
+
+The jobs run was also made on the RTL before rng_fold_bank refused every
+read of a bin other than 0 that follows a refused read of the same channel,
+up to the next read of bin 0. The swap reads phase then failed and every
+other check passed. The three reads of the dropped job after its refused
+ones were accepted from the bank of interval 1 and cleared bins 191 to 193,
+which hold 3,992 each, and the record of interval 1 came without the
+overrun flag:
+
+.. code-block:: none
+
+   got       a5400001 00000000 000baa34 00000000 00000000 fffffcbd 00000065 0003710c
+   expected  a5400001 00000000 000bd8fc 00000000 00000000 fffffc8e 00000074 0003710c
 
 A fault that drops one bank update was made by hand in a copy of the RTL
 outside the repository: in rng_fold_bank the last update of every

@@ -130,24 +130,59 @@ package rng_bench_pkg;
     return product >>> 8;
   endfunction
 
-  // a record of a channel that folded `outputs` equal values yI into bin 0
-  // with the loop off and COMPONENT 1; predict late and epoch count are not set here
-  function automatic record_t constant_record(int channel, int interval, int outputs, int baseband);
+  // AMBIGUITY starts from 0 and COMPONENT is 1, so cycles is 1 exactly when
+  // the component sum is negative
+  function automatic record_t packed_record(int channel, int interval, logic signed [39:0] sum_i,
+                                            logic signed [39:0] fold_i, logic signed [39:0] fold_q,
+                                            logic signed [31:0] component_sum);
     record_t record;
-    logic signed [39:0] sum;
-    sum = 40'(outputs) * 40'(baseband);
     record = '0;
     record[31:24] = 8'hA5;
     record[23:22] = 2'(channel);
     record[15:0] = 16'(interval);
-    record[2*32+:32] = sum[31:0];
-    record[4*32+24+:8] = sum[39:32];
-    record[5*32+:32] = sum[39:8];
-    record[6*32+:32] = sum[39:8];
-    record[7*32+:32] = sum[31:0];
-    if (sum < 0)
+    record[2*32+:32] = sum_i[31:0];
+    record[4*32+24+:8] = sum_i[39:32];
+    record[5*32+:32] = fold_i[39:8];
+    record[6*32+:32] = fold_q[39:8];
+    record[7*32+:32] = component_sum;
+    if (component_sum < 0)
       record[4*32+:16] = 16'h0001;
     return record;
+  endfunction
+
+  // a record of a channel that folded `outputs` equal values yI into bin 0
+  // with the loop off and COMPONENT 1; predict late and epoch count are not set here
+  function automatic record_t constant_record(int channel, int interval, int outputs, int baseband);
+    logic signed [39:0] sum;
+    sum = 40'(outputs) * 40'(baseband);
+    return packed_record(channel, interval, sum, sum, sum, sum[31:0]);
+  endfunction
+
+  // The same with a range NCO that starts at F = 0 and steps one bin per
+  // output (rate 2^56), for the outputs numbered first_step onwards from the
+  // start. F[47] gives the range clock and F[48] chops it for COMPONENT 1.
+  function automatic record_t stepped_record(int channel, int interval, int first_step, int outputs, int baseband);
+    logic signed [39:0] sum_i;
+    logic signed [39:0] fold_i;
+    logic signed [39:0] fold_q;
+    logic signed [31:0] component_sum;
+    int bin;
+    bit range_clock_low;
+    bit chop;
+    sum_i = 0;
+    fold_i = 0;
+    fold_q = 0;
+    component_sum = 0;
+    for (int step = first_step; step < first_step + outputs; step++) begin
+      bin = step % 256;
+      range_clock_low = bin >= 128;
+      chop = (step / 256) % 2 == 1;
+      sum_i += 40'(baseband);
+      fold_i += range_clock_low ? -40'(baseband) : 40'(baseband);
+      fold_q += (bin < 64 || bin >= 192) ? 40'(baseband) : -40'(baseband);
+      component_sum += (range_clock_low ^ chop) ? -32'(baseband) : 32'(baseband);
+    end
+    return packed_record(channel, interval, sum_i, fold_i, fold_q, component_sum);
   endfunction
 
 endpackage
