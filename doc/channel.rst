@@ -337,6 +337,14 @@ about to start, and in the three cycles that follow the
 last update of the bank just filled is captured, added and written. The window
 at the ports is given in the document Interface, section Channel operation.
 
+The estimator sees a refusal in the error answer, four clk_quarter cycles
+after its request, and by then the dropped job has sent up to three more
+reads, which the window no longer covers. A register in rng_fold_bank
+(readout_blocked) is set by every refused request and cleared by every
+accepted one, and while it is set only a read of bin 0, the first read of a
+job, can be accepted. The dropped job's later reads are therefore refused
+and neither clear a bin nor count toward the bank's 256.
+
 A bank is clean after zeroing and after 256 accepted reads since it was
 filled. When a bank becomes active again without being clean, stat_overrun
 is set for the interval that uses it.

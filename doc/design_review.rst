@@ -7,7 +7,7 @@ finding below came with a concrete failing case. The plan and this
 specification carry the fix. A second reading of the plan and the
 requirements gave the findings S1 to S6, which are handled the same way.
 The findings G1, T1 and F1 to F7 came from the implementation's own runs,
-and P1 to P3 from simulation at the ports of rng_top after layout.
+and P1 to P4 from simulation at the ports of rng_top after layout.
 The last column names the testbench run (see Verification, section Runs) or
 the flow step that covers the finding, and says where it has not run yet.
 
@@ -180,3 +180,8 @@ the flow step that covers the finding, and says where it has not run yet.
      - high
      - A job that starts takes one of two job slots, which holds its fields until the record, and each request carries its slot through a five-stage tag pipeline to the select stage. An error answer drops only the job of its own request, a finish ends only its own job, and a dropped job's requests in flight lose their tag (Top level, sections Estimator and Readout).
      - jobs: LOOP_LEN 518 to 538 on one channel and a channel beside channel 3, at the ports. On the unmended RTL it fails 18 times, among them a record of interval 0x0018 at the finish of the job of 0x0017 (overrun 1/0, interval 24/23) and interval 0x001d reported twice. A job ended by the previous job's error answer cannot be told at the ports from one that started late and was refused, which the Interface allows below the 2,560-sample rule, so the run does not catch that effect alone
+   * - P4
+     - The reads of an estimator job dropped at a swap clear bins of the bank just filled. The channel refused a read only inside the window around a swap, and the estimator drops a job when the error answer comes back, four clk_quarter cycles after the request. Up to three later reads of the dropped job were decided after the window and accepted from the bank that had become idle at the swap, so they cleared bins that belonged to the next interval and counted toward its 256 reads. That interval's record came without the overrun flag and with wrong sums, and a bank could be marked clean with unread bins. It needs an interval below the 2,560-sample rule.
+     - high
+     - rng_fold_bank refuses every read of a bin other than 0 while the channel's last read was refused, so a dropped job's reads are refused up to the first read of the next job (Interface, section Channel operation).
+     - jobs, last phase: channel 1 at LOOP_LEN 389 with a range rate of 2^56, so that every bin holds outputs, and the job of interval 0 refused at bins 189 and 190. On the unmended RTL the record of interval 1 comes without the overrun flag as a5400001 00000000 000baa34 00000000 00000000 fffffcbd 00000065 0003710c, where the documents give 000bd8fc in word 2 and fffffc8e 00000074 in words 5 and 6: bins 191 to 193 were cleared

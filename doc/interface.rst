@@ -449,12 +449,16 @@ clk_half cycle that follows the cycle of output t:
   zeroed, or
 * that cycle is the cycle of one of the outputs m_end + 1 to m_end + 3, or
   of m_end when the run goes on after it, where m_end is the last output of
-  an integration interval.
+  an integration interval, or
+* the read is not of bin 0 and the channel's read before it was refused.
 
-Around a swap this refuses the reads presented at t = m_end - 1 (when the
-run goes on) and m_end + 1 when m_end is odd, and at t = m_end and m_end + 2 when m_end is
-even. The estimator reads a bank well clear of its swaps, so in normal
-operation only resets and overruns lead to refused reads.
+Around a swap the window refuses the reads presented at t = m_end - 1 (when
+the run goes on) and m_end + 1 when m_end is odd, and at t = m_end and
+m_end + 2 when m_end is even. The last rule refuses the reads that a job
+dropped by a refusal has already sent, up to the first read of the next
+job, so they clear nothing in the bank that became idle at the swap. The
+estimator reads a bank well clear of its swaps, so in normal operation only
+resets and overruns lead to refused reads.
 
 Soft reset of channel c resets the whole partition, clears the channel's
 slot in the range loop, aborts an estimator job on the channel without a

@@ -41,6 +41,8 @@ module rng_fold_bank (
   logic        clean [2];
   logic [8:0]  readout_count;
   logic        idle_bank;
+  logic        readout_window;
+  logic        readout_blocked;
   logic        readout_accept;
   logic        clear_valid;
   logic        clear_bank;
@@ -260,10 +262,24 @@ module rng_fold_bank (
   end
 
   // readout of the idle bank, refused while any update in flight or about
-  // to start touches it, so a bin is never read and written in one cycle
+  // to start touches it, so a bin is never read and written in one cycle.
+  // The estimator learns of a refusal four clk_quarter cycles after its
+  // request and drops the job, whose later requests are already on their
+  // way. So a read after a refused read is refused too, up to the next read
+  // of bin 0, which starts a job: a dropped job's reads clear nothing in the
+  // bank that became idle at the swap and do not count toward its 256.
   assign idle_bank = ~bank;
-  assign readout_reject = zeroing | (active_next & (bank_next == idle_bank)) | (capture_valid & (capture_bank == idle_bank)) | (add_valid & (add_bank == idle_bank)) | (written_valid[0] & (written_bank[0] == idle_bank));
+  assign readout_window = zeroing | (active_next & (bank_next == idle_bank)) | (capture_valid & (capture_bank == idle_bank)) | (add_valid & (add_bank == idle_bank)) | (written_valid[0] & (written_bank[0] == idle_bank));
+  assign readout_reject = readout_window | (readout_blocked & (readout_address != 8'd0));
   assign readout_accept = readout_request & ~readout_reject;
+
+  always_ff @(posedge clk_half or negedge rst_n) begin
+    if (!rst_n) begin
+      readout_blocked <= 1'b0;
+    end else if (readout_request) begin
+      readout_blocked <= readout_reject;
+    end
+  end
 
   always_ff @(posedge clk_half or negedge rst_n) begin
     if (!rst_n) begin
