@@ -121,8 +121,40 @@ proc keep_input {} {
 
 take_snapshot
 global_route -start_incremental
-# setup by sizing and pin swaps alone, so that no net changes but those of
-# the resized cells; then hold by buffers, a few at most
+# The kit's nand3, nand4 and o21ai come in one size only, so sizing leaves
+# a path whose weak driver sees a long net: on the channel of the fold
+# bank's read refusal, u_fold_bank/_2390_ (sg13g2_nand3_1, 75 fF, 1.04 ns
+# edge) and _2392_ (sg13g2_o21ai_1, 62 fF) into the SRAM's A_MEN kept
+# clk_half at -0.350 ns after sizing. Each driver on a path short of the
+# setup margin whose edge is over 0.5 ns first gets a sg13g2_buf_4 beside
+# it that takes all its loads. This comes ahead of sizing, which reads the
+# nets it resizes on placement estimates: there the carrier NCO's rate
+# paths passed after sizing, and this stage's extraction after routing
+# read them at -0.093 ns.
+set repeaters {}
+foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 50 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew <= 0.5} continue
+    set name [get_full_name $pin]
+    if {[dict exists $repeaters $name]} continue
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] ok x y
+    set index [dict size $repeaters]
+    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell [lindex [get_lib_cells sg13g2_buf_4] 0] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_repeater_$index -net_name eco_repeater_net_$index
+    dict set repeaters $name $slew
+    puts [format "eco setup: repeater after %s (%.3f ns edge)" $name $slew]
+  }
+}
+puts "eco setup: [dict size $repeaters] repeaters"
+
+# then setup by sizing and pin swaps, and hold by buffers, a few at most
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 100 -sequence "sizeup,swap"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 # repair_timing leaves some endpoints (RSZ-0064), among them the scan data
