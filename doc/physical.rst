@@ -431,8 +431,8 @@ The channel repairs its routed database in an ECO stage of its own
 and 186 router markers that sixteen passes did not change on a scratch
 channel, after changing 141 and 143 cells (record ECO on the routed
 databases). The channel's stage changes only what sign-off misses: setup
-by sizing and pin swaps, hold by buffers, and a delay cell in front of an
-endpoint that hold repair leaves (repair_timing does not buffer the scan
+by a repeater and by sizing and pin swaps, hold by buffers, and a delay
+cell in front of an endpoint that hold repair leaves (repair_timing does not buffer the scan
 data pin that scan_in[1] drives straight from its port). Its margins
 are 0.03 ns for setup and hold. With SIGNOFF_PARASITICS naming the
 parasitics of a sign-off run on the same routed database, it reads that
@@ -469,6 +469,18 @@ west end). The top's route stage no longer sets 0.2 ns on
 ``*/u_macro/A_CLK``: that pattern matched no pin at the top (the SRAM
 instances are named ``...g_512.u_macro``), and sign-off passed hold into
 every top SRAM without it.
+
+The kit offers sg13g2_nand3, sg13g2_nand4, sg13g2_o21ai and sg13g2_xnor2 in one size
+only, so sizing cannot speed such a cell that drives a long net. Every
+output on a path short of the setup margin whose edge is over 0.5 ns
+therefore first gets a sg13g2_buf_4 beside it that takes all its loads,
+and sizing follows. Sizing reads the nets that it resizes on placement
+estimates, so it runs second. On the channel with the fold bank's read
+refusal (record Layout of the dropped-job repair), sizing alone left
+clk_half at -0.350 ns and clk_fast at -0.093 ns on the stage's extraction,
+on a path into the SRAM's A_MEN through u_fold_bank/_2390_ (sg13g2_nand3_1,
+75 fF, 1.04 ns edge) and on the carrier NCO's rate paths. With 22 repeaters
+first the scratch run of the stage read +0.039 and +0.121 ns.
 
 The channel's detailed router stops after 24 passes. With the SRAM cluster
 at the west end it was clean after five (record ECO on the routed
@@ -550,6 +562,19 @@ scan_out is replaced by a buffer from the chain's last flop.
      - 913 to 916
      - clk_fast to clk_quarter, clk_quarter to ring_clk
      - 2
+
+scan_en and scan_mode are static in both modes, so repair_design leaves
+them alone, and the top's tree stage keeps them within the kit's fanout
+limit of 8 itself. Their loads lie in two clusters 2.9 mm apart, the east
+column and the spine with the channels' pins on the west edge. The loads
+are split in halves across the longer side of their box, at a gap of over
+500 um where there is one, until each group holds eight, and each group
+gets a buffer at its centre, so that only the net from the port crosses
+between the clusters. A group over 1 mm across gets a sg13g2_buf_16, and
+so does the crossing net, beside the port. Grouping along 40 um bands, as
+for the clock nets, had put buffers 3 mm apart on one scan_en net, which
+read a slew of 3.333 ns at sign-off (record ECO of the repaired top in the
+full column).
 
 Clock structure
 ---------------
