@@ -17,11 +17,8 @@ top_files = [f for f in top_files if not f.endswith("rng_top.sv")] + ["rtl/rng_t
 bench_files = sorted(f"tb/{p.name}" for p in (root / "tb").glob("*.sv") if p.name != "rng_tb.sv") + ["tb/rng_tb.sv"]
 runs = [f"+test={name}" for name in (
     "workload", "epoch_phase", "predict_late", "soft_reset", "loop_latency",
-    "saturation", "ring", "resets", "fifo", "enable", "delivery",
+    "saturation", "ring", "resets", "fifo", "enable", "delivery", "jobs",
 )]
-# jobs runs channels 1 and 3, so the channel's bench, whose instance is
-# dut.u_channel0, leaves it out
-top_runs = runs + ["+test=jobs"]
 
 clocks_top = [
     {"port": "clk_fast", "period_ns": 5.555, "target_ns": 5.555},
@@ -50,7 +47,7 @@ top = {
     "clocks": clocks_top,
     "reset": reset,
     "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": False}],
-    "bench": dict(bench, files=bench_files, plusargs=top_runs),
+    "bench": dict(bench, files=bench_files),
     "macros": ["rng_channel", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
     "flow": {"config": "flow/rng_top/config.mk", "sdc": ["constraints/rng_top.func.sdc"]},
     **common,

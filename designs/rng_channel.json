@@ -59,7 +59,8 @@
       "+test=resets",
       "+test=fifo",
       "+test=enable",
-      "+test=delivery"
+      "+test=delivery",
+      "+test=jobs"
     ],
     "files": [
       "rtl/rng_channel_link.sv",

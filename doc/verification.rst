@@ -472,7 +472,7 @@ tests/cases.
      - ring reads and writes of a predict segment around its delivery
      - R9
    * - jobs
-     - consecutive estimator jobs of one channel, LOOP_LEN 518 to 538 and beside channel 3, then the reads of a job dropped at a swap
+     - consecutive estimator jobs of one channel, LOOP_LEN 518 to 538 and beside channel 3, then the reads of a job dropped at a swap, on channel 1 and on channel 0
      -
 
 R1 has no check of its own at the ports: a transfer between clock ratios
@@ -746,6 +746,10 @@ unread, must carry the overrun flag, and STATUS.overrun must be set.
 STATUS.predict_late must be clear after the start epoch, which shows that
 segment 0 was taken.
 
+The phase is then repeated on channel 0, after another core reset, with the
+same segment, lengths and checks. The bench of the partition rng_channel
+acts on ``dut.u_channel0``, which the earlier phases of the run leave idle.
+
 The constant sample was chosen because it turns the sums of interval 1 into
 a count of outputs per bin, which follows from the documents in a few
 lines. A case of the model cannot hold this phase, because the generator
@@ -789,8 +793,10 @@ it (``--binary --timing``, ``-DFUNCTIONAL``, the kit's SRAM models, and
 behavioural models of sg13g2_slgcp_1 and sg13g2_mux2_2 kept outside the
 repository), and every run was started from the project root with
 ``+period_ns=5.555``, on the RTL with HALFBAND_TAPS = 11 and the cases
-generated for 11 taps. The runs were made one after another on a shared
-machine, so the CPU times are upper figures.
+generated for 11 taps. The figures below are those of
+``signoff run signoff/rng_top.toml --only bench -j 3 -D channel_model=rtl/rng_channel.sv``,
+which ran three at a time on a machine shared with layout runs, so the CPU
+times are upper figures.
 
 .. list-table::
    :header-rows: 1
@@ -803,27 +809,27 @@ machine, so the CPU times are upper figures.
    * - workload
      - pass
      - 151,897
-     - 2.5
+     - 3.8
      - both figures 100.000
    * - epoch_phase
      - pass
      - 115,147
-     - 2.5
+     - 3.3
      -
    * - predict_late
      - pass
      - 109,591
-     - 2.4
+     - 2.5
      -
    * - soft_reset
      - pass
      - 129,337
-     - 2.0
+     - 3.0
      -
    * - loop_latency
      - pass
      - 103,686
-     - 2.2
+     - 2.3
      -
    * - saturation
      - pass
@@ -833,22 +839,22 @@ machine, so the CPU times are upper figures.
    * - ring
      - pass
      - 174,349
-     - 2.5
+     - 3.3
      - 1,020 reads of empty addresses
    * - resets
      - pass
      - 100,110
-     - 1.6
+     - 2.9
      - shortest rec_clk period 22.224 ns, high pulse 2.778 ns, 23 of 36 writes in the second sweep refused
    * - fifo
      - pass
      - 73,359
-     - 1.5
+     - 1.9
      - one record of each channel dropped and counted
    * - enable
      - pass
      - 52,667
-     - 1.1
+     - 1.2
      -
    * - delivery
      - pass
@@ -857,14 +863,14 @@ machine, so the CPU times are upper figures.
      - 4 of 7 writes refused
    * - jobs
      - pass
-     - 145,619
-     - 3.2
-     - 64 records checked in the sweep (2 with the overrun flag), 31 records of channel 1 in 32 intervals beside channel 3, record of interval 1 after the swap reads without the overrun flag and equal to the computed one
+     - 156,062
+     - 3.5
+     - 64 records checked in the sweep (2 with the overrun flag), 31 records of channel 1 in 32 intervals beside channel 3, record of interval 1 after the swap reads without the overrun flag and equal to the computed one on channels 1 and 0
 
-The jobs run was repeated on its own while layout runs loaded the machine,
-which explains its CPU time. The whole bench, all twelve runs under
-``signoff run signoff/rng_top.toml --only bench -j 4``, took 26.3 s of
-simulation.
+The twelve runs took 30.6 s of simulation together. The bench of
+rng_channel has the same twelve runs, and in
+``signoff run signoff/rng_channel.toml --only bench,mutants -j 3`` they took
+28.9 s together and all passed, with the same cycle counts.
 
 The jobs run was also made on the RTL before rng_fold_bank refused every
 read of a bin other than 0 that follows a refused read of the same channel,
@@ -903,10 +909,11 @@ The workload run then gave:
 Mutants
 ~~~~~~~
 
-The mutant check of signoff was run at both levels with the eleven runs
-above (``signoff run signoff/rng_top.toml --only mutants -j 4`` and the same
-for rng_channel, whose draw covers the channel's modules in
-``dut.u_channel0``).
+The mutant check of signoff was run for rng_channel with the twelve runs
+above, by the command given under Results, and its draw covers the
+channel's modules in ``dut.u_channel0``. The row of rng_top is from an
+earlier run with ``-j 4``, made before the swap reads phase was repeated on
+channel 0, and was not repeated.
 
 .. list-table::
    :header-rows: 1
@@ -918,8 +925,16 @@ for rng_channel, whose draw covers the channel's modules in
      - 26 of 30 caught (bar 26)
      - 15 of 20 caught (bar 14)
    * - rng_channel
-     - 28 of 30 caught (bar 26)
+     - 29 of 30 caught (bar 26)
      - 19 of 20 caught (bar 14)
+
+Two mutants of rng_fold_bank that the bench of rng_channel did not catch
+while it left out the jobs run are now caught by it. With the refusal after
+a refused read kept up for reads of bin 0 too, channel 0 gives no record of
+interval 1 in the swap reads phase. With refused reads clearing their bins,
+its record of interval 1 comes without the overrun flag and with sum_i
+760,476 instead of 776,444. The mutants are made in the module, so the
+phase on channel 1 and the sweep fail as well.
 
 The mutants that survive change nothing that the documents define at the
 ports:
@@ -947,9 +962,6 @@ ports:
    * - range NCO late flag without reset
      - differs only when a soft reset lands within two clk_half cycles after
        a late epoch, an order that the documents leave open
-   * - bank readout refusal during zeroing and at a swap dropped or ignored
-     - the estimator never reads a channel that zeroes, and reads a bank at
-       its swap only in an overrun, whose record contents are not defined
    * - divider counting on through rst_n
      - moves only the first rec_clk edge after rst_n later, for which the
        document Interface, section Clocks and the divider, gives only a

@@ -462,11 +462,11 @@ module rng_jobs_test;
              BESIDE_INTERVALS);
   endtask
 
-  // Channel 1's range NCO steps one bin per output, so every bin of a bank
+  // The channel's range NCO steps one bin per output, so every bin of a bank
   // holds outputs. The job of interval 0 is refused at the swap that ends
   // interval 1, and its reads of the bins after the refused ones must leave
   // the bank of interval 1 alone.
-  task automatic swap_reads();
+  task automatic swap_reads(input int channel);
     int first_record;
     int start_output;
     int refused;
@@ -483,13 +483,13 @@ module rng_jobs_test;
 
     // segment 0: carrier at rest, range phase 0 and rate 2^56
     for (int word = 0; word < 8; word++)
-      rng_tb.u_ring.write(carrier_address(SWEEP_CHANNEL, 0, word), 32'h0);
+      rng_tb.u_ring.write(carrier_address(channel, 0, word), 32'h0);
     for (int word = 0; word < 8; word++)
-      rng_tb.u_ring.write(range_address(SWEEP_CHANNEL, 0, word), word == 2 ? SWAP_RANGE_RATE[63:32] : 32'h0);
-    rng_tb.write_channel(SWEEP_CHANNEL, REG_LOOP_LEN, SWAP_LOOP_LEN);
-    rng_tb.write_channel(SWEEP_CHANNEL, REG_INT_LEN, 1);
-    rng_tb.write_channel(SWEEP_CHANNEL, REG_CONTROL, 32'h1);
-    wait_zeroed(SWEEP_CHANNEL);
+      rng_tb.u_ring.write(range_address(channel, 0, word), word == 2 ? SWAP_RANGE_RATE[63:32] : 32'h0);
+    rng_tb.write_channel(channel, REG_LOOP_LEN, SWAP_LOOP_LEN);
+    rng_tb.write_channel(channel, REG_INT_LEN, 1);
+    rng_tb.write_channel(channel, REG_CONTROL, 32'h1);
+    wait_zeroed(channel);
 
     interval_count = 3;
     length[0] = SWAP_LOOP_LEN;
@@ -498,33 +498,33 @@ module rng_jobs_test;
     start_output = SWAP_FIRST_EPOCH / 2;
     plan_intervals(start_output);
     refused = first_refused_bin(0);
-    first_record = rng_tb.u_records.count(SWEEP_CHANNEL);
+    first_record = rng_tb.u_records.count(channel);
     rng_tb.u_source.start_generated(rng_tb.TRAFFIC_SAMPLE, SWAP_FIRST_EPOCH, EPOCH_SPACING);
 
     // the start epoch must have taken segment 0
     rng_tb.u_source.wait_for_sample(SWAP_FIRST_EPOCH + 256);
-    rng_tb.u_ring.read(channel_address(SWEEP_CHANNEL, REG_STATUS), status);
+    rng_tb.u_ring.read(channel_address(channel, REG_STATUS), status);
     if (status[2])
-      fail($sformatf("swap reads: channel %0d STATUS %08h shows predict late at its start epoch", SWEEP_CHANNEL,
+      fail($sformatf("swap reads: channel %0d STATUS %08h shows predict late at its start epoch", channel,
                      status));
 
     // a long interval 2 for the job of interval 1, and no interval after it
-    placed_write(SWEEP_CHANNEL, REG_LOOP_LEN, SWAP_LONG_LOOP_LEN, first_output[1], last_output[1]);
-    placed_write(SWEEP_CHANNEL, REG_CONTROL, 32'h0, first_output[2], last_output[2]);
+    placed_write(channel, REG_LOOP_LEN, SWAP_LONG_LOOP_LEN, first_output[1], last_output[1]);
+    placed_write(channel, REG_CONTROL, 32'h0, first_output[2], last_output[2]);
     rng_tb.u_source.wait_for_sample(2 * (last_output[2] + SWEEP_DRAIN));
 
-    for (int index = first_record; index < rng_tb.u_records.count(SWEEP_CHANNEL); index++) begin
-      record = rng_tb.u_records.received[SWEEP_CHANNEL][index];
+    for (int index = first_record; index < rng_tb.u_records.count(channel); index++) begin
+      record = rng_tb.u_records.received[channel][index];
       header = interval_of(record);
       seen[header] = 1'b1;
       case (header)
         0:
           fail($sformatf("swap reads: channel %0d, job of %s reads bin %0d at output %0d, inside the refusal window of the swap at output %0d, but gave a record:%s",
-                         SWEEP_CHANNEL, describe(0), refused, slot[0] + 8 + 2 * refused, last_output[1],
+                         channel, describe(0), refused, slot[0] + 8 + 2 * refused, last_output[1],
                          show_record(record)));
 
         1: begin
-          expected = stepped_record(SWEEP_CHANNEL, 1, first_output[1] - start_output, length[1],
+          expected = stepped_record(channel, 1, first_output[1] - start_output, length[1],
                                     constant_baseband(rng_tb.TRAFFIC_SAMPLE));
           expected[19] = record[19];
           mask = '1;
@@ -542,7 +542,7 @@ module rng_jobs_test;
             interval_one = {"with overrun:", show_record(record)};
           if ((record & mask) != (expected & mask))
             fail($sformatf("swap reads: channel %0d, %s, whose bank the job of interval 0 reached after its refused read at output %0d:%s, record%s",
-                           SWEEP_CHANNEL, describe(1), slot[0] + 8 + 2 * refused,
+                           channel, describe(1), slot[0] + 8 + 2 * refused,
                            record_difference(record & mask, expected & mask), show_record(record)));
         end
 
@@ -550,24 +550,24 @@ module rng_jobs_test;
         2:
           if (!record[19])
             fail($sformatf("swap reads: channel %0d, %s, uses the bank that the job of interval 0 left unread, but has no overrun flag:%s",
-                           SWEEP_CHANNEL, describe(2), show_record(record)));
+                           channel, describe(2), show_record(record)));
         default:
           fail($sformatf("swap reads: channel %0d reported interval 0x%04h, beyond the %0d intervals run:%s",
-                         SWEEP_CHANNEL, header, interval_count, show_record(record)));
+                         channel, header, interval_count, show_record(record)));
       endcase
     end
-    check_order(SWEEP_CHANNEL, first_record, "swap reads: ");
+    check_order(channel, first_record, "swap reads: ");
 
     // the job of interval 1 follows a dropped job, but interval 2 leaves it 2,560 outputs
     if (!seen.exists(1)) begin
       interval_one = "missing";
-      fail($sformatf("swap reads: channel %0d gave no record of %s", SWEEP_CHANNEL, describe(1)));
+      fail($sformatf("swap reads: channel %0d gave no record of %s", channel, describe(1)));
     end
-    rng_tb.u_ring.read(channel_address(SWEEP_CHANNEL, REG_STATUS), status);
+    rng_tb.u_ring.read(channel_address(channel, REG_STATUS), status);
     if (!status[4])
-      fail($sformatf("swap reads: channel %0d STATUS %08h has no overrun after interval 2", SWEEP_CHANNEL, status));
-    $display("swap reads: job of interval 0 refused from bin %0d at output %0d, records of %0d of 3 intervals, interval 1 %s",
-             refused, slot[0] + 8 + 2 * refused, seen.size(), interval_one);
+      fail($sformatf("swap reads: channel %0d STATUS %08h has no overrun after interval 2", channel, status));
+    $display("swap reads: channel %0d, job of interval 0 refused from bin %0d at output %0d, records of %0d of 3 intervals, interval 1 %s",
+             channel, refused, slot[0] + 8 + 2 * refused, seen.size(), interval_one);
   endtask
 
   task automatic run();
@@ -576,7 +576,8 @@ module rng_jobs_test;
     watching = 1'b1;
     sweep();
     beside();
-    swap_reads();
+    swap_reads(SWEEP_CHANNEL);
+    swap_reads(0);
   endtask
 
 endmodule
