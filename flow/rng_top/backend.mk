@@ -33,9 +33,12 @@ $(top)/6_route.odb: $(top)/route.sum
 $(top)/eco.sum: $(top)/6_route.odb $(channel_views) $(top_backend_tcl) flow/eco_routing.tcl flow/rng_top/eco.tcl \
   constraints/rng_top.func.sdc constraints/rng_top.shift.sdc FORCE
 	$(checksum)
-$(top)/6_eco.odb: $(top)/eco.sum
+# Each round's database is a target of its own, so that a run stopped in
+# the shift round starts again from the functional round's database.
+$(top)/6_eco_func.odb: $(top)/eco.sum
 	$(call stage,rng_top,$(top),$(PROJECT)/flow/rng_top/eco.tcl,eco_func_extract,ROUND=func STEP=extract)
 	$(call stage,rng_top,$(top),$(PROJECT)/flow/rng_top/eco.tcl,eco_func,ROUND=func STEP=repair)
+$(top)/6_eco.odb: $(top)/6_eco_func.odb
 	$(call stage,rng_top,$(top),$(PROJECT)/flow/rng_top/eco.tcl,eco_shift_extract,ROUND=shift STEP=extract)
 	$(call stage,rng_top,$(top),$(PROJECT)/flow/rng_top/eco.tcl,eco_shift,ROUND=shift STEP=repair)
 
