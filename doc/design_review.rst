@@ -164,7 +164,7 @@ the flow step that covers the finding, and says where it has not run yet.
      - The top's ECO stage converges slowly in the column after the estimator's job slots (P3). The repaired top routes clean in 22 passes, and the ECO stage's functional round (17 drivers over their margin, hold -0.238 ns at the fast corner, 158 antenna nets) kept 1,322 router markers after nine passes, at 2 to 10 minutes a pass, in one spot, (3000 to 3100, 950 to 1,050) um, where the register file fills 94 to 103% of the rows with the clock tree and the shift-mode hold buffers in. The round's legalization had moved 279 placed cells and the resized register flops up to 389 um.
      - high
      - The ECO rounds route with the route stage's 64 passes (30cd9cd), keep the placed cells locked while hold delay cells and diodes go in (3f79684), and leave a resized driver that would move more than 10 um in its cell, with a buffer halfway to its far loads (2891e92). A partial blockage that holds the register file's spot to 60% during global placement, as the estimator's spot is held (F6), leaves 53 to 63% of the spot's rows with the tree in on a scratch placement. It is not in the flow.
-     - record ECO of the repaired top in the full column: with 2891e92 the functional round reached 0 markers in its 28th pass, after two hours, and 0 antenna nets after two antenna passes (602 markers after ten passes with 3f79684); the shift round routed clean, and the top's sign-off run, stopped after gatesim, failed grid, routing and LVS on drivers taken back with a wrong orientation, and electrical on one scan-enable net. The scratch placement's route had 19 markers after 17 passes, as the flow's had. Open
+     - record ECO of the repaired top in the full column: with 2891e92 the functional round reached 0 markers in its 28th pass, after two hours, and 0 antenna nets after two antenna passes (602 markers after ten passes with 3f79684); the shift round routed clean, and the top's sign-off run, stopped after gatesim, failed grid, routing and LVS on drivers taken back with a wrong orientation, and electrical on one scan-enable net. The scratch placement's route had 19 markers after 17 passes, as the flow's had. Record Layout of the dropped-job repair, the top laid out again with P4: the column east of x 2,900 um holds 69% of its rows placed and 80% with the tree in, 90 to 103% in 50 um bins from y 800 to 1,250 um, so the slow ECO is not the register file's spot alone; detailed routing was clean in 17 passes, and the functional round (296 cells, 354 nets) routed clean in its 23rd pass after two hours and ten minutes, with 13 antenna nets left; the run was stopped in its first antenna pass (29 markers after six passes) so that the work could land, and the top has no sign-off run of P4. Open
    * - P1
      - A read of an address that holds no register returns a channel register. After 0x00000012 is written to 0x0027 (AMBIGUITY of channel 2), a read of 0x0007 answers status 0x03 with data 0x00000012, and every address of 0x0004 to 0x000F and 0x0030 to 0x03FF answers with the channel register that address bits 5:3 minus 2 and bits 2:0 select. The register file loaded its read data with the global or the channel register and had no term for an address that is neither.
      - medium

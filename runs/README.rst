@@ -7,7 +7,7 @@ say which parasitics and which channel views they rest on. Area is
 standard-cell area unless marked.
 
 runs/signoff.csv is written by ``signoff run CONFIG --record``: the
-channel's rows by record 43-rtl-repairs-layout (make signoff of 9183e68),
+channel's rows by record 45-dropped-job-layout (make signoff of ef78c6f),
 the top's by record 42-release-1.0 (the clean-checkout make signoff of
 c578d35).
 
@@ -1089,6 +1089,87 @@ c578d35).
    * - 44-eco-full-column: CI (.ci/run, clean clone, empty HOME) of 3f79684
      - both
      - pass (rc 0), 23:11 to 23:30
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - 45-dropped-job-layout: make channel-views top-synth (working tree with the fold bank's change, the RTL of a80c796), then make signoff of a80c796 (started 03:48, stopped 03:58), rng_channel
+     - rng_channel
+     - routed from synthesis (0 markers), ECO stage by sizing and pin swaps; sign-off FAIL slack 41 of 42 (clk_fast -0.062 on the carrier NCO's rate paths, clk_half -0.213 into the SRAM's A_MEN); stopped before its end
+     - -0.213
+     - not recorded
+     - not recorded
+     - 0
+     - 0 (router)
+     - not recorded
+   * - 45-dropped-job-layout: scratch ECO trials a to d on copies of that routed channel (four threads)
+     - rng_channel
+     - a: the route stage's sequence, same moves as the flow; b: stopped with RSZ-0074; c: repeaters after sizing, stopped; d: 22 repeaters before sizing, 0 markers
+     - +0.004 (d, stage's extraction, path delay; clk_half +0.039)
+     - 0.000 (d)
+     - +0.029 (d, fast)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - 45-dropped-job-layout: make signoff of ef78c6f (started 04:27, working-tree build folder), rng_channel
+     - rng_channel
+     - SIGNOFF PASS, 29 passed; ECO stage with 22 repeaters
+     - +0.141
+     - 0.000
+     - +0.005 (fast)
+     - 0
+     - 0
+     - 497,893 (routed)
+   * - 45-dropped-job-layout: make signoff of ef78c6f, rng_top
+     - rng_top
+     - placed 04:40, tree 04:47; detailed routing 0 markers in 17 passes (06:12); ECO functional round 296 cells, 354 nets, detailed routing 9562 to 0 markers in 23 passes (06:22 to 08:32), antenna nets 143 to 13; stopped in its first antenna pass so that the work could land; no GDS, no sign-off run
+     - +0.520 (flow, after detailed routing)
+     - 0.000
+     - -0.278 (fast, flow, before the ECO stage)
+     - 0
+     - 0 (router, route stage)
+     - not recorded
+   * - 45-dropped-job-layout: make signoff RTL_DIR=/tmp/no_rtl on a clean clone of a34d121, with stand-in passing logs in its build folder
+     - both
+     - both levels' synthesis failed; every one of the 16 verdicts FAIL; make exited 2
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - 45-dropped-job-layout: CI (.ci/run, clean clone, empty HOME) of a80c796
+     - both
+     - pass (rc 0), 03:24 to 03:42
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - 45-dropped-job-layout: CI (.ci/run, clean clone, empty HOME) of 702ddd9
+     - both
+     - pass (rc 0), 06:32 to 06:53
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - 45-dropped-job-layout: signoff run signoff/rng_channel.toml --only bench,mutants -j 3 and signoff run signoff/rng_top.toml --only bench -j 3 (RTL channel), with the jobs run in the channel's bench (swap reads on channels 1 and 0)
+     - both
+     - channel bench 17 of 17 (28.9 s), mutants 29 of 30 and 19 of 20 control caught (104 and 17 of rng_fold_bank now caught by test=jobs); top bench 17 of 17 (30.6 s)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - 45-dropped-job-layout: CI (.ci/run, clean clone, empty HOME) of eed3a44
+     - both
+     - pass (rc 0), 07:49 to 08:12; mutants 90.0% and 75.0% at the top, 96.7% and 95.0% in the channel
      - not applicable
      - not applicable
      - not applicable

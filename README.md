@@ -13,20 +13,20 @@ and the register-ring segment.
 
 ![rng_top of release 1.0 (record 42, clean-checkout build of c578d35), with the channels' GDS of that build and the SRAMs merged](runs/rng_top_layout.png)
 
-The channel's layout picture, [runs/rng_channel_layout.png](runs/rng_channel_layout.png), is of record 43 (make signoff of 9183e68, the channel that signs off with the repaired RTL). The repaired top's GDS of record 44 (make signoff of 2891e92, not signed off) is pictured in [runs/rng_top_layout_repaired.png](runs/rng_top_layout_repaired.png).
+The channel's layout picture, [runs/rng_channel_layout.png](runs/rng_channel_layout.png), is of record 45 (make signoff of ef78c6f, the channel that signs off with the repairs of P1 to P4). The repaired top's GDS of record 44 (make signoff of 2891e92, not signed off) is pictured in [runs/rng_top_layout_repaired.png](runs/rng_top_layout_repaired.png).
 
-**Status: release 1.0, then three repairs of the RTL (design review P1 to P3), each with a testbench run that fails on the RTL before it. The layout was run again on them (records 43 and 44): the channel gives SIGNOFF PASS again; the top was laid out to GDS, and its sign-off run, stopped before its end, failed the grid, routing, LVS and electrical checks, so the repaired design is not signed off.**
+**Status: release 1.0, then four repairs of the RTL (design review P1 to P4), each with a testbench run that fails on the RTL before it. Both levels were laid out again on all four (record 45): the channel gives SIGNOFF PASS; the top is routed and was in its ECO stage when the work landed, so the repaired design is not signed off.**
 
-- **rng_channel (records 43 and 44):** **SIGNOFF PASS rng_channel, 29 passed**, setup +0.015 ns at the slow corner, hold +0.016 ns at the fast corner, DRC 0, LVS clean, antennas 0, gate-level runs 22 of 22; scan shift through its 4 chains passes. The channel's RTL is unchanged by the repairs.
-- **rng_top (records 43 and 44): routed, not signed off.** Detailed routing reaches 0 markers in its 22nd pass (1e67d68) and leaves 158 antenna nets, 17 nets over the slew and capacitance margin and a fast-corner hold miss of -0.238 ns to the ECO stage. That stage's functional round converges slowly in one spot, (3000 to 3100, 950 to 1,050) um, where the register file fills 94 to 103% of the rows once the clock tree is in (design review F7). With 64 passes, the placed cells locked and resized drivers that would move far left in place with a buffer for their far loads (30cd9cd, 3f79684, 2891e92), the round's detailed routing reached 0 markers in its 28th pass, after two hours, and two antenna passes took the antenna nets from 158 to 0; on its own extraction the round then read hold +0.039 ns at the fast corner, setup 0.000 ns (clk_fast) and +0.135 ns (clk_quarter), and one net over a slew or capacitance limit. The shift round routed clean and the top's GDS was written. Its sign-off run (stopped after gatesim so that the work could land) passed slack (42 of 42), clocks, crossings, bench 17 of 17, gate-level runs 24 of 24, DRC and antennas, and failed four checks: grid (74 supply pins cut off on the drivers that the ECO rounds took back to their cells, which kept a wrong orientation, fixed in the flow but not yet run), routing and LVS (one VDD-to-VSS short each, taken to have the same cause), and electrical (slew 3.333 ns against 2.507 ns on the 3 mm scan-enable net scan_en_fanout_2_39). The project's scripts did not run on it. A partial blockage over the spot during global placement, as the estimator's spot is held, thins it to 53 to 63% of its rows on a scratch placement.
-- **Testbench and CI on the repaired RTL:** the bench passes 17 of 17 (twelve runs), coverage 99.2% of lines and 98.3% of branches, mutants 90.0% and 70.0% at the top and 93.3% and 95.0% in the channel; CI passed on 9183e68 (16:00 to 16:17). The ring, resets and jobs runs fail on the RTL before the repairs.
+- **rng_channel (record 45, make signoff of ef78c6f):** **SIGNOFF PASS rng_channel, 29 passed**, setup +0.141 ns at the slow corner, hold +0.005 ns at the fast corner in both modes, DRC 0, LVS clean, antennas 0, gate-level runs 22 of 22, bench 16 of 16, mutants 93.3% and 90.0%, IR drop 0.169%, power 36.91 mW. The fold bank's read refusal changed the channel's layout, and its ECO stage now puts a repeater beside each weak driver on a failing setup path before it sizes cells (ef78c6f); with sizing alone the first sign-off run of record 45 failed setup at -0.213 ns.
+- **rng_top (record 45): routed, not signed off.** Laid out again from its scan stage on the new channel views (make signoff of ef78c6f). The tree stage's new grouping of scan_en and scan_mode leaves only the two nets from the ports crossing between the spine and the column, each driven by a sg13g2_buf_16 (a34d121). Detailed routing was clean in its 17th pass and left 143 antenna nets, 6 nets over the slew and capacitance margin and a fast-corner hold miss of -0.278 ns to the ECO stage. Its functional round (296 cells new, resized or moved, 354 nets) routed clean in its 23rd pass, two hours and ten minutes after it started (markers 9562 after the first pass, 63 for five passes, then 0), and took the antenna nets from 143 to 13; its first antenna pass was routing again (markers 1156, 181, 168, 42, 29, 29) when make signoff was stopped at 08:47 so that the work could land. The top has no GDS or sign-off run of these changes. The column east of x 2,900 um is full: its cells take 69% of its rows once placed and 80% with the tree in, 90 to 103% in 50 um bins from y 800 to 1,250 um, which is why each ECO round needs hours (design review F7). The fixes for record 44's sign-off failures (58f4dce, a34d121) have not been through a sign-off run.
+- **Testbench and CI on the repaired RTL:** the bench passes 17 of 17 (twelve runs); the jobs run's last phase, the reads of a job dropped at a swap with a range NCO that steps one bin per output, fails on the RTL before P4. CI passed on a80c796 (03:24 to 03:42), 702ddd9 (06:32 to 06:53) and eed3a44 (07:49 to 08:12); the commits after it change documents and the top's ECO make rule, which CI does not run.
 - **Release 1.0 stands** as the last signed-off layout (record 42, c578d35), of the RTL before the repairs: both levels SIGNOFF PASS, with the slow-corner clock report and spread report missed (signoff/pending). The table below is that build's.
 
-The RTL was frozen at f8b537e (specification, section RTL freeze). The changes after it each have their reason in the design review: rng_prefix_adder keeps its prefix levels through synthesis, and the fold bank's sums use it (T1, 0f466a3); an address that holds no register reads zero, and the answer's error and refused bits have no reset, so a core reset during the acknowledge cannot change them (P1 and P2, c1065a4); the estimator's jobs take one of two job slots that carry their fields through the readout pipeline (P3, 9183e68). No ECO script or patch of the release 1.0 layout was set aside: the new layout is built by make from the RTL, with the flow's own ECO stages.
+The RTL was frozen at f8b537e (specification, section RTL freeze). The changes after it each have their reason in the design review: rng_prefix_adder keeps its prefix levels through synthesis, and the fold bank's sums use it (T1, 0f466a3); an address that holds no register reads zero, and the answer's error and refused bits have no reset, so a core reset during the acknowledge cannot change them (P1 and P2, c1065a4); the estimator's jobs take one of two job slots that carry their fields through the readout pipeline (P3, 9183e68); a channel refuses every read of a bin other than 0 after a refused read, up to the next read of bin 0, so the reads of a job dropped at a swap clear nothing (P4, a80c796). No ECO script or patch of an earlier layout was set aside: every layout is built by make from the RTL, with the flow's own ECO stages.
 
 ## Targets and results
 
-Both columns come from the clean-checkout `make signoff` of c578d35 (record 42, release 1.0), of the RTL before the repairs of design review P1 to P3, with the sign-off command and the project's scripts run by make; the IR split and the hand-off read-back ran on the same build after make. The repaired channel's figures of records 43 and 44 are in the status above. The repaired top's sign-off run of record 44 (make signoff of 2891e92, stopped after gatesim) failed grid, routing, LVS and electrical, so its figures are in the status and in signoff/pending, not in this table.
+Both columns come from the clean-checkout `make signoff` of c578d35 (record 42, release 1.0), of the RTL before the repairs of design review P1 to P4, with the sign-off command and the project's scripts run by make; the IR split and the hand-off read-back ran on the same build after make. The repaired channel's figures of record 45 are in the status above. The repaired top has no sign-off run of its own (record 45), so its figures are in the status and in signoff/pending, not in this table.
 
 | Target | Limit | rng_channel (record 42, release build of c578d35) | rng_top (record 42, release build of c578d35) |
 |---|---|---|---|
@@ -62,6 +62,12 @@ Both columns come from the clean-checkout `make signoff` of c578d35 (record 42, 
 | Cell area, routed | | 493,528 um2 | 434,872 um2 |
 
 ## Closed
+
+Closed in record 45:
+- The reads of an estimator job dropped at a swap cleared bins of the bank just filled, so the next interval's record came without the overrun flag and with wrong sums (design review P4). The channel now refuses them (a80c796); the jobs run's last phase, with a range NCO that steps one bin per output, fails on the previous RTL (ace572d).
+- `make signoff` could pass on an earlier run's files when this run's build failed. It now removes every file that a verdict is read from before it starts, and fails a verdict whose file is older than its start stamp (0681db6); record 45 shows it failing, with exit status 2, when both levels' synthesis fails in a folder that holds passing logs.
+- The channel with the repairs of P1 to P4 gives SIGNOFF PASS rng_channel, 29 passed, in make signoff of ef78c6f: its ECO stage puts a repeater beside each weak driver on a failing setup path before it sizes cells (ef78c6f), where sizing alone left setup at -0.213 ns at sign-off.
+- The top's route stage's checksum now lists flow/eco_routing.tcl, which it sources (761f43c).
 
 Closed in record 44:
 - The repaired top's ECO stage did not finish in the full column (design review F7, partly). With 64 passes, locked placed cells and far-moving resized drivers left in place (30cd9cd, 3f79684, 2891e92) its functional round routes clean in 28 passes and takes the antenna nets from 158 to 0, and the shift round routes clean; the stage ends and the top's GDS is written. Its sign-off failures are open items.
@@ -122,16 +128,16 @@ Closed earlier:
 - **The spread report at the slow corner**: 0.990 ns in record 42, in class (b) setup only, at the enable of the clock gate g_link[2].u_link/u_ack_gate (bank_rd_ack from u_channel2 on clk_half into a gate on clk_quarter, whose clock pin sits about 1 ns ahead of the channel's launch clock); every other class is within 0.7 ns (worst 0.642 ns). The best slow figure was 0.813 ns (record 39). The fast corner passes (0.393 ns).
 - **The repaired top is routed but not signed off (records 43 and 44, design review F7).** The estimator's job slots add 136 registers and their multiplexers in the east column. Detailed routing of the repaired top takes 22 passes, and the ECO stage's functional round (2891e92) needs 28 passes and two hours in the register file's spot at (3000 to 3100, 950 to 1,050) um, which holds 94 to 103% of its rows with the clock tree in; the three earlier forms of the round were stopped at 1322 and 602 markers. The ECO stage with the orientation fix has not run; it reruns from the route in the next `make signoff` (about two and a half hours), and the scan-enable net scan_en_fanout_2_39 needs a repair of its own. Holding the spot to 60% during global placement may shorten it: a scratch placement leaves 53 to 63% there, and its route reached 19 markers after 17 passes as the flow's did, with clk_fast setup -0.550 ns on scan_out[3] after the route stage's repair at global route. Until the top is signed off `make handoff` gives no top views of the repaired RTL, and the signed-off views are those of release 1.0.
 - Global-route timing of the repaired top read clk_quarter setup -0.540 ns on one scan data path in functional mode (the lockup latch scan_lockup_0_0 into u_estimator/g_channel[3].component_value[9], 3 mm from its clk_fast source); after detailed routing the flow reads clk_quarter setup +0.660 ns. Sign-off has not read it.
+- The jobs run's swap reads phase covers one case, a job refused at bins 189 and 190 at a swap whose m_end is even, on channels 1 and 0 with no other channel busy; the odd m_end case is not driven. It runs on the constant sample, so a cleared bin shows in sum_i but a sum moved to another bin shows only in the folds, and it accepts a record of interval 1 that carries the overrun flag.
 - The jobs run cannot show at the ports a job ended by the error answer of the job before it: below the 2,560-sample rule the Interface lets the job after a dropped one start at any cycle, so that job's record is not required. Its second part (a channel beside channel 3) catches the fault of P3 only for the stimulus timing that was chosen, three times in 32 intervals on the previous RTL.
-- The top's control mutants stand at their bar, 70.0% (14 of 20; CI of 9183e68, all mutants 90.0%). Survivors: a stuck done_pending in rng_fold_bank, the booth multiplier's product and a carrier and range NCO register without reset, rst_ring_n stuck at 1 into the register file, a reset synchronizer's scan_mode select, one term of readout_reject stuck at 0, the clock divider's half_enable stuck at 1, and a dump_valid stuck at 0 in the estimator's component sum. No better test was written for them after the repairs; they stand as found.
+- The top's mutants in CI of 702ddd9 and of eed3a44: 90.0% of all and 75.0% of control mutants caught (bar 70%). Survivors: a stuck done_pending in rng_fold_bank, the booth multiplier's product without reset, rst_ring_n stuck at 1 into the register file, the carrier NCO's second_commit and the range NCO's late_ready without reset, a reset synchronizer's scan_mode select, the clock divider's half_enable stuck at 1, and a dump_valid stuck at 0 in the estimator's component sum. No better test was written for them; they stand as found.
 - The channel's constraints give clk_quarter to clk_half the plain 0.05 ns of hold uncertainty, where the top's pins put up to 0.105 ns of skew on that pair at the fast corner (record 39). Its paths are the east inputs, which the route stage repairs with 0.35 ns more, and flat hold passes on them; the SDC does not yet carry it.
-- The top's route stage sources flow/eco_routing.tcl for its spot rounds, but its checksum file does not list it, so a change there does not redo the route stage. 30cd9cd changed that file without changing what the route stage runs (its spot rounds keep 16 passes).
 - The route stage reads one extraction set at both corners, while sign-off reads the slow corner with 1.12 and the fast corner with 0.88 times the extracted capacitance. The channel's ECO stage now reads its own extraction scaled that way; the route stage and the top's ECO stage do not.
 - Slack margins are thin at both levels in the release build: channel setup +0.005 ns and hold +0.005 ns, top setup 0.000 ns, flat hold +0.007 ns.
 - The channel's place stage is not repeatable to the byte: the release build's placement differs from that of record 41, with the same files, in the detailed placer's mirroring (one log line, 5.3 um of wire).
 - The top's DRC deck runs the kit's main rules only, as a release of over 10,000 cells does (signoff/rng_top.toml).
 - The design is larger than estimated: 4 x 25,850 + 15,119 cells after synthesis against about 78,000 (specification, section Planned size).
-- Mutant survivors in the channel (3 of 50 in CI of 9183e68): u_reset_sync_quarter.stage1 without reset, '~readout_reject' stuck at 1 in rng_fold_bank, and one inverted phase term of the carrier word strobe (record 24 for the method).
+- Mutant survivors in the channel: 1 of 30 and 1 of 20 control mutants in CI of eed3a44, whose channel bench has the jobs run (96.7% and 95.0% caught): u_reset_sync_quarter.stage1 without reset, and one inverted phase term of the carrier word strobe (record 24 for the method). The two rng_fold_bank survivors of CI of 702ddd9 (the refusal kept up for bin 0 too, and refused reads accepted) are caught by the jobs run on channel 0.
 
 ## Release
 
@@ -141,7 +147,7 @@ Closed earlier:
 - Not signed off, in signoff/pending: the clock report and the spread report at the slow corner (0.932 ns skew within a domain, 0.990 ns spread, against 0.7 ns).
 - Both layout pictures, runs/signoff.csv and every figure of the table above come from that build. `make handoff` builds the integrator's views into build/handoff/ (Integration notes).
 - Earlier candidates: the release build of a9ba377 (record 41) failed the top's electrical check; those of ed61523 and ad6171b were stopped in the top's route stage.
-- After release 1.0 main holds the repairs of design review P1 to P3, the new `make signoff` target, the route-stage changes of record 43 and the ECO-stage changes of record 44. They are not released: their top has not been signed off.
+- After release 1.0 main holds the repairs of design review P1 to P4, the new `make signoff` target and its start stamp, the route-stage changes of record 43, the ECO-stage changes of records 44 and 45 and the tree stage's grouping of the static scan nets (record 45). They are not released: their top has not been signed off.
 
 ## Using the repository
 
