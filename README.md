@@ -126,14 +126,14 @@ Closed earlier:
 
 - **Top clocks at the slow corner (design review F3).** The clock report of the release build (record 42) fails on the skew within a domain, 0.932 ns against 0.7 ns: clk_half's latest sink is u_channel2/u_fold_bank/pending_saturated and its earliest u_channel0/u_interval_control/aid_ratio_order[7], registers of two channels that share no path. The best figure of any routed build is 0.920 ns (record 41). The insertion after the root gates is 3.252 ns against the plan's 3.0 ns. Three routed release builds with different trees and floorplans missed the clock report before: 1.176 ns (record Closure on the turned column), 1.086 ns (record Release run with registered forwarding) and 0.839 ns (record 38). What limits it is the insertion: about 2 ns of it lies inside the channel, from its clock pins on the west edge along its 2.86 mm length, and the SDC's 5% derates turn 3.4 ns of unshared tree into about 0.34 ns of spread before any mismatch. Design review F3 names the next step, the divided clocks gated inside each partition, which changes the architecture and needs its own review.
 - **The spread report at the slow corner**: 0.990 ns in record 42, in class (b) setup only, at the enable of the clock gate g_link[2].u_link/u_ack_gate (bank_rd_ack from u_channel2 on clk_half into a gate on clk_quarter, whose clock pin sits about 1 ns ahead of the channel's launch clock); every other class is within 0.7 ns (worst 0.642 ns). The best slow figure was 0.813 ns (record 39). The fast corner passes (0.393 ns).
-- **The repaired top is routed but not signed off (records 43 and 44, design review F7).** The estimator's job slots add 136 registers and their multiplexers in the east column. Detailed routing of the repaired top takes 22 passes, and the ECO stage's functional round (2891e92) needs 28 passes and two hours in the register file's spot at (3000 to 3100, 950 to 1,050) um, which holds 94 to 103% of its rows with the clock tree in; the three earlier forms of the round were stopped at 1322 and 602 markers. The ECO stage with the orientation fix has not run; it reruns from the route in the next `make signoff` (about two and a half hours), and the scan-enable net scan_en_fanout_2_39 needs a repair of its own. Holding the spot to 60% during global placement may shorten it: a scratch placement leaves 53 to 63% there, and its route reached 19 markers after 17 passes as the flow's did, with clk_fast setup -0.550 ns on scan_out[3] after the route stage's repair at global route. Until the top is signed off `make handoff` gives no top views of the repaired RTL, and the signed-off views are those of release 1.0.
-- Global-route timing of the repaired top read clk_quarter setup -0.540 ns on one scan data path in functional mode (the lockup latch scan_lockup_0_0 into u_estimator/g_channel[3].component_value[9], 3 mm from its clk_fast source); after detailed routing the flow reads clk_quarter setup +0.660 ns. Sign-off has not read it.
+- **The repaired top is routed but not signed off (records 43 to 45, design review F7, signoff/pending top_layout).** The estimator's job slots (P3) filled the east column: east of x 2,900 um the cells take 69% of the rows once placed and 80% with the tree in, 90 to 103% in 50 um bins from y 800 to 1,250 um (record 45). In make signoff of ef78c6f detailed routing was clean in 17 passes, and the ECO stage's functional round (296 cells, 354 nets) needed 23 passes, 2 h 10 min, to route clean and was stopped at 08:47 in its first antenna pass (29 markers). The next `make signoff` starts at that round if the build folder is kept (about two and a half hours), then the shift round, finishing, both sign-off runs and the scripts; with df39067 a stopped run keeps the functional round's database. The fixes for record 44's sign-off failures (orientation of reverted drivers, 58f4dce; the 3 mm scan_en net, a34d121) have not been through a sign-off run. A lasting fix needs room for the column's logic, for example rows in the plain channels between the strips, since the outline goal leaves under 1% of the die to widen the column. Until the top is signed off `make handoff` gives no top views of the repaired RTL, and the signed-off views are those of release 1.0.
+- Global-route timing of the repaired top reads scan data paths in functional mode short: in record 45 clk_fast -0.356 ns (u_estimator/component_running[7] to scan_out[3]) and clk_quarter -0.508 ns (the lockup latch scan_lockup_0_0 into u_estimator/g_channel[3].component_value[9], 3 mm from its clk_fast source); after detailed routing the flow reads +0.520 and +0.527 ns. Sign-off has not read them.
 - The jobs run's swap reads phase covers one case, a job refused at bins 189 and 190 at a swap whose m_end is even, on channels 1 and 0 with no other channel busy; the odd m_end case is not driven. It runs on the constant sample, so a cleared bin shows in sum_i but a sum moved to another bin shows only in the folds, and it accepts a record of interval 1 that carries the overrun flag.
 - The jobs run cannot show at the ports a job ended by the error answer of the job before it: below the 2,560-sample rule the Interface lets the job after a dropped one start at any cycle, so that job's record is not required. Its second part (a channel beside channel 3) catches the fault of P3 only for the stimulus timing that was chosen, three times in 32 intervals on the previous RTL.
 - The top's mutants in CI of 702ddd9 and of eed3a44: 90.0% of all and 75.0% of control mutants caught (bar 70%). Survivors: a stuck done_pending in rng_fold_bank, the booth multiplier's product without reset, rst_ring_n stuck at 1 into the register file, the carrier NCO's second_commit and the range NCO's late_ready without reset, a reset synchronizer's scan_mode select, the clock divider's half_enable stuck at 1, and a dump_valid stuck at 0 in the estimator's component sum. No better test was written for them; they stand as found.
 - The channel's constraints give clk_quarter to clk_half the plain 0.05 ns of hold uncertainty, where the top's pins put up to 0.105 ns of skew on that pair at the fast corner (record 39). Its paths are the east inputs, which the route stage repairs with 0.35 ns more, and flat hold passes on them; the SDC does not yet carry it.
 - The route stage reads one extraction set at both corners, while sign-off reads the slow corner with 1.12 and the fast corner with 0.88 times the extracted capacitance. The channel's ECO stage now reads its own extraction scaled that way; the route stage and the top's ECO stage do not.
-- Slack margins are thin at both levels in the release build: channel setup +0.005 ns and hold +0.005 ns, top setup 0.000 ns, flat hold +0.007 ns.
+- Slack margins are thin at both levels in the release build: channel setup +0.005 ns and hold +0.005 ns, top setup 0.000 ns, flat hold +0.007 ns. The repaired channel of record 45 reads setup +0.141 ns and hold +0.005 ns.
 - The channel's place stage is not repeatable to the byte: the release build's placement differs from that of record 41, with the same files, in the detailed placer's mirroring (one log line, 5.3 um of wire).
 - The top's DRC deck runs the kit's main rules only, as a release of over 10,000 cells does (signoff/rng_top.toml).
 - The design is larger than estimated: 4 x 25,850 + 15,119 cells after synthesis against about 78,000 (specification, section Planned size).
