@@ -144,7 +144,7 @@ the flow step that covers the finding, and says where it has not run yet.
      - At the slow corner the top's clocks missed their budgets (skew within a domain 1.073 ns, launch-to-capture spread 1.124 ns against 0.7 ns). The clk_half tree of each channel, up to 21 buf_16 stages across the strip, set the arrival to which every other tree was padded with buf_2 chains, and buf_2 scales 2.9 times from the fast to the slow corner where buf_16 scales 2.2 times.
      - high
      - Clocks on upper metal at both levels with the trees built for that wire: in the channel a buffer every 600 um and one at every branch of 100 um or more (fanout within 8); at the top buf_16 roots and column trunk stages every 1,000 um, separate taps for plain registers and clock gates, every gate a padded branch, and balancing on global routes to the middle of the channel view's insertion (Physical design, section Clock structure).
-     - record Clock structure at the slow corner (tree stage); not measured routed: the release build stopped in detailed routing (record Release sign-off); with the previous trees the turned-column top reads 1.251 ns slow spread (record Top sign-off on the turned column). Routed in record Release run with the SRAM cluster at the west end: spread 0.839 ns slow and 0.476 ns fast, insertion after the root gates 3.377 ns and mismatch 0.523 ns slow; in record Release run with the top's pin skew in the channel's constraints 0.813 ns slow and 0.482 ns fast (insertion 3.366 ns, mismatch 0.489 ns). In record Release 1.0: clean-checkout sign-off of c578d35 the clock report fails at the slow corner on the skew within a domain only (0.932 ns, clk_half between two channels), with crossing skew 0.674 ns, register-pair spread 0.642 ns and mismatch 0.310 ns within their limits, and the spread report reads 0.990 ns at the slow corner at the enable of a clock gate on clk_quarter whose clock pin sits ahead of its leaves; not closed
+     - record Clock structure at the slow corner (tree stage); not measured routed: the release build stopped in detailed routing (record Release sign-off); with the previous trees the turned-column top reads 1.251 ns slow spread (record Top sign-off on the turned column). Routed in record Release run with the SRAM cluster at the west end: spread 0.839 ns slow and 0.476 ns fast, insertion after the root gates 3.377 ns and mismatch 0.523 ns slow; in record Release run with the top's pin skew in the channel's constraints 0.813 ns slow and 0.482 ns fast (insertion 3.366 ns, mismatch 0.489 ns). In record Release 1.0: clean-checkout sign-off of c578d35 the clock report fails at the slow corner on the skew within a domain only (0.932 ns, clk_half between two channels), with crossing skew 0.674 ns, register-pair spread 0.642 ns and mismatch 0.310 ns within their limits, and the spread report reads 0.990 ns at the slow corner at the enable of a clock gate on clk_quarter whose clock pin sits ahead of its leaves. In record Layout and sign-off of the repaired design (the top with P1 to P4) the slow corner reads 1.059 ns skew within a domain, 0.882 ns crossing skew (clk_fast to clk_quarter inside the top), 0.982 ns register-pair and spread-report spread, insertion after the root gates 3.511 ns and mismatch 0.650 ns, and the fast corner passes; not closed
    * - F4
      - The channel's own run read -0.357 ns of setup on the fold bank's saturation path where flat timing across the top read -0.626 ns inside the channels.
      - medium
@@ -164,7 +164,7 @@ the flow step that covers the finding, and says where it has not run yet.
      - The top's ECO stage converges slowly in the column after the estimator's job slots (P3). The repaired top routes clean in 22 passes, and the ECO stage's functional round (17 drivers over their margin, hold -0.238 ns at the fast corner, 158 antenna nets) kept 1,322 router markers after nine passes, at 2 to 10 minutes a pass, in one spot, (3000 to 3100, 950 to 1,050) um, where the register file fills 94 to 103% of the rows with the clock tree and the shift-mode hold buffers in. The round's legalization had moved 279 placed cells and the resized register flops up to 389 um.
      - high
      - The ECO rounds route with the route stage's 64 passes (30cd9cd), keep the placed cells locked while hold delay cells and diodes go in (3f79684), and leave a resized driver that would move more than 10 um in its cell, with a buffer halfway to its far loads (2891e92). A partial blockage that holds the register file's spot to 60% during global placement, as the estimator's spot is held (F6), leaves 53 to 63% of the spot's rows with the tree in on a scratch placement. It is not in the flow.
-     - record ECO of the repaired top in the full column: with 2891e92 the functional round reached 0 markers in its 28th pass, after two hours, and 0 antenna nets after two antenna passes (602 markers after ten passes with 3f79684); the shift round routed clean, and the top's sign-off run, stopped after gatesim, failed grid, routing and LVS on drivers taken back with a wrong orientation, and electrical on one scan-enable net. The scratch placement's route had 19 markers after 17 passes, as the flow's had. Record Layout of the dropped-job repair, the top laid out again with P4: the column east of x 2,900 um holds 69% of its rows placed and 80% with the tree in, 90 to 103% in 50 um bins from y 800 to 1,250 um, so the slow ECO is not the register file's spot alone; detailed routing was clean in 17 passes, and the functional round (296 cells, 354 nets) routed clean in its 23rd pass after two hours and ten minutes, with 13 antenna nets left; the run was stopped in its first antenna pass (29 markers after six passes) so that the work could land, and the top has no sign-off run of P4. Open
+     - record ECO of the repaired top in the full column: with 2891e92 the functional round reached 0 markers in its 28th pass, after two hours, and 0 antenna nets after two antenna passes (602 markers after ten passes with 3f79684); the shift round routed clean, and the top's sign-off run, stopped after gatesim, failed grid, routing and LVS on drivers taken back with a wrong orientation, and electrical on one scan-enable net. The scratch placement's route had 19 markers after 17 passes, as the flow's had. Record Layout of the dropped-job repair, the top laid out again with P4: the column east of x 2,900 um holds 69% of its rows placed and 80% with the tree in, 90 to 103% in 50 um bins from y 800 to 1,250 um, so the slow ECO is not the register file's spot alone; detailed routing was clean in 17 passes, and the functional round (296 cells, 354 nets) routed clean in its 23rd pass after two hours and ten minutes, with 13 antenna nets left; the run was stopped in its first antenna pass (29 markers after six passes) so that the work could land. Record Layout and sign-off of the repaired design: the same round ran to its end (clean in its 23rd pass and after two antenna passes, 09:27 to 12:04), the shift round routed clean in 8 passes, and the top gives SIGNOFF PASS, 30 passed, with none of record 44's sign-off failures; the ECO stage took 3 h 26 min. Open: the column's capacity, which sets the stage's time
    * - P1
      - A read of an address that holds no register returns a channel register. After 0x00000012 is written to 0x0027 (AMBIGUITY of channel 2), a read of 0x0007 answers status 0x03 with data 0x00000012, and every address of 0x0004 to 0x000F and 0x0030 to 0x03FF answers with the channel register that address bits 5:3 minus 2 and bits 2:0 select. The register file loaded its read data with the global or the channel register and had no term for an address that is neither.
      - medium

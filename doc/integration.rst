@@ -327,11 +327,12 @@ the sum to 3%.
 
 The two budgets take the whole 3%, so none of it is left for the chip's
 grid. The drop from the chip's supply to the crossings comes on top of the
-block's and belongs to the chip's own budget. In the release 1.0 build
-(record Release 1.0: clean-checkout sign-off of c578d35) the two levels
-together measure 0.459% on VDD (channel 0.193%, top 0.266%) and 0.364% on
-VSS (0.103% and 0.262%), which leaves 2.54% and 2.64% of the block's 3%
-unused.
+block's and belongs to the chip's own budget. In the build of the
+repaired design (record Layout and sign-off of the repaired design, make
+signoff of af7cf08) the two levels together measure 0.441% on VDD
+(channel 0.169%, top 0.272%) and 0.396% on VSS (0.128% and 0.268%), which
+leaves 2.56% and 2.60% of the block's 3% unused; the release 1.0 build
+read 0.459% and 0.364%.
 
 Clocks
 ------

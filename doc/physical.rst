@@ -513,11 +513,12 @@ passes the rounds of adaa293 ended at 46 and then 72 markers.
 The estimator's job slots (design review P3) filled the column further.
 With the clock tree and the shift-mode hold buffers in, the register
 file's spot at (3000 to 3100, 900 to 1,050) um holds 94 to 103% of its
-rows in 50 um bins. The repaired top still routes clean, in 22 passes, but
-the ECO stage's functional round, whose diodes, delay cells and buffers
-land in and around the spot, needs 28 passes and two hours there, against
-8 passes for the same round in release 1.0 (design review F7, record ECO
-of the repaired top in the full column). A partial blockage at 60% over (2990 to 3110, 900 to 1,060) um
+rows in 50 um bins, and the column east of x 2,900 um 80% with the tree
+in. The repaired top still routes clean, in 17 passes, but the ECO stage's
+functional round, whose diodes, delay cells and buffers land in the
+column, needs 23 passes and 2 h 10 min of detailed routing, against 8
+passes for the same round in release 1.0, and the whole stage 3 h 26 min
+(design review F7, record Layout and sign-off of the repaired design). A partial blockage at 60% over (2990 to 3110, 900 to 1,060) um
 during global placement leaves the spot at 53 to 63% on a scratch
 placement; it is not in the flow.
 

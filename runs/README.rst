@@ -6,10 +6,9 @@ Rows up to placement use ideal clocks and placement parasitics; later rows
 say which parasitics and which channel views they rest on. Area is
 standard-cell area unless marked.
 
-runs/signoff.csv is written by ``signoff run CONFIG --record``: the
-channel's rows by record 45-dropped-job-layout (make signoff of ef78c6f),
-the top's by record 42-release-1.0 (the clean-checkout make signoff of
-c578d35).
+runs/signoff.csv is written by ``signoff run CONFIG --record``: both
+levels' rows by record 46-repaired-design-signoff (make signoff of
+af7cf08).
 
 .. list-table::
    :header-rows: 1
@@ -1170,6 +1169,33 @@ c578d35).
    * - 45-dropped-job-layout: CI (.ci/run, clean clone, empty HOME) of eed3a44
      - both
      - pass (rc 0), 07:49 to 08:12; mutants 90.0% and 75.0% at the top, 96.7% and 95.0% in the channel
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - 46-repaired-design-signoff: make signoff of af7cf08 (09:26 to 13:28, build folder of record 45), rng_channel
+     - rng_channel
+     - SIGNOFF PASS, 29 passed (stages up to date from record 45; sign-off run with the benches of eed3a44: bench 17 of 17, gate-level runs 24 of 24, mutants 96.7% and 95.0%)
+     - +0.141
+     - 0.000
+     - +0.005 (fast)
+     - 0
+     - 0
+     - 497,893 (routed)
+   * - 46-repaired-design-signoff: make signoff of af7cf08, rng_top
+     - rng_top
+     - SIGNOFF PASS, 30 passed; ECO functional round 9562 to 0 markers in 23 passes and two antenna passes (09:27 to 12:04), shift round 237 to 0 in 8 passes (to 12:52); flat timing passes; clock report and spread report fail at the slow corner (1.059 ns domain skew, 0.982 ns spread)
+     - +0.369
+     - 0.000
+     - +0.042 (fast); flat +0.005
+     - 0
+     - 0
+     - 449,968 (routed)
+   * - 46-repaired-design-signoff: CI (.ci/run, clean clone, empty HOME) of af7cf08
+     - both
+     - pass (rc 0), 13:28 to 13:51
      - not applicable
      - not applicable
      - not applicable

@@ -22,17 +22,17 @@ rng_top,bench_cycles,151897
 rng_top,bench_if_throughput_pct,100
 rng_top,bench_rec_clk_shortest_high_ns,2.778
 rng_top,bench_rec_clk_shortest_period_ns,22.224
-rng_top,cell_area_um2,434872
+rng_top,cell_area_um2,449968
 rng_top,core_area_um2,5.67689e+06
 rng_top,die_area_um2,5.76111e+06
 rng_top,excepted_endpoints,282
 rng_top,exceptions,15
-rng_top,hold_slack_ns,0.030155
+rng_top,hold_slack_ns,0.042178
 rng_top,max_delays_ns,5.555
 rng_top,multicycles,7
 rng_top,period_ns,5.555
-rng_top,power_mw,155.335
-rng_top,setup_slack_ns,0
-rng_top,synth_cells,15119
-rng_top,timed_endpoints,24350
-rng_top,wire_length_um,2.27074e+06
+rng_top,power_mw,157.17
+rng_top,setup_slack_ns,0.3688
+rng_top,synth_cells,15504
+rng_top,timed_endpoints,25214
+rng_top,wire_length_um,2.32957e+06

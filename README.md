@@ -11,57 +11,61 @@ predict table, the range-clock loop shared by the four channels, the
 estimator that turns each completed bank into a range record, the result FIFO
 and the register-ring segment.
 
-![rng_top of release 1.0 (record 42, clean-checkout build of c578d35), with the channels' GDS of that build and the SRAMs merged](runs/rng_top_layout.png)
+![rng_top of the repaired design (record 46, make signoff of af7cf08), with the channels' GDS of that build and the SRAMs merged](runs/rng_top_layout.png)
 
-The channel's layout picture, [runs/rng_channel_layout.png](runs/rng_channel_layout.png), is of record 45 (make signoff of ef78c6f, the channel that signs off with the repairs of P1 to P4). The repaired top's GDS of record 44 (make signoff of 2891e92, not signed off) is pictured in [runs/rng_top_layout_repaired.png](runs/rng_top_layout_repaired.png).
+The channel's layout picture, [runs/rng_channel_layout.png](runs/rng_channel_layout.png), is of the same channel (its ECO stage of ef78c6f, record 45, signed off again in record 46).
 
-**Status: release 1.0, then four repairs of the RTL (design review P1 to P4), each with a testbench run that fails on the RTL before it. Both levels were laid out again on all four (record 45): the channel gives SIGNOFF PASS; the top is routed and was in its ECO stage when the work landed, so the repaired design is not signed off.**
+**Status: both levels of the repaired design (release 1.0 with the repairs of design review P1 to P4) give SIGNOFF PASS in one `make signoff` of af7cf08 (record 46), with flat timing, scan shift, the four-state check, the IR split and both floorplan checks passing, and `make handoff-check` reads the hand-off views back (HANDOFF PASS, 143 items). make signoff still fails, as release 1.0 did, on the slow-corner clock report and spread report (signoff/pending). That run used a kept build folder, not a clean checkout, so it is not a release: release 1.0 stays the last tagged release.**
 
-- **rng_channel (record 45, make signoff of ef78c6f):** **SIGNOFF PASS rng_channel, 29 passed**, setup +0.141 ns at the slow corner, hold +0.005 ns at the fast corner in both modes, DRC 0, LVS clean, antennas 0, gate-level runs 22 of 22, bench 16 of 16, mutants 93.3% and 90.0%, IR drop 0.169%, power 36.91 mW. The fold bank's read refusal changed the channel's layout, and its ECO stage now puts a repeater beside each weak driver on a failing setup path before it sizes cells (ef78c6f); with sizing alone the first sign-off run of record 45 failed setup at -0.213 ns.
-- **rng_top (record 45): routed, not signed off.** Laid out again from its scan stage on the new channel views (make signoff of ef78c6f). The tree stage's new grouping of scan_en and scan_mode leaves only the two nets from the ports crossing between the spine and the column, each driven by a sg13g2_buf_16 (a34d121). Detailed routing was clean in its 17th pass and left 143 antenna nets, 6 nets over the slew and capacitance margin and a fast-corner hold miss of -0.278 ns to the ECO stage. Its functional round (296 cells new, resized or moved, 354 nets) routed clean in its 23rd pass, two hours and ten minutes after it started (markers 9562 after the first pass, 63 for five passes, then 0), and took the antenna nets from 143 to 13; its first antenna pass was routing again (markers 1156, 181, 168, 42, 29, 29) when make signoff was stopped at 08:47 so that the work could land. The top has no GDS or sign-off run of these changes. The column east of x 2,900 um is full: its cells take 69% of its rows once placed and 80% with the tree in, 90 to 103% in 50 um bins from y 800 to 1,250 um, which is why each ECO round needs hours (design review F7). The fixes for record 44's sign-off failures (58f4dce, a34d121) have not been through a sign-off run.
-- **Testbench and CI on the repaired RTL:** the bench passes 17 of 17 (twelve runs); the jobs run's last phase, the reads of a job dropped at a swap with a range NCO that steps one bin per output, fails on the RTL before P4. CI passed on a80c796 (03:24 to 03:42), 702ddd9 (06:32 to 06:53) and eed3a44 (07:49 to 08:12); the commits after it change documents and the top's ECO make rule, which CI does not run.
-- **Release 1.0 stands** as the last signed-off layout (record 42, c578d35), of the RTL before the repairs: both levels SIGNOFF PASS, with the slow-corner clock report and spread report missed (signoff/pending). The table below is that build's.
+- **rng_channel (record 46, make signoff of af7cf08, on the channel laid out in record 45 with the ECO stage of ef78c6f):** **SIGNOFF PASS rng_channel, 29 passed**, setup +0.141 ns at the slow corner, hold +0.005 ns at the fast corner in both modes, DRC 0, LVS clean, antennas 0, bench 17 of 17, gate-level runs 24 of 24, mutants 96.7% and 95.0%, IR drop 0.169%, power 36.91 mW.
+- **rng_top (record 46, make signoff of af7cf08):** **SIGNOFF PASS rng_top, 30 passed**, setup +0.369 ns at the slow corner, hold +0.042 ns at the fast corner in both modes, DRC 0 (main rules), LVS clean, antennas 0, bench 17 of 17, gate-level runs 24 of 24, mutants 90.0% and 75.0%, IR drop 0.272%, power 157.17 mW. The run started at the top's ECO stage (the stages before it were up to date from record 45): its functional round routed clean in 23 passes and two antenna passes (09:27 to 12:04), its shift round in 8 passes (to 12:52), and sign-off ended at 13:17. The grid, routing, LVS and electrical failures of record 44's sign-off run do not recur (58f4dce, a34d121).
+- **Flat timing and clocks (record 46):** flat timing across the hierarchy passes in both modes at both corners (setup +0.088 ns slow, hold +0.005 ns fast). At the slow corner the clock report fails on the skew within a domain (1.059 ns), the skew at crossing registers (0.882 ns) and the register-pair spread (0.982 ns), and the spread report reads 0.982 ns, each against 0.7 ns; the fast corner passes both.
+- **Testbench and CI on the repaired RTL:** the bench passes 17 of 17 (twelve runs); the jobs run's last phase, the reads of a job dropped at a swap with a range NCO that steps one bin per output, fails on the RTL before P4. CI passed on a80c796, 702ddd9 and eed3a44 (record 45) and on af7cf08 (record 46).
 
 The RTL was frozen at f8b537e (specification, section RTL freeze). The changes after it each have their reason in the design review: rng_prefix_adder keeps its prefix levels through synthesis, and the fold bank's sums use it (T1, 0f466a3); an address that holds no register reads zero, and the answer's error and refused bits have no reset, so a core reset during the acknowledge cannot change them (P1 and P2, c1065a4); the estimator's jobs take one of two job slots that carry their fields through the readout pipeline (P3, 9183e68); a channel refuses every read of a bin other than 0 after a refused read, up to the next read of bin 0, so the reads of a job dropped at a swap clear nothing (P4, a80c796). No ECO script or patch of an earlier layout was set aside: every layout is built by make from the RTL, with the flow's own ECO stages.
 
 ## Targets and results
 
-Both columns come from the clean-checkout `make signoff` of c578d35 (record 42, release 1.0), of the RTL before the repairs of design review P1 to P4, with the sign-off command and the project's scripts run by make; the IR split and the hand-off read-back ran on the same build after make. The repaired channel's figures of record 45 are in the status above. The repaired top has no sign-off run of its own (record 45), so its figures are in the status and in signoff/pending, not in this table.
+Both columns come from `make signoff` of af7cf08 (record 46), with the sign-off command and the project's scripts run by make, in the build folder of record 45: the channel's stages and the top's stages up to detailed routing were up to date there and were not run again. The hand-off read-back ran on the same build after make. Release 1.0's figures (record 42, clean-checkout build of c578d35, the RTL before the repairs) are in that record and under the tag.
 
-| Target | Limit | rng_channel (record 42, release build of c578d35) | rng_top (record 42, release build of c578d35) |
+| Target | Limit | rng_channel (record 46, make signoff of af7cf08) | rng_top (record 46, make signoff of af7cf08) |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks |
-| Testbench, RTL | pass | 16 of 16 | 16 of 16 |
-| Gate-level runs, 3 random starts and all ones | pass | 22 of 22 | 22 of 22 |
+| Testbench, RTL | pass | 17 of 17 | 17 of 17 |
+| Gate-level runs, 3 random starts and all ones | pass | 24 of 24 | 24 of 24 |
 | IF and bank throughput | 100% | 100, 100 | 100, 100 |
-| Coverage, lines and branches | 90% | 100%, 98.6% | 99.0%, 97.8% |
-| Mutants caught, all and control | 85% and 70% | 93.3%, 95.0% | 86.7%, 75.0% |
-| Setup, slow corner, 5% OCV | 0 ns | +0.005 ns | passes in every mode (0.000 ns) |
-| Hold, every corner | 0 ns | +0.006 ns func fast, +0.005 ns shift fast | +0.030 ns func fast, +0.033 ns shift fast |
+| Coverage, lines and branches | 90% | 100%, 99.1% | 99.2%, 98.3% |
+| Mutants caught, all and control | 85% and 70% | 96.7%, 95.0% | 90.0%, 75.0% |
+| Setup, slow corner, 5% OCV | 0 ns | +0.141 ns | +0.369 ns |
+| Hold, every corner | 0 ns | +0.005 ns func fast, +0.005 ns shift fast | +0.042 ns func fast, +0.042 ns shift fast |
 | Slew, capacitance | Liberty and SDC limits | passes | passes |
-| Clock slew, typical | 150 ps | 109 ps | 65 ps |
-| Port skew at port registers | each clock's own limit in signoff/ | passes; worst 0.451 ns (test_clk in shift, limit 1.2 ns) | passes; worst 0.278 ns (test_clk in shift, limit 1.2 ns) |
-| Skew within a domain, flat | 0.7 ns | | **0.932 ns slow (fails)**, 0.470 ns fast |
-| Skew at crossing registers, flat | 0.7 ns | | 0.674 ns slow, 0.363 ns fast |
-| Launch-to-capture spread, flat, register pairs (clock report) | 0.7 ns | | 0.642 ns slow, 0.346 ns fast |
-| Launch-to-capture spread, flat, every cross-ratio endpoint (spread report) | 0.7 ns | | **0.990 ns slow (fails)**, 0.393 ns fast |
-| Insertion after the root gates, mismatch | 3.0 ns, 0.35 ns (plan) | | 3.252 and 0.310 ns slow; 1.470 and 0.204 ns fast |
-| Flat timing across the hierarchy | 0 ns | | FLAT PASS in both modes at both corners: setup 0.000 ns, hold +0.007 ns fast |
+| Clock slew, typical | 150 ps | 86 ps | 99 ps |
+| Port skew at port registers | each clock's own limit in signoff/ | passes; worst 0.343 ns (clk_half, limit 0.5 ns) | passes; worst 0.431 ns (test_clk in shift, limit 1.2 ns) |
+| Skew within a domain, flat | 0.7 ns | | **1.059 ns slow (fails)**, 0.614 ns fast |
+| Skew at crossing registers, flat | 0.7 ns | | **0.882 ns slow (fails)**, 0.526 ns fast |
+| Launch-to-capture spread, flat, register pairs (clock report) | 0.7 ns | | **0.982 ns slow (fails)**, 0.526 ns fast |
+| Launch-to-capture spread, flat, every cross-ratio endpoint (spread report) | 0.7 ns | | **0.982 ns slow (fails)**, 0.526 ns fast |
+| Insertion after the root gates, mismatch | 3.0 ns, 0.35 ns (plan) | | 3.511 and 0.650 ns slow; 1.620 and 0.382 ns fast |
+| Flat timing across the hierarchy | 0 ns | | FLAT PASS in both modes at both corners: setup +0.088 ns slow, hold +0.005 ns fast |
 | Crossings | pass | passes | passes |
 | Router check | 0 | 0 | 0 |
 | DRC deck | clean | 0 | 0 (main rules) |
 | LVS | clean | clean | clean |
 | Antennas | 0 | 0 | 0 |
-| Static IR drop | 1.5% per level, 3% summed | 0.193% | 0.266%; sum 0.459% VDD, 0.364% VSS |
-| Power on the workload | | 36.49 mW | 155.34 mW |
+| Static IR drop | 1.5% per level, 3% summed | 0.169% | 0.272%; sum 0.441% VDD, 0.396% VSS |
+| Power on the workload | | 36.91 mW | 157.17 mW |
 | Scan shift, all chains | pass | 4 chains pass | 20 chains pass |
 | Four-state check after reset | pass | | passes |
-| Floorplan and scan check | 56% | passes, 58.5% of rows | passes, 55.3% of spine and column rows |
+| Floorplan and scan check | 56% | passes, 58.6% of rows | passes, 57.2% of spine and column rows |
 | Hand-off views read back | pass | | HANDOFF PASS, 143 items; model within 0.028 ns of flat timing |
 | Outline goal | 1,155,000 and 5,800,000 um2 | 1,147,419 um2 (passes) | 5,761,111 um2 (passes) |
-| Cell area, routed | | 493,528 um2 | 434,872 um2 |
+| Cell area, routed | | 497,893 um2 | 449,968 um2 |
 
 ## Closed
+
+Closed in record 46:
+- The repaired top (design review P1 to P4) is signed off: `make signoff` of af7cf08 gives SIGNOFF PASS rng_top, 30 passed, and SIGNOFF PASS rng_channel, 29 passed, with flat timing, scan shift, the four-state check, the IR split and both floorplan checks passing on the same build. The top's ECO stage ran to its end (functional round clean in 23 passes and two antenna passes, shift round clean in 8), and the grid, routing, LVS and electrical failures of record 44's sign-off run do not recur with the fixes of 58f4dce (orientation of drivers taken back) and a34d121 (grouping of the static scan nets).
+- The top's functional-mode scan data paths that global routing read short in record 45 (clk_fast -0.356 ns, clk_quarter -0.508 ns) pass at sign-off: the top's setup is +0.369 ns at the slow corner.
 
 Closed in record 45:
 - The reads of an estimator job dropped at a swap cleared bins of the bank just filled, so the next interval's record came without the overrun flag and with wrong sums (design review P4). The channel now refuses them (a80c796); the jobs run's last phase, with a range NCO that steps one bin per output, fails on the previous RTL (ace572d).
@@ -124,20 +128,19 @@ Closed earlier:
 
 ## Open items
 
-- **Top clocks at the slow corner (design review F3).** The clock report of the release build (record 42) fails on the skew within a domain, 0.932 ns against 0.7 ns: clk_half's latest sink is u_channel2/u_fold_bank/pending_saturated and its earliest u_channel0/u_interval_control/aid_ratio_order[7], registers of two channels that share no path. The best figure of any routed build is 0.920 ns (record 41). The insertion after the root gates is 3.252 ns against the plan's 3.0 ns. Three routed release builds with different trees and floorplans missed the clock report before: 1.176 ns (record Closure on the turned column), 1.086 ns (record Release run with registered forwarding) and 0.839 ns (record 38). What limits it is the insertion: about 2 ns of it lies inside the channel, from its clock pins on the west edge along its 2.86 mm length, and the SDC's 5% derates turn 3.4 ns of unshared tree into about 0.34 ns of spread before any mismatch. Design review F3 names the next step, the divided clocks gated inside each partition, which changes the architecture and needs its own review.
-- **The spread report at the slow corner**: 0.990 ns in record 42, in class (b) setup only, at the enable of the clock gate g_link[2].u_link/u_ack_gate (bank_rd_ack from u_channel2 on clk_half into a gate on clk_quarter, whose clock pin sits about 1 ns ahead of the channel's launch clock); every other class is within 0.7 ns (worst 0.642 ns). The best slow figure was 0.813 ns (record 39). The fast corner passes (0.393 ns).
-- **The repaired top is routed but not signed off (records 43 to 45, design review F7, signoff/pending top_layout).** The estimator's job slots (P3) filled the east column: east of x 2,900 um the cells take 69% of the rows once placed and 80% with the tree in, 90 to 103% in 50 um bins from y 800 to 1,250 um (record 45). In make signoff of ef78c6f detailed routing was clean in 17 passes, and the ECO stage's functional round (296 cells, 354 nets) needed 23 passes, 2 h 10 min, to route clean and was stopped at 08:47 in its first antenna pass (29 markers). The next `make signoff` starts at that round if the build folder is kept (about two and a half hours), then the shift round, finishing, both sign-off runs and the scripts; with df39067 a stopped run keeps the functional round's database. The fixes for record 44's sign-off failures (orientation of reverted drivers, 58f4dce; the 3 mm scan_en net, a34d121) have not been through a sign-off run. A lasting fix needs room for the column's logic, for example rows in the plain channels between the strips, since the outline goal leaves under 1% of the die to widen the column. Until the top is signed off `make handoff` gives no top views of the repaired RTL, and the signed-off views are those of release 1.0.
-- Global-route timing of the repaired top reads scan data paths in functional mode short: in record 45 clk_fast -0.356 ns (u_estimator/component_running[7] to scan_out[3]) and clk_quarter -0.508 ns (the lockup latch scan_lockup_0_0 into u_estimator/g_channel[3].component_value[9], 3 mm from its clk_fast source); after detailed routing the flow reads +0.520 and +0.527 ns. Sign-off has not read them.
+- **Top clocks at the slow corner (design review F3).** In the build of the repaired design (record 46) the clock report fails at the slow corner on the skew within a domain, 1.059 ns, the skew at crossing registers, 0.882 ns (clk_fast to clk_quarter at the top, u_station_time's epoch_held to epoch_count, which passed at 0.674 ns in release 1.0), and the register-pair spread, 0.982 ns (clk_quarter to clk_half, u_range_loop's rate_value into u_channel0's loop_rate_captured), each against 0.7 ns; insertion after the root gates 3.511 ns against the plan's 3.0 ns and mismatch 0.650 ns against 0.35 ns. The fast corner passes (0.614, 0.526 and 0.526 ns), with a mismatch of 0.382 ns over the plan's budget. Release 1.0 failed on the skew within a domain only (0.932 ns, record 42), and the best figure of any routed build is 0.920 ns (record 41); three routed release builds with different trees and floorplans missed it before (1.176 ns, record Closure on the turned column; 1.086 ns, record Release run with registered forwarding; 0.839 ns, record 38). What limits it is the insertion: about 2 ns of it lies inside the channel, from its clock pins on the west edge along its 2.86 mm length, and the SDC's 5% derates turn 3.4 ns of unshared tree into about 0.34 ns of spread before any mismatch; the repaired top adds a fuller east column, whose tree carries the ECO stage's hold buffers and diodes. Design review F3 names the next step, the divided clocks gated inside each partition, which changes the architecture and needs its own review. No fix was tried on the repaired design: a change of the top's tree needs its layout again from the tree stage, about five hours at this density (record 46).
+- **The spread report at the slow corner**: 0.982 ns in record 46, in classes (b) setup and hold (channel to top), (c) setup (top to channel, worst), (d) hold (u_station_time at the top, 0.882 ns) and (e) setup (soft reset into the channels' reset synchronizers, 0.778 ns). Release 1.0 read 0.990 ns in class (b) setup only (record 42); the best slow figure was 0.813 ns (record 39). The fast corner passes (0.526 ns).
+- **The east column is full, and the top's ECO stage takes hours (design review F7).** The estimator's job slots (P3) filled the east column: east of x 2,900 um the cells take 69% of the rows once placed and 80% with the tree in, 90 to 103% in 50 um bins from y 800 to 1,250 um (record 45). The top's ECO stage took 3 h 26 min in record 46 (functional round 2 h 10 min of detailed routing and 27 min of antenna passes, shift round 47 min), so a build from an empty folder (channel, top to detailed routing, ECO stage, sign-off) runs longer than a six-hour working window, and no clean-checkout release run of the repaired design has been made. A lasting fix needs room for the column's logic, for example rows in the plain channels between the strips, since the outline goal leaves under 1% of the die to widen the column; that is a floorplan change with a layout run of its own.
 - The jobs run's swap reads phase covers one case, a job refused at bins 189 and 190 at a swap whose m_end is even, on channels 1 and 0 with no other channel busy; the odd m_end case is not driven. It runs on the constant sample, so a cleared bin shows in sum_i but a sum moved to another bin shows only in the folds, and it accepts a record of interval 1 that carries the overrun flag.
 - The jobs run cannot show at the ports a job ended by the error answer of the job before it: below the 2,560-sample rule the Interface lets the job after a dropped one start at any cycle, so that job's record is not required. Its second part (a channel beside channel 3) catches the fault of P3 only for the stimulus timing that was chosen, three times in 32 intervals on the previous RTL.
-- The top's mutants in CI of 702ddd9 and of eed3a44: 90.0% of all and 75.0% of control mutants caught (bar 70%). Survivors: a stuck done_pending in rng_fold_bank, the booth multiplier's product without reset, rst_ring_n stuck at 1 into the register file, the carrier NCO's second_commit and the range NCO's late_ready without reset, a reset synchronizer's scan_mode select, the clock divider's half_enable stuck at 1, and a dump_valid stuck at 0 in the estimator's component sum. No better test was written for them; they stand as found.
+- The top's mutants in CI of 702ddd9 and of eed3a44 and in the sign-off run of record 46: 90.0% of all and 75.0% of control mutants caught (bar 70%). Survivors: a stuck done_pending in rng_fold_bank, the booth multiplier's product without reset, rst_ring_n stuck at 1 into the register file, the carrier NCO's second_commit and the range NCO's late_ready without reset, a reset synchronizer's scan_mode select, the clock divider's half_enable stuck at 1, and a dump_valid stuck at 0 in the estimator's component sum. No better test was written for them; they stand as found.
 - The channel's constraints give clk_quarter to clk_half the plain 0.05 ns of hold uncertainty, where the top's pins put up to 0.105 ns of skew on that pair at the fast corner (record 39). Its paths are the east inputs, which the route stage repairs with 0.35 ns more, and flat hold passes on them; the SDC does not yet carry it.
 - The route stage reads one extraction set at both corners, while sign-off reads the slow corner with 1.12 and the fast corner with 0.88 times the extracted capacitance. The channel's ECO stage now reads its own extraction scaled that way; the route stage and the top's ECO stage do not.
-- Slack margins are thin at both levels in the release build: channel setup +0.005 ns and hold +0.005 ns, top setup 0.000 ns, flat hold +0.007 ns. The repaired channel of record 45 reads setup +0.141 ns and hold +0.005 ns.
+- Slack margins are thin: in record 46 the channel's setup is +0.141 ns and its hold +0.005 ns, the top's hold +0.042 ns, and flat hold +0.005 ns (clk_half inside the channels) in both modes at the fast corner.
 - The channel's place stage is not repeatable to the byte: the release build's placement differs from that of record 41, with the same files, in the detailed placer's mirroring (one log line, 5.3 um of wire).
 - The top's DRC deck runs the kit's main rules only, as a release of over 10,000 cells does (signoff/rng_top.toml).
-- The design is larger than estimated: 4 x 25,850 + 15,119 cells after synthesis against about 78,000 (specification, section Planned size).
-- Mutant survivors in the channel: 1 of 30 and 1 of 20 control mutants in CI of eed3a44, whose channel bench has the jobs run (96.7% and 95.0% caught): u_reset_sync_quarter.stage1 without reset, and one inverted phase term of the carrier word strobe (record 24 for the method). The two rng_fold_bank survivors of CI of 702ddd9 (the refusal kept up for bin 0 too, and refused reads accepted) are caught by the jobs run on channel 0.
+- The design is larger than estimated: 4 x 25,850 + 15,119 cells after synthesis against about 78,000 (specification, section Planned size); with the repairs, 4 x 25,517 + 15,504 (record 46).
+- Mutant survivors in the channel: 1 of 30 and 1 of 20 control mutants in CI of eed3a44 and in the sign-off run of record 46, whose channel bench has the jobs run (96.7% and 95.0% caught): u_reset_sync_quarter.stage1 without reset, and one inverted phase term of the carrier word strobe (record 24 for the method). The two rng_fold_bank survivors of CI of 702ddd9 (the refusal kept up for bin 0 too, and refused reads accepted) are caught by the jobs run on channel 0.
 
 ## Release
 
@@ -145,9 +148,9 @@ Closed earlier:
 
 - Signed off: SIGNOFF PASS rng_channel (29 passed) and SIGNOFF PASS rng_top (30 passed) from that run; flat timing, scan shift, the four-state check, the floorplan and scan checks, the IR split and the hand-off read-back pass on the same build.
 - Not signed off, in signoff/pending: the clock report and the spread report at the slow corner (0.932 ns skew within a domain, 0.990 ns spread, against 0.7 ns).
-- Both layout pictures, runs/signoff.csv and every figure of the table above come from that build. `make handoff` builds the integrator's views into build/handoff/ (Integration notes).
+- Record 42 holds that build's figures and layout pictures; the tag holds its runs/signoff.csv and pictures. `make handoff` builds the integrator's views into build/handoff/ (Integration notes).
 - Earlier candidates: the release build of a9ba377 (record 41) failed the top's electrical check; those of ed61523 and ad6171b were stopped in the top's route stage.
-- After release 1.0 main holds the repairs of design review P1 to P4, the new `make signoff` target and its start stamp, the route-stage changes of record 43, the ECO-stage changes of records 44 and 45 and the tree stage's grouping of the static scan nets (record 45). They are not released: their top has not been signed off.
+- After release 1.0 main holds the repairs of design review P1 to P4, the new `make signoff` target and its start stamp, the route-stage changes of record 43, the ECO-stage changes of records 44 and 45 and the tree stage's grouping of the static scan nets (record 45). Both levels of af7cf08 give SIGNOFF PASS in `make signoff` (record 46), in a build folder kept from record 45, not from a clean checkout; they are not tagged as a release, because no clean-checkout `make signoff` of them has run (open items: the east column).
 
 ## Using the repository
 
