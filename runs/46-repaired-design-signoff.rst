@@ -230,7 +230,7 @@ What was not run
   inputs' content changes. From an empty folder the top alone needs its
   stages up to detailed routing (1 h 35 min from the scan stage in record
   Layout of the dropped-job repair) and its ECO stage (3 h 26 min here),
-  after the channel's build, which is longer than this session left.
+  after the channel's build: longer than the time left for this record.
 - No fix of the slow-corner clock and spread reports was tried.
 - The floorplan's capacity in the east column (design review F7) was not
   changed; the ECO stage took 3 h 26 min of this run (09:27 to 12:52).
