@@ -1202,3 +1202,12 @@ af7cf08).
      - not applicable
      - not applicable
      - not applicable
+   * - 46-repaired-design-signoff: make handoff and make handoff-check of af7cf08 (13:29 to 13:43, same build folder)
+     - both
+     - HANDOFF PASS, 143 items; the top's model within 0.028 ns of flat timing
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
