@@ -15,7 +15,7 @@ channel_views := $(channel)/rng_channel.lef $(channel)/rng_channel_slow.lib \
 
 .PHONY: all ci signoff signoff-channel signoff-top channel-synth channel-scan channel-floorplan channel-pdn channel-place \
   channel-timing channel-check channel-abstract top-synth top-scan top-floorplan top-pdn \
-  top-place top-timing top-check outline ci-flow clean FORCE
+  top-place top-timing top-check outline ci-flow antenna-test antenna-channel antenna-top clean FORCE
 
 all: channel-timing channel-check top-timing top-check
 
@@ -165,6 +165,16 @@ outline: $(channel)/1_scan.odb $(top)/1_scan.odb
 # CI: rng_channel placed, with its constraints, macros, grid and floorplan held
 ci-flow: channel-place channel-check
 
+# the strict antenna check's own test: a gate under a Metal4 plate with no
+# diffusion, with a diffusion joined on Metal1 and with one joined only
+# through Metal5 (tests/antenna/make_cases.py); the first and last must be
+# flagged and the second must pass
+antenna-test:
+	@mkdir -p build/ci/antenna
+	klayout -b -r tests/antenna/make_cases.py -rd out=build/ci/antenna/cases.gds
+	python3 scripts/antenna_strict.py build/ci/antenna/cases.gds cases build/ci/antenna \
+	  --expect bare=flag diode_m1=pass diode_m5=flag
+
 # the README's test command: sign-off's quick groups at both levels, the
 # model's self-test, the four-state check, the multicycle proof, the record
 # monitor's self-test, the channel through placement
@@ -180,6 +190,7 @@ ci:
 	scripts/xprop_check.sh
 	scripts/prove_epoch_multicycle.sh
 	scripts/monitor_check.sh
+	$(MAKE) --no-print-directory antenna-test
 	$(MAKE) --no-print-directory ci-flow top-synth
 	signoff run signoff/rng_channel.toml --early $(channel)/4_place.odb -j 8 --out build/ci/channel_early
 	signoff run signoff/rng_top.toml --early $(top)/1_synth.v -j 8 --out build/ci/top_early $(ci_channel_model)
@@ -205,7 +216,7 @@ signoff:
 	rm -rf $(so_reports) $(so_channel) $(so_top) build/signoff/rng_channel.log build/signoff/rng_top.log \
 	  $(channel)/reports/check_floorplan.txt $(top)/reports/check_floorplan.txt
 	touch $(so_stamp)
-	-$(MAKE) --no-print-directory -j2 signoff-channel signoff-top
+	-$(MAKE) --no-print-directory -j3 signoff-channel signoff-top antenna-channel antenna-top
 	@mkdir -p $(so_reports)
 	-for mode in func shift; do for corner in slow fast; do \
 	  $(signoff_env) MODE=$$mode CORNER=$$corner sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl \
@@ -233,6 +244,22 @@ signoff-channel: channel-final channel-views
 signoff-top: top-final signoff-channel
 	ODB=$(top)/3_pdn.odb openroad -no_init -exit scripts/power_sources.tcl > $(top)/logs/power_sources.log 2>&1
 	signoff run signoff/rng_top.toml -j 8 --record 2>&1 | tee build/signoff/rng_top.log
+
+# The strict antenna check of each level's GDS (scripts/antenna_strict.py):
+# signoff judges antennas by check_antennas on the routed database, which
+# does not see the metal and gates inside the channels and SRAMs, and the
+# kit's deck counts diffusion that only a higher metal joins. The top's GDS
+# holds the channels and SRAMs. The channel's check waits for its sign-off
+# run and the top's starts beside the top's, at four threads each. A recipe
+# never fails, so that make signoff runs on; the verdict is read from the log.
+antenna-channel: channel-final signoff-channel
+	@mkdir -p $(so_reports)
+	-python3 scripts/antenna_strict.py $(channel)/final.gds rng_channel $(channel)/antenna \
+	  > $(so_reports)/antenna_rng_channel.log 2>&1; tail -1 $(so_reports)/antenna_rng_channel.log
+antenna-top: top-final
+	@mkdir -p $(so_reports)
+	-python3 scripts/antenna_strict.py $(top)/final.gds rng_top $(top)/antenna \
+	  > $(so_reports)/antenna_rng_top.log 2>&1; tail -1 $(so_reports)/antenna_rng_top.log
 
 clean:
 	rm -rf $(channel) $(top)

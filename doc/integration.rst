@@ -511,8 +511,12 @@ TopMetal2 straps, their TopVia2 cuts on the block's supply pins, and
 TopMetal2 fill over the block.
 
 An abstract written by OpenROAD carries no antenna values, so the chip's
-router cannot judge the nets that cross the block's edge. Inside the block,
-an sg13g2_antennanp diode stands beside each channel input and beside each
-gate that a channel drives, and another beside each input pin of the block.
-The chip must place an sg13g2_antennanp beside each of its own gates that a
-block output drives.
+router cannot judge the nets that cross the block's edge. A gate is
+protected on a layer only by diffusion that the metal up to that layer
+joins to it. Inside the block, an sg13g2_antennanp diode stands beside each
+channel input, beside each gate that a channel drives, beside each gate
+that a channel input drives inside the channel, beside each SRAM input pin
+at both levels, and beside each input pin of the block. The chip must place
+an sg13g2_antennanp beside each of its own gates that a block output
+drives. The block's GDS, with the channels and SRAMs merged, is checked by
+the strict antenna check of Physical design, section Antennas.

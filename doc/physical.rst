@@ -530,6 +530,44 @@ limit, since the limit of 2.5 ns let a single small gate drive a select
 across the fold bank's datapath (1.9 ns on one sg13g2_nand3_1), and keeps a
 20% capacitance margin after global routing.
 
+Antennas
+--------
+
+signoff judges antennas by OpenROAD's check_antennas on each level's routed
+database. It does not see the metal and gates inside the channels and
+SRAMs, and the kit's antenna deck (KLayout, rule 7.1) counts a net's
+diffusion as protection on every layer once the whole net joins it, while a
+gate is protected on a layer only by diffusion that the metal up to that
+layer joins to it. Both levels therefore place sg13g2_antennanp diodes
+before global routing, and legalize them:
+
+- the channel (flow/route.tcl): beside every gate that a channel input
+  drives, and beside each input pin of its SRAMs, outside the halo of the
+  edge that the pin sits on;
+- the top (flow/rng_top/route.tcl): beside each channel input, outside the
+  channel's halo; beside every gate that a channel output drives; beside
+  each SRAM input pin, as in the channel; at each of the top's own input
+  pins.
+
+Repair on the global routes and the ECO stages' antenna rounds then act on
+what check_antennas sees.
+
+The strict antenna check (scripts/antenna_strict.py) reads each level's
+GDS, the top's with the channels and SRAMs merged. It writes a copy of the
+kit's deck at run time, outside the repository, in which a layer's ratio
+counts as 0 where that layer's net joins over 0.16 um2 of diffusion and as
+the layer's area over the gate area where it does not, summed over the
+layers as the deck sums them, and every gate is judged against the limits
+without a protection diode (200 on metal, 20 on vias). A gate over 220 on
+a metal layer fails; one between 200 and 220 may stand and is listed; any
+item of another rule fails. ``make signoff`` runs it at both levels
+(targets antenna-channel and antenna-top, verdicts "antenna GDS"), the
+top's beside the top's sign-off run; on the top's GDS it takes over half
+an hour. ``make antenna-test``, part of ``make ci``, runs it on three
+hand-drawn nets (tests/antenna/make_cases.py): a gate under a Metal4 plate
+with no diffusion and one whose diffusion joins only through Metal5 must be
+flagged, and one whose diffusion joins on Metal1 must pass.
+
 Scan
 ----
 

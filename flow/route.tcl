@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $project/flow/backend.tcl
+source $project/flow/diodes.tcl
 
 # four threads for global routing; detailed routing is pinned at eight
 set_thread_count [expr {$::env(STEP) eq "global" ? 4 : 8}]
@@ -54,29 +55,42 @@ if {$::env(STEP) eq "global"} {
   load_stage $build/5_cts.odb
   set_propagated_clock [all_clocks]
 
-  # Diodes on the port nets. The abstract carries no antenna figures, so the
-  # top cannot see the gates behind the channel's inputs: each input gets a
-  # diode beside the cell that it drives.
+  # Diodes on the port nets and the SRAM inputs (flow/diodes.tcl). The top's
+  # wire joins an input at the channel's pin, with metal that this level
+  # does not see, and a gate is protected on a layer only by diffusion that
+  # the metal up to that layer joins to it. So every gate that an input
+  # drives gets a diode beside it, joined on the lowest metal.
   set block [ord::get_db_block]
   set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
   set diodes 0
+  set sram_diodes 0
+  proc add_port_diode {net x y name} {
+    upvar block block diode_master diode_master
+    set diode [odb::dbInst_create $block $diode_master $name]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+  }
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
+    set sinks {}
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set sink [$iterm getInst]
-      set diode [odb::dbInst_create $block $diode_master "port_diode_[incr diodes]"]
+      if {[$iterm isInputSignal]} { lappend sinks [$iterm getInst] }
+    }
+    foreach sink [lsort -unique $sinks] {
       set box [$sink getBBox]
-      $diode setLocation [$box xMin] [$box yMin]
-      $diode setPlacementStatus PLACED
-      [$diode findITerm A] connect $net
-      break
+      add_port_diode $net [$box xMin] [$box yMin] "port_diode_[incr diodes]"
     }
   }
-  puts "port diodes $diodes"
-  detailed_placement
+  foreach site [sram_input_diode_sites] {
+    lassign $site net x y
+    add_port_diode $net $x $y "sram_diode_[incr sram_diodes]"
+  }
+  puts "port diodes $diodes, SRAM input diodes $sram_diodes"
+  detailed_placement -max_displacement {1000 500}
+  check_placement -verbose
   global_connect
 
   # Global routing. Metal5 is the only layer that runs over the SRAMs, and

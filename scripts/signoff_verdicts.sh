@@ -54,6 +54,10 @@ for level in rng_channel rng_top; do
   verdict "scan shift $level" "$reports/scan_$level.log" '^SCAN (PASS|FAIL)' '^SCAN PASS'
 done
 
+for level in rng_channel rng_top; do
+  verdict "antenna GDS $level" "$reports/antenna_$level.log" '^ANTENNA (PASS|FAIL)' '^ANTENNA PASS'
+done
+
 verdict "four-state" "$reports/xprop.log" '^XPROP (PASS|FAIL)' '^XPROP PASS$'
 verdict "IR split" "$reports/ir_split.log" '^IR SPLIT (PASS|FAIL)' '^IR SPLIT PASS'
 verdict "floorplan rng_channel" "$build/channel/reports/check_floorplan.txt" 'failed$' ': 0 failed$'

@@ -14,12 +14,12 @@ $(channel)/cts.sum: $(channel)/4_place.odb $(channel_backend_tcl) flow/cts.tcl c
 $(channel)/5_cts.odb: $(channel)/cts.sum
 	$(call stage,rng_channel,$(channel),$(PROJECT)/flow/cts.tcl,cts)
 
-$(channel)/grt.sum: $(channel)/5_cts.odb $(channel_backend_tcl) flow/route.tcl constraints/rng_channel.func.sdc FORCE
+$(channel)/grt.sum: $(channel)/5_cts.odb $(channel_backend_tcl) flow/route.tcl flow/diodes.tcl constraints/rng_channel.func.sdc FORCE
 	$(checksum)
 $(channel)/5_grt.odb: $(channel)/grt.sum
 	$(call stage,rng_channel,$(channel),$(PROJECT)/flow/route.tcl,route_global,STEP=global)
 
-$(channel)/route.sum: $(channel)/5_grt.odb $(channel_backend_tcl) flow/route.tcl constraints/rng_channel.func.sdc FORCE
+$(channel)/route.sum: $(channel)/5_grt.odb $(channel_backend_tcl) flow/route.tcl flow/diodes.tcl constraints/rng_channel.func.sdc FORCE
 	$(checksum)
 $(channel)/6_route.odb: $(channel)/route.sum
 	$(call stage,rng_channel,$(channel),$(PROJECT)/flow/route.tcl,route_detail,STEP=detail)

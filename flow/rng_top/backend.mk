@@ -21,7 +21,7 @@ $(top)/hold_shift.sum: $(top)/5_cts.odb $(channel_views) $(top_backend_tcl) flow
 $(top)/5_cts_shift.odb: $(top)/hold_shift.sum
 	$(call stage,rng_top,$(top),$(PROJECT)/flow/rng_top/hold_shift.tcl,hold_shift)
 
-$(top)/route.sum: $(top)/5_cts_shift.odb $(channel_views) $(top_backend_tcl) flow/rng_top/route.tcl flow/eco_routing.tcl \
+$(top)/route.sum: $(top)/5_cts_shift.odb $(channel_views) $(top_backend_tcl) flow/rng_top/route.tcl flow/diodes.tcl flow/eco_routing.tcl \
   constraints/rng_top.func.sdc FORCE
 	$(checksum)
 $(top)/6_route.odb: $(top)/route.sum

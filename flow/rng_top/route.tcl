@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. setup.tcl]
 source [file join [file dirname [info script]] stages.tcl]
+source [file join [file dirname [info script]] .. diodes.tcl]
 
 # Twelve threads: the top's detailed routing is the longest step of make
 # signoff (three hours at eight threads in the release run with registered
@@ -15,9 +16,12 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 rename_net_named_instances
 
-# Antenna protection at the channel boundary. The channel's abstract has no
-# antenna values, so a diode goes beside each of its inputs, just outside
-# its halo, and beside each gate that it drives.
+# Antenna protection at the channel boundary. The channel's abstract gives
+# each pin's gate, diffusion and metal areas, but not the metal that joins
+# them, and a gate is protected on a layer only by diffusion that the metal
+# up to that layer joins to it. So a diode goes beside each of the channel's
+# inputs, just outside its halo, and beside each gate that the channel
+# drives; inside, the channel has one beside each gate that an input drives.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net x y} {
@@ -48,6 +52,15 @@ foreach index {0 1 2 3} {
     }
   }
 }
+
+# a diode beside each SRAM input pin (flow/diodes.tcl)
+set sram_diodes 0
+foreach site [sram_input_diode_sites] {
+  lassign $site net x y
+  add_diode $net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+  incr sram_diodes
+}
+puts "SRAM input diodes: $sram_diodes"
 
 # The record port's data is timed against rec_clk, which the tree balances
 # to the column's registers, so its hold margin is only the FIFO register's
