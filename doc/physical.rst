@@ -431,19 +431,29 @@ The channel repairs its routed database in an ECO stage of its own
 and 186 router markers that sixteen passes did not change on a scratch
 channel, after changing 141 and 143 cells (record ECO on the routed
 databases). The channel's stage changes only what sign-off misses: setup
-by a repeater and by sizing and pin swaps, hold by buffers, and a delay
-cell in front of an endpoint that hold repair leaves (repair_timing does not buffer the scan
-data pin that scan_in[1] drives straight from its port). Its margins
+by a repeater and by sizing and pin swaps, hold by buffers, and a chain
+of delay cells in front of an endpoint that hold repair leaves
+(repair_timing does not buffer the scan data pins that scan_in drives
+straight from its ports): one sg13g2_dlygate4sd1_1 for each 0.085 ns that
+the endpoint lacks, three at most, counted before any is inserted, since
+the session reads the new nets without wires. A chained cell adds 0.082
+to 0.089 ns of hold at the fast corner and costs 0.25 to 0.27 ns of setup
+at the slow one (record Antenna diodes and the strict GDS check). Its margins
 are 0.03 ns for setup and hold. With SIGNOFF_PARASITICS naming the
 parasitics of a sign-off run on the same routed database, it reads that
 run's SPEF at each corner. Otherwise, as make runs it, it reads its own
-extraction with the capacitance scaled by 1.12 at the slow corner and
-0.88 at the fast one, as sign-off reads the kit's nominal rules. On the
-release channel of record Release run with the top's pin skew in the
-channel's constraints, sign-off read the worst setup at -0.052 ns and hold
-at -0.008 ns; the stage's extraction read +0.098 and -0.013 ns unscaled,
-and -0.096 and -0.007 ns scaled. Paths from the input ports get a delay
-cell under 0.12 ns of hold: their input delays count from the mean clock
+extraction, made as sign-off's is, with the rules' own resistance, and
+with the capacitance scaled by 1.12 at the slow corner and 0.88 at the
+fast one, as sign-off reads the kit's nominal rules. On the routed channel
+of record Antenna diodes and the strict GDS check, this extraction read
+each of sign-off's 60 worst hold endpoints at the fast corner within
+0.005 ns of sign-off. The LEF's resistance (-lef_res), which the channel's
+finishing stage takes for its views, read long nets slower there: hold
+from u_channel_port/readout_address[3] into u_fold_bank/clear_address[3]
++0.045 ns and from scan_in[3] into u_range_nco/stage_rate[59] +0.313 ns
+(an edge of 0.61 ns at the scan data pin, against 0.22 ns at sign-off),
+where sign-off read -0.008 and -0.009 ns. Paths from the input ports get
+a delay cell under 0.12 ns of hold: their input delays count from the mean clock
 arrival at the registers, which the stage reads later than sign-off (0.926
 against 0.869 ns at the fast corner), and in the release run of 62d13fd
 the stage read scan_in[1] into u_range_nco/aid_rate[20] at +0.075 ns where

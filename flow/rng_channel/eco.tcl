@@ -29,10 +29,17 @@ set_thread_count 8
 set ::clock_tree_built 1
 load_stage $build/$input.odb
 
-# The finishing stage's extraction, written once as it is and once for
-# each corner with its capacitance unit scaled as sign-off reads the
-# kit's nominal rules: 1.12 at the slow corner, 0.88 at the fast one (its
-# corners check: "max and min RC are its capacitance times 1.12 and 0.88").
+# The routed wires extracted with the rules' own resistance, as sign-off
+# extracts them, written once as they are and once for each corner with
+# the capacitance unit scaled as sign-off reads the kit's nominal rules:
+# 1.12 at the slow corner, 0.88 at the fast one (its corners check: "max
+# and min RC are its capacitance times 1.12 and 0.88"). With the LEF's
+# resistance (-lef_res) instead, on the routed channel of record Antenna
+# diodes and the strict GDS check, this stage read hold +0.045 ns from
+# u_channel_port/readout_address[3] into u_fold_bank/clear_address[3] and
+# +0.313 ns from scan_in[3] into a scan data pin of u_range_nco/stage_rate,
+# where sign-off read -0.008 and -0.009 ns; with the rules' resistance it
+# read both as sign-off did, within 0.005 ns.
 array set capacitance_scale {slow 1.12 fast 0.88}
 proc corner_spef {file corner} {
   return [file rootname $file]_$corner.spef
@@ -40,7 +47,7 @@ proc corner_spef {file corner} {
 proc extract_routed {file} {
   global platform capacitance_scale
   define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -lef_res
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $file
   foreach corner {slow fast} {
     set in [open $file]
@@ -75,11 +82,8 @@ set_propagated_clock [all_clocks]
 # With SIGNOFF_PARASITICS naming the parasitics folder of a sign-off run
 # on this routed database, each corner reads that run's own SPEF. Without
 # it, each corner reads this stage's extraction with its capacitance
-# scaled as sign-off's is. On the release channel of record Release run
-# with the top's pin skew in the channel's constraints, sign-off read the
-# worst setup at -0.052 ns and hold at -0.008 ns; this extraction read
-# +0.098 and -0.013 ns unscaled, and -0.096 and -0.007 ns scaled. Either
-# way the margins only cover the wires that the round changes.
+# scaled as sign-off's is. Either way the margins only cover the wires
+# that the round changes.
 if {[info exists ::env(SIGNOFF_PARASITICS)] && $::env(SIGNOFF_PARASITICS) ne ""} {
   array set signoff_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
   foreach corner {slow fast} {
@@ -158,8 +162,17 @@ puts "eco setup: [dict size $repeaters] repeaters"
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 100 -sequence "sizeup,swap"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 # repair_timing leaves some endpoints (RSZ-0064), among them the scan data
-# pin that scan_in[1] drives straight from the port: each endpoint still
-# under the hold margin, up to twenty, gets a delay cell in front of it.
+# pins that scan_in drives straight from its ports: each endpoint still
+# under the hold margin, up to twenty, gets a chain of delay cells in front
+# of it, one for each 0.085 ns that it lacks, three at most, counted from
+# this reading, since the session reads the new nets without wires. On the
+# routed channel of record Antenna diodes and the strict GDS check a chained
+# sg13g2_dlygate4sd1_1 added 0.082 to 0.089 ns at the fast corner and 0.25
+# to 0.27 ns at the slow one; scan_in[1] into
+# u_halfband/outer_quadrature[2]/SCD read -0.071 ns, where one cell left
+# +0.00006 ns at sign-off and three +0.166 ns here, and scan_in[3] into
+# u_range_nco/stage_rate[59]/SCD read -0.011 ns, where three cells left
+# setup at -0.046 ns.
 # Paths from the input ports get a wider margin. Their input delays count
 # from the mean clock arrival at the registers, which this session reads
 # later than sign-off does: on the release channel of record Release run
@@ -176,16 +189,24 @@ proc hold_short_endpoints {margin args} {
   }
   return $pins
 }
-set short_pins [hold_short_endpoints $hold_margin]
-dict for {name slack} [hold_short_endpoints $port_hold_margin -from [all_inputs]] {
-  dict set short_pins $name $slack
+set short_pins {}
+foreach {margin options} [list $hold_margin {} $port_hold_margin [list -from [all_inputs]]] {
+  dict for {name slack} [hold_short_endpoints $margin {*}$options] {
+    set lacking [expr {$margin - $slack}]
+    if {![dict exists $short_pins $name] || [dict get $short_pins $name] < $lacking} {
+      dict set short_pins $name $lacking
+    }
+  }
 }
 set short 0
-dict for {name slack} $short_pins {
-  puts [format "eco hold: delay cell before %s (%.3f ns)" $name $slack]
-  insert_buffer -load_pins [get_pins $name] -buffer_cell [lindex [get_lib_cells sg13g2_dlygate4sd1_1] 0] \
-    -buffer_name eco_hold_$short -net_name eco_hold_net_$short
-  incr short
+dict for {name lacking} $short_pins {
+  set cells [expr {min(3, max(1, int(ceil($lacking / 0.085))))}]
+  puts [format "eco hold: %d delay cells before %s (%.3f ns short of its margin)" $cells $name $lacking]
+  for {set cell 0} {$cell < $cells} {incr cell} {
+    insert_buffer -load_pins [get_pins $name] -buffer_cell [lindex [get_lib_cells sg13g2_dlygate4sd1_1] 0] \
+      -buffer_name eco_hold_$short -net_name eco_hold_net_$short
+    incr short
+  }
 }
 puts "eco hold: $short delay cells"
 if {$antennas_before} {
