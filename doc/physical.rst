@@ -549,15 +549,17 @@ SRAMs, and the kit's antenna deck (KLayout, rule 7.1) counts a net's
 diffusion as protection on every layer once the whole net joins it, while a
 gate is protected on a layer only by diffusion that the metal up to that
 layer joins to it. Both levels therefore place sg13g2_antennanp diodes
-before global routing, and legalize them:
+in their route stage, and legalize them:
 
-- the channel (flow/route.tcl): beside every gate that a channel input
-  drives, and beside each input pin of its SRAMs, outside the halo of the
-  edge that the pin sits on;
-- the top (flow/rng_top/route.tcl): beside each channel input, outside the
-  channel's halo; beside every gate that a channel output drives; beside
-  each SRAM input pin, as in the channel; at each of the top's own input
-  pins.
+- the channel (flow/route.tcl), after the repairs on the global routes,
+  which put delay cells between an input and its gates: beside every gate
+  that a channel input then drives, and beside each input pin of its
+  SRAMs, outside the halo of the edge that the pin sits on; the changed
+  nets are then routed again;
+- the top (flow/rng_top/route.tcl), before global routing: beside each
+  channel input, outside the channel's halo; beside every gate that a
+  channel output drives; beside each SRAM input pin, as in the channel; at
+  each of the top's own input pins.
 
 Repair on the global routes and the ECO stages' antenna rounds then act on
 what check_antennas sees.

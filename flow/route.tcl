@@ -55,44 +55,6 @@ if {$::env(STEP) eq "global"} {
   load_stage $build/5_cts.odb
   set_propagated_clock [all_clocks]
 
-  # Diodes on the port nets and the SRAM inputs (flow/diodes.tcl). The top's
-  # wire joins an input at the channel's pin, with metal that this level
-  # does not see, and a gate is protected on a layer only by diffusion that
-  # the metal up to that layer joins to it. So every gate that an input
-  # drives gets a diode beside it, joined on the lowest metal.
-  set block [ord::get_db_block]
-  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-  set diodes 0
-  set sram_diodes 0
-  proc add_port_diode {net x y name} {
-    upvar block block diode_master diode_master
-    set diode [odb::dbInst_create $block $diode_master $name]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-  }
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { lappend sinks [$iterm getInst] }
-    }
-    foreach sink [lsort -unique $sinks] {
-      set box [$sink getBBox]
-      add_port_diode $net [$box xMin] [$box yMin] "port_diode_[incr diodes]"
-    }
-  }
-  foreach site [sram_input_diode_sites] {
-    lassign $site net x y
-    add_port_diode $net $x $y "sram_diode_[incr sram_diodes]"
-  }
-  puts "port diodes $diodes, SRAM input diodes $sram_diodes"
-  detailed_placement -max_displacement {1000 500}
-  check_placement -verbose
-  global_connect
-
   # Global routing. Metal5 is the only layer that runs over the SRAMs, and
   # the nets of the east pins cross them to port registers spread along the
   # strip, so Metal3 and Metal5 keep their whole capacity: with 0.05 on
@@ -161,8 +123,50 @@ if {$::env(STEP) eq "global"} {
   set_clock_uncertainty -hold 0.11 -from [get_clocks clk_quarter] -to [get_clocks clk_fast]
   set_clock_uncertainty -hold 0.25 -from [get_clocks clk_fast] -to [get_clocks clk_half]
   repair_design -slew_margin 30 -cap_margin 20
+
+  # Diodes on the port nets and the SRAM inputs (flow/diodes.tcl). The top's
+  # wire joins an input at the channel's pin, with metal that this level
+  # does not see, and a gate is protected on a layer only by diffusion that
+  # the metal up to that layer joins to it. So every gate that an input
+  # drives gets a diode beside it, joined on the lowest metal. They go in
+  # after the repairs, which put delay cells between an input and its
+  # gates: placed before the hold repair, the diodes stood beside gates
+  # that delay cells then drove, and the top's route-stage GDS read 36
+  # gates inside the channels over 220, worst 410.8 on Metal3, each a delay
+  # cell or input buffer on an east input (record Antenna diodes and the
+  # strict GDS check).
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diodes 0
+  set sram_diodes 0
+  proc add_port_diode {net x y name} {
+    upvar block block diode_master diode_master
+    set diode [odb::dbInst_create $block $diode_master $name]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend sinks [$iterm getInst] }
+    }
+    foreach sink [lsort -unique $sinks] {
+      set box [$sink getBBox]
+      add_port_diode $net [$box xMin] [$box yMin] "port_diode_[incr diodes]"
+    }
+  }
+  foreach site [sram_input_diode_sites] {
+    lassign $site net x y
+    add_port_diode $net $x $y "sram_diode_[incr sram_diodes]"
+  }
+  puts "port diodes $diodes, SRAM input diodes $sram_diodes"
   global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement {1000 500}
+  check_placement -verbose
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
   estimate_parasitics -global_routing
   report_slack route_repaired
