@@ -6,8 +6,9 @@ no part in it and were given only the requirements and the plan. Each
 finding below came with a concrete failing case. The plan and this
 specification carry the fix. A second reading of the plan and the
 requirements gave the findings S1 to S6, which are handled the same way.
-The findings G1, T1 and F1 to F7 came from the implementation's own runs,
-and P1 to P4 from simulation at the ports of rng_top after layout.
+The findings G1, T1, F1 to F7 and F9 came from the implementation's own
+runs, F8 from the antenna rule read on the top's merged GDS, and P1 to P4
+from simulation at the ports of rng_top after layout.
 The last column names the testbench run (see Verification, section Runs) or
 the flow step that covers the finding, and says where it has not run yet.
 
@@ -165,6 +166,16 @@ the flow step that covers the finding, and says where it has not run yet.
      - high
      - The ECO rounds route with the route stage's 64 passes (30cd9cd), keep the placed cells locked while hold delay cells and diodes go in (3f79684), and leave a resized driver that would move more than 10 um in its cell, with a buffer halfway to its far loads (2891e92). A partial blockage that holds the register file's spot to 60% during global placement, as the estimator's spot is held (F6), leaves 53 to 63% of the spot's rows with the tree in on a scratch placement. It is not in the flow.
      - record ECO of the repaired top in the full column: with 2891e92 the functional round reached 0 markers in its 28th pass, after two hours, and 0 antenna nets after two antenna passes (602 markers after ten passes with 3f79684); the shift round routed clean, and the top's sign-off run, stopped after gatesim, failed grid, routing and LVS on drivers taken back with a wrong orientation, and electrical on one scan-enable net. The scratch placement's route had 19 markers after 17 passes, as the flow's had. Record Layout of the dropped-job repair, the top laid out again with P4: the column east of x 2,900 um holds 69% of its rows placed and 80% with the tree in, 90 to 103% in 50 um bins from y 800 to 1,250 um, so the slow ECO is not the register file's spot alone; detailed routing was clean in 17 passes, and the functional round (296 cells, 354 nets) routed clean in its 23rd pass after two hours and ten minutes, with 13 antenna nets left; the run was stopped in its first antenna pass (29 markers after six passes) so that the work could land. Record Layout and sign-off of the repaired design: the same round ran to its end (clean in its 23rd pass and after two antenna passes, 09:27 to 12:04), the shift round routed clean in 8 passes, and the top gives SIGNOFF PASS, 30 passed, with none of record 44's sign-off failures; the ECO stage took 3 h 26 min. Open: the column's capacity, which sets the stage's time
+   * - F8
+     - The top's GDS breaks the antenna rule on nets from the top into the channels, which sign-off passes. On the build of 7f80dbf, 13 such nets read over the limit (worst u_channel2/cfg_int_len[12], 483 on Metal4 against 200) on the GDS with the channels and SRAMs merged, with the kit's antenna deck counting on each layer only the diffusion that the metal up to that layer joins. check_antennas, which sign-off runs on each level's routed database, does not see the metal and gates inside the channels and SRAMs, and the kit's deck as it stands counts diffusion that only a higher metal joins. The channel had a diode beside the first gate of each input only.
+     - high
+     - Diodes beside every gate that a channel input drives and beside each SRAM input pin, at both levels, and at the top beside each channel input outside its halo (cb318f3); in the channel they go in after the route stage's repairs, which put delay cells on the inputs (f2b8423). The strict check of each level's GDS (scripts/antenna_strict.py) runs in make signoff, and make antenna-test shows it flagging a bare gate and a gate whose diffusion joins only through Metal5 (Physical design, section Antennas).
+     - record Antenna diodes and the strict GDS check: the channel's GDS passes alone in every run (0 gates over 200). With the channel's diodes placed before the hold repair, the top's route-stage GDS read 36 gates inside the channels over 220 (worst 410.8 on Metal3), each a delay cell or input buffer that the repair had put on an east input, and 281 gates of the top's own cells, which check_antennas sees and the ECO stage repairs (149 nets). With them placed after the repairs (run e), the channel signs off and its GDS passes alone, and the same route-stage DEF merged with that channel read 16 gates inside the channels over 220 (worst 486.2 on Metal3): legalization still moves 197 of 241 diodes over 20 um from their gates. Open: the top's final GDS with the diodes has not been checked
+   * - F9
+     - The channel's ECO stage passes hold that sign-off fails. Its extraction took the LEF's resistance, where sign-off takes the rules' own, and read long nets slow: on the channel with the diodes of cb318f3 it read +0.313 ns from scan_in[3] into u_range_nco/stage_rate[59] and +0.045 ns into u_fold_bank/clear_address[3], where sign-off read -0.009 and -0.008 ns, and SIGNOFF FAIL rng_channel on slack.
+     - medium
+     - The stage extracts with the rules' resistance, as sign-off does (each of sign-off's 60 worst hold endpoints then read within 0.005 ns of sign-off), and puts a chain of delay cells in front of an endpoint that hold repair leaves, one for each 0.085 ns that it lacks, three at most, counted before any is inserted (3344a13).
+     - record Antenna diodes and the strict GDS check: with the extraction alone, SIGNOFF PASS at hold +0.00006 ns (one delay cell on a path 0.191 ns short); with a cell added in each of three rounds, setup -0.033 ns at sign-off; with the cells counted from the shortfall, SIGNOFF PASS rng_channel, 29 passed, setup +0.052 ns, hold +0.035 ns (run d); the channel of f2b8423 gives SIGNOFF PASS, setup +0.133 ns, hold +0.028 ns (run e)
    * - P1
      - A read of an address that holds no register returns a channel register. After 0x00000012 is written to 0x0027 (AMBIGUITY of channel 2), a read of 0x0007 answers status 0x03 with data 0x00000012, and every address of 0x0004 to 0x000F and 0x0030 to 0x03FF answers with the channel register that address bits 5:3 minus 2 and bits 2:0 select. The register file loaded its read data with the global or the channel register and had no term for an address that is neither.
      - medium

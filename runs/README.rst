@@ -6,8 +6,9 @@ Rows up to placement use ideal clocks and placement parasitics; later rows
 say which parasitics and which channel views they rest on. Area is
 standard-cell area unless marked.
 
-runs/signoff.csv is written by ``signoff run CONFIG --record``: both
-levels' rows by record 46-repaired-design-signoff (make signoff of
+runs/signoff.csv is written by ``signoff run CONFIG --record``: the
+channel's rows by record 47-antenna-diodes (run e, the channel of
+f2b8423), the top's by record 46-repaired-design-signoff (make signoff of
 af7cf08).
 
 .. list-table::
@@ -1205,6 +1206,69 @@ af7cf08).
    * - 46-repaired-design-signoff: make handoff and make handoff-check of af7cf08 (13:29 to 13:43, same build folder)
      - both
      - HANDOFF PASS, 143 items; the top's model within 0.028 ns of flat timing
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - 47-antenna-diodes: run a, make signoff of cb318f3 from an empty build folder (02:48 on), rng_channel
+     - rng_channel
+     - SIGNOFF FAIL, 28 passed, slack (hold -0.009 ns, scan_in[3] into u_range_nco/stage_rate[59]/SCD; -0.008 ns in shift); strict antenna check of the GDS: 0 gates over 200
+     - +0.148
+     - 0.000
+     - -0.009 (fast)
+     - 0
+     - 0
+     - 505,454 (routed)
+   * - 47-antenna-diodes: run a, rng_top to the end of its route stage
+     - rng_top
+     - routed clean in 34 passes (04:13 to 06:01); 45 gcells over after global routing; check_antennas 149 nets for the ECO stage; strict check of the route-stage GDS (run top-a): 317 gates over 220, 36 of them inside the channels (worst 410.8 on Metal3); ECO stage not finished
+     - +0.315 (flow's extraction)
+     - 0.000
+     - -0.266 (fast, before the ECO stage)
+     - 45 (global route)
+     - 0
+     - not recorded
+   * - 47-antenna-diodes: run b, the channel of cb318f3 with the ECO stage's extraction on the rules' resistance
+     - rng_channel
+     - SIGNOFF PASS, 29 passed; strict check: 0 gates over 200
+     - +0.053
+     - 0.000
+     - +0.00006 (fast)
+     - 0
+     - 0
+     - 505,543 (routed)
+   * - 47-antenna-diodes: run c, as b with a delay cell added in each of three rounds
+     - rng_channel
+     - sign-off slack: setup -0.033 ns (scan_in[3] into stage_rate[59]/SCD, three delay cells); run stopped after its slack group
+     - -0.033
+     - -0.033
+     - +0.035 (fast)
+     - 0
+     - 0
+     - not recorded
+   * - 47-antenna-diodes: run d, the ECO stage of 3344a13 (delay cells counted from the shortfall)
+     - rng_channel
+     - SIGNOFF PASS, 29 passed; strict check: 0 gates over 200
+     - +0.052
+     - 0.000
+     - +0.034 (fast)
+     - 0
+     - 0
+     - 505,586 (routed)
+   * - 47-antenna-diodes: run e, the channel of f2b8423 (diodes after the route stage's repairs)
+     - rng_channel
+     - SIGNOFF PASS, 29 passed; strict check 0 gates over 200; top-e (run a's top route with this channel): 16 gates inside the channels over 220 (worst 486.2 on Metal3)
+     - +0.133
+     - 0.000
+     - +0.028 (fast)
+     - 0
+     - 0
+     - 503,685 (routed)
+   * - 47-antenna-diodes: CI (.ci/run, clean clone, empty HOME) of f2b8423
+     - both
+     - pass (rc 0), 06:59 to 07:27
      - not applicable
      - not applicable
      - not applicable

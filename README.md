@@ -15,7 +15,12 @@ and the register-ring segment.
 
 The channel's layout picture, [runs/rng_channel_layout.png](runs/rng_channel_layout.png), is of the same channel (its ECO stage of ef78c6f, record 45, signed off again in record 46).
 
-**Status: both levels of the repaired design (release 1.0 with the repairs of design review P1 to P4) give SIGNOFF PASS in one `make signoff` of af7cf08 (record 46), with flat timing, scan shift, the four-state check, the IR split and both floorplan checks passing, and `make handoff-check` reads the hand-off views back (HANDOFF PASS, 143 items). make signoff still fails, as release 1.0 did, on the slow-corner clock report and spread report (signoff/pending). That run used a kept build folder, not a clean checkout, so it is not a release: release 1.0 stays the last tagged release.**
+**Status: main adds antenna diodes at both levels and a strict antenna check of each level's GDS (record 47, design review F8), after the top's GDS of the build of 7f80dbf broke the antenna rule on 13 nets from the top into the channels (worst 483 on Metal4 against 200), which sign-off's check_antennas does not see. The channel of main gives SIGNOFF PASS and its GDS passes the strict check (record 47, run e). The top has not been laid out with main's channel: the top of record 47 (run a) routed clean on a channel whose diodes went in before its hold repair, and its route-stage GDS, before the ECO stage's antenna repair, read 36 gates inside the channels over the limit; with main's channel GDS merged into the same route-stage DEF (run top-e) 16 gates inside the channels stay over 220 (worst 486.2 on Metal3, u_channel2), against 36 (worst 410.8) with run a's channel, since legalization still leaves 197 of the 241 input-net gates without a diode within 20 um. The top's ECO stage, its sign-off run and the strict check of its final GDS have not run on main (open items, signoff/pending antenna_gds). Record 46 (af7cf08, before the diodes) is the last build with SIGNOFF PASS at both levels, and release 1.0 stays the last tagged release.**
+
+- **rng_channel of main (record 47, run e):** **SIGNOFF PASS rng_channel, 29 passed**, setup +0.133 ns at the slow corner, hold +0.028 ns at the fast corner in both modes, mutants 96.7% and 95.0%, lines and branches 100% and 99.1%, IR drop 0.175%, power 36.93 mW, clock slew 86 ps, port skew 0.339 ns, cell area 503,685 um2; the strict check of its GDS passes (0 gates over 200).
+- **rng_top of main:** not laid out (see above). Record 47's top (run a, cb318f3) routed clean in 34 passes with 45 gcells over after global routing in the east column; its ECO stage was still running when the record was written.
+
+Record 46 (make signoff of af7cf08), the last sign-off of both levels:
 
 - **rng_channel (record 46, make signoff of af7cf08, on the channel laid out in record 45 with the ECO stage of ef78c6f):** **SIGNOFF PASS rng_channel, 29 passed**, setup +0.141 ns at the slow corner, hold +0.005 ns at the fast corner in both modes, DRC 0, LVS clean, antennas 0, bench 17 of 17, gate-level runs 24 of 24, mutants 96.7% and 95.0%, IR drop 0.169%, power 36.91 mW.
 - **rng_top (record 46, make signoff of af7cf08):** **SIGNOFF PASS rng_top, 30 passed**, setup +0.369 ns at the slow corner, hold +0.042 ns at the fast corner in both modes, DRC 0 (main rules), LVS clean, antennas 0, bench 17 of 17, gate-level runs 24 of 24, mutants 90.0% and 75.0%, IR drop 0.272%, power 157.17 mW. The run started at the top's ECO stage (the stages before it were up to date from record 45): its functional round routed clean in 23 passes and two antenna passes (09:27 to 12:04), its shift round in 8 passes (to 12:52), and sign-off ended at 13:17. The grid, routing, LVS and electrical failures of record 44's sign-off run do not recur (58f4dce, a34d121).
@@ -52,6 +57,7 @@ Both columns come from `make signoff` of af7cf08 (record 46), with the sign-off 
 | DRC deck | clean | 0 | 0 (main rules) |
 | LVS | clean | clean | clean |
 | Antennas | 0 | 0 | 0 |
+| Antenna rule on the merged GDS (the project's strict check; design review F8) | no gate over 200 (220 may stand) | not run on this build; main's channel (record 47): 0 gates over 200 | the GDS of the build of 7f80dbf: 13 nets over, worst 483 on Metal4; main: not checked (open items) |
 | Static IR drop | 1.5% per level, 3% summed | 0.169% | 0.272%; sum 0.441% VDD, 0.396% VSS |
 | Power on the workload | | 36.91 mW | 157.17 mW |
 | Scan shift, all chains | pass | 4 chains pass | 20 chains pass |
@@ -128,6 +134,7 @@ Closed earlier:
 
 ## Open items
 
+- **Antennas in the top's GDS (design review F8, signoff/pending antenna_gds).** The top's GDS of the build of 7f80dbf broke the antenna rule on 13 nets from the top into the channels (worst u_channel2/cfg_int_len[12], 483 on Metal4 against 200); sign-off's check_antennas does not see the metal and gates inside the channels and SRAMs. Main places diodes beside every gate that a channel input drives and beside each SRAM input at both levels, and runs the strict check of each level's GDS in make signoff. The channel's GDS passes it alone in every run of record 47 (0 gates over 200), but only the top's metal can break it on the channel's inputs. The top of record 47's run a, whose channel placed its diodes before its hold repair, read 36 gates inside the channels over 220 on its route-stage GDS (worst 410.8 on Metal3), each a delay cell or input buffer that the repair put on an east input; with main's channel GDS merged into the same route-stage DEF (run top-e) 16 gates inside the channels stay over 220 (worst 486.2 on Metal3, u_channel2), against 36 (worst 410.8) with run a's channel, since legalization still leaves 197 of the 241 input-net gates without a diode within 20 um. The next step is room beside those gates (the east edge's input buffers and delay cells fill the rows), so that each diode stays beside its gate. The top's final GDS with the diodes has not been checked: a top layout takes about six hours at this density (design review F7), more than was left of the working window.
 - **Top clocks at the slow corner (design review F3).** In the build of the repaired design (record 46) the clock report fails at the slow corner on the skew within a domain, 1.059 ns, the skew at crossing registers, 0.882 ns (clk_fast to clk_quarter at the top, u_station_time's epoch_held to epoch_count, which passed at 0.674 ns in release 1.0), and the register-pair spread, 0.982 ns (clk_quarter to clk_half, u_range_loop's rate_value into u_channel0's loop_rate_captured), each against 0.7 ns; insertion after the root gates 3.511 ns against the plan's 3.0 ns and mismatch 0.650 ns against 0.35 ns. The fast corner passes (0.614, 0.526 and 0.526 ns), with a mismatch of 0.382 ns over the plan's budget. Release 1.0 failed on the skew within a domain only (0.932 ns, record 42), and the best figure of any routed build is 0.920 ns (record 41); three routed release builds with different trees and floorplans missed it before (1.176 ns, record Closure on the turned column; 1.086 ns, record Release run with registered forwarding; 0.839 ns, record 38). What limits it is the insertion: about 2 ns of it lies inside the channel, from its clock pins on the west edge along its 2.86 mm length, and the SDC's 5% derates turn 3.4 ns of unshared tree into about 0.34 ns of spread before any mismatch; the repaired top adds a fuller east column, whose tree carries the ECO stage's hold buffers and diodes. Design review F3 names the next step, the divided clocks gated inside each partition, which changes the architecture and needs its own review. No fix was tried on the repaired design: a change of the top's tree needs its layout again from the tree stage, about five hours at this density (record 46).
 - **The spread report at the slow corner**: 0.982 ns in record 46, in classes (b) setup and hold (channel to top), (c) setup (top to channel, worst), (d) hold (u_station_time at the top, 0.882 ns) and (e) setup (soft reset into the channels' reset synchronizers, 0.778 ns). Release 1.0 read 0.990 ns in class (b) setup only (record 42); the best slow figure was 0.813 ns (record 39). The fast corner passes (0.526 ns).
 - **The east column is full, and the top's ECO stage takes hours (design review F7).** The estimator's job slots (P3) filled the east column: east of x 2,900 um the cells take 69% of the rows once placed and 80% with the tree in, 90 to 103% in 50 um bins from y 800 to 1,250 um (record 45). The top's ECO stage took 3 h 26 min in record 46 (functional round 2 h 10 min of detailed routing and 27 min of antenna passes, shift round 47 min), so a build from an empty folder (channel, top to detailed routing, ECO stage, sign-off) runs longer than a six-hour working window, and no clean-checkout release run of the repaired design has been made. A lasting fix needs room for the column's logic, for example rows in the plain channels between the strips, since the outline goal leaves under 1% of the die to widen the column; that is a floorplan change with a layout run of its own.
@@ -135,8 +142,8 @@ Closed earlier:
 - The jobs run cannot show at the ports a job ended by the error answer of the job before it: below the 2,560-sample rule the Interface lets the job after a dropped one start at any cycle, so that job's record is not required. Its second part (a channel beside channel 3) catches the fault of P3 only for the stimulus timing that was chosen, three times in 32 intervals on the previous RTL.
 - The top's mutants in CI of 702ddd9 and of eed3a44 and in the sign-off run of record 46: 90.0% of all and 75.0% of control mutants caught (bar 70%). Survivors: a stuck done_pending in rng_fold_bank, the booth multiplier's product without reset, rst_ring_n stuck at 1 into the register file, the carrier NCO's second_commit and the range NCO's late_ready without reset, a reset synchronizer's scan_mode select, the clock divider's half_enable stuck at 1, and a dump_valid stuck at 0 in the estimator's component sum. No better test was written for them; they stand as found.
 - The channel's constraints give clk_quarter to clk_half the plain 0.05 ns of hold uncertainty, where the top's pins put up to 0.105 ns of skew on that pair at the fast corner (record 39). Its paths are the east inputs, which the route stage repairs with 0.35 ns more, and flat hold passes on them; the SDC does not yet carry it.
-- The route stage reads one extraction set at both corners, while sign-off reads the slow corner with 1.12 and the fast corner with 0.88 times the extracted capacitance. The channel's ECO stage now reads its own extraction scaled that way; the route stage and the top's ECO stage do not.
-- Slack margins are thin: in record 46 the channel's setup is +0.141 ns and its hold +0.005 ns, the top's hold +0.042 ns, and flat hold +0.005 ns (clk_half inside the channels) in both modes at the fast corner.
+- The route stage reads one extraction set at both corners, while sign-off reads the slow corner with 1.12 and the fast corner with 0.88 times the extracted capacitance. The channel's ECO stage reads its own extraction scaled that way, with the rules' resistance as sign-off takes it (design review F9); the route stage and the top's ECO stage do not scale. The channel's route and finishing stages still extract with the LEF's resistance, and the channel's timing views come from the finishing stage's extraction; record 47 read hold paths up to 0.32 ns longer with it than sign-off does.
+- Slack margins are thin: in record 46 the channel's setup is +0.141 ns and its hold +0.005 ns, the top's hold +0.042 ns, and flat hold +0.005 ns (clk_half inside the channels) in both modes at the fast corner; main's channel reads setup +0.133 ns and hold +0.028 ns (record 47).
 - The channel's place stage is not repeatable to the byte: the release build's placement differs from that of record 41, with the same files, in the detailed placer's mirroring (one log line, 5.3 um of wire).
 - The top's DRC deck runs the kit's main rules only, as a release of over 10,000 cells does (signoff/rng_top.toml).
 - The design is larger than estimated: 4 x 25,850 + 15,119 cells after synthesis against about 78,000 (specification, section Planned size); with the repairs, 4 x 25,517 + 15,504 (record 46).
@@ -168,7 +175,9 @@ reports and floorplan checks), `make channel-final` and `make top-final`
 `make handoff` (GDS, LEF, Liberty at each corner, netlists, SPEF and SDC in
 build/handoff/; `make handoff-check` reads them back), and `make signoff`, which builds both levels from a clean
 checkout to GDS, runs the sign-off command and the project's own
-scripts past any failed check, prints one line for each verdict and exits
+scripts (among them the strict antenna check of each level's GDS,
+scripts/antenna_strict.py, whose own test `make antenna-test` is part of
+`make ci`) past any failed check, prints one line for each verdict and exits
 with a non-zero status unless every one is a pass. The build folder `build/` is not part of the repository.
 
 ## Documents
