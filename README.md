@@ -13,7 +13,7 @@ and the register-ring segment.
 
 ![rng_top of the repaired design (record 46, make signoff of af7cf08), with the channels' GDS of that build and the SRAMs merged](runs/rng_top_layout.png)
 
-The channel's layout picture, [runs/rng_channel_layout.png](runs/rng_channel_layout.png), is of the same channel (its ECO stage of ef78c6f, record 45, signed off again in record 46).
+The channel's layout picture, [runs/rng_channel_layout.png](runs/rng_channel_layout.png), is of main's channel (record 47, run e, the channel of f2b8423 with its diodes); the top's picture above is of record 46, since no top with the diodes has reached its GDS.
 
 **Status: main adds antenna diodes at both levels and a strict antenna check of each level's GDS (record 47, design review F8), after the top's GDS of the build of 7f80dbf broke the antenna rule on 13 nets from the top into the channels (worst 483 on Metal4 against 200), which sign-off's check_antennas does not see. The channel of main gives SIGNOFF PASS and its GDS passes the strict check (record 47, run e). The top has not been laid out with main's channel: the top of record 47 (run a) routed clean on a channel whose diodes went in before its hold repair, and its route-stage GDS, before the ECO stage's antenna repair, read 36 gates inside the channels over the limit; with main's channel GDS merged into the same route-stage DEF (run top-e) 16 gates inside the channels stay over 220 (worst 486.2 on Metal3, u_channel2), against 36 (worst 410.8) with run a's channel, since legalization still leaves 197 of the 241 input-net gates without a diode within 20 um. The top's ECO stage, its sign-off run and the strict check of its final GDS have not run on main (open items, signoff/pending antenna_gds). Record 46 (af7cf08, before the diodes) is the last build with SIGNOFF PASS at both levels, and release 1.0 stays the last tagged release.**
 
@@ -68,6 +68,7 @@ Both columns come from `make signoff` of af7cf08 (record 46), with the sign-off 
 | Cell area, routed | | 497,893 um2 | 449,968 um2 |
 
 ## Closed
+- The channel's hold at sign-off after the diodes went in (design review F9): SIGNOFF FAIL rng_channel at hold -0.009 ns in record 47's run a (cb318f3); with the ECO stage's extraction on the rules' resistance and delay cells counted from the shortfall (3344a13), SIGNOFF PASS in runs d and e (hold +0.035 and +0.028 ns).
 
 Closed in record 46:
 - The repaired top (design review P1 to P4) is signed off: `make signoff` of af7cf08 gives SIGNOFF PASS rng_top, 30 passed, and SIGNOFF PASS rng_channel, 29 passed, with flat timing, scan shift, the four-state check, the IR split and both floorplan checks passing on the same build. The top's ECO stage ran to its end (functional round clean in 23 passes and two antenna passes, shift round clean in 8), and the grid, routing, LVS and electrical failures of record 44's sign-off run do not recur with the fixes of 58f4dce (orientation of drivers taken back) and a34d121 (grouping of the static scan nets).
