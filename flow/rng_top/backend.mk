@@ -30,7 +30,7 @@ $(top)/6_route.odb: $(top)/route.sum
 # ECO on the routed database: a round in the functional mode (capacitance,
 # slew, hold and antennas), then one in scan shift (hold), each as an
 # extraction session and a repair session (flow/rng_top/eco.tcl)
-$(top)/eco.sum: $(top)/6_route.odb $(channel_views) $(top_backend_tcl) flow/eco_routing.tcl flow/rng_top/eco.tcl \
+$(top)/eco.sum: $(top)/6_route.odb $(channel_views) $(top_backend_tcl) flow/eco_routing.tcl flow/rng_top/eco.tcl flow/rng_top/balance.tcl \
   constraints/rng_top.func.sdc constraints/rng_top.shift.sdc FORCE
 	$(checksum)
 # Each round's database is a target of its own, so that a run stopped in

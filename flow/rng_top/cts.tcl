@@ -56,47 +56,6 @@ proc trunk {name master from points} {
   return $net
 }
 
-# Liberty insertion delay of a channel clock pin at a corner: the middle of
-# the pin's min and max_clock_tree_path arcs. The channel balances its
-# crossing registers near that middle; its latest sinks are SRAM pins and
-# flops skewed for setup, 0.2 to 0.5 ns past them.
-proc view_insertion {pin corner} {
-  set file [open $::env(CHANNEL_BUILD)/rng_channel_$corner.lib]
-  set lines [split [read $file] \n]
-  close $file
-  set inside 0
-  set tree 0
-  foreach line $lines {
-    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
-      set inside [expr {$name eq $pin}]
-      set tree 0
-    }
-    if {!$inside} continue
-    if {[regexp {(min|max)_clock_tree_path} $line -> side]} { set tree $side }
-    if {$tree ne "0" && ![info exists found($tree)] && [regexp {values\("([-0-9.eE]+)} $line -> value]} {
-      set found($tree) $value
-    }
-  }
-  if {![info exists found(min)] || ![info exists found(max)]} { return 0.0 }
-  return [expr {($found(min) + $found(max)) / 2}]
-}
-
-# latest rising arrival of a clock at a pin, in ns
-proc clock_arrival {pin clock corner} {
-  set vertex [lindex [[sta::find_pin $pin] vertices] 0]
-  set found ""
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner name]} continue
-    if {$name ne $clock || $path_corner ne $corner} continue
-    set time [sta::time_sta_ui [$path arrival]]
-    if {$found eq "" || $time > $found} { set found $time }
-  }
-  $paths finish
-  return $found
-}
-
 # Root nets and the sinks on them. The three core clocks leave the spine on
 # trunks; ring_clk is born in the east column and gets a plain tree.
 set channel_west [micron [[[$block findInst u_channel0] getBBox] xMin]]
@@ -357,21 +316,6 @@ set branch_clock([$rec_driver getName]) quarter
 # Each clock gate heads a branch, padded at its clock pin. The tree builder
 # balances the gated trees against the plain one on its own wire estimate,
 # and on global routes they parted by up to 0.35 ns in the column.
-proc tree_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL"} { lappend sinks {*}[tree_sinks $output] }
-    } else {
-      lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
-    }
-  }
-  return $sinks
-}
-
 sta::find_timing_cmd 1
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue

@@ -18,12 +18,13 @@
 # databases).
 #
 # What each round repairs, on the extracted wires:
-# - func: capacitance and slew by driver, hold, and antennas (with up to
-#   two more passes for the antennas of the nets routed again);
+# - func: the clock branches' arrivals, capacitance and slew by driver,
+#   hold, and antennas (with up to two more passes for the antennas of the
+#   nets routed again);
 # - shift: capacitance and slew again, hold, on the paths that exist in
 #   one clock only in shift, and antennas.
-# A round with nothing over its margin changes nothing and passes its
-# input on. A round whose detailed routing leaves a marker is not kept:
+# A shift round with nothing over its margin changes nothing and passes
+# its input on. A round whose detailed routing leaves a marker is not kept:
 # its input is passed on, and the log says so.
 source [file join [file dirname [info script]] .. setup.tcl]
 source [file join [file dirname [info script]] stages.tcl]
@@ -288,7 +289,7 @@ report_stage_timing eco_${round}_before
 # STEP=check reports and changes nothing
 if {$step eq "check"} { exit }
 
-if {$before >= $hold_margin && [dict size $electrical] == 0 && $antennas == 0} {
+if {$round ne "func" && $before >= $hold_margin && [dict size $electrical] == 0 && $antennas == 0} {
   puts "eco $round: nothing over the margin, the database is the round's input"
   write_stage $output
   exit
@@ -338,6 +339,16 @@ proc unlock {locked} {
 
 take_snapshot
 global_route -start_incremental
+
+# The func round first brings the clock branches together on the routed
+# wires (flow/rng_top/balance.tcl). The tree stage balances them on its
+# wire estimate, and the column's trees, routed through its full rows,
+# arrived 0.4 to 0.7 ns after the spine's taps and the channels' clk_fast
+# and clk_half legs, which that estimate had put level with them.
+if {$round eq "func"} {
+  source $project/flow/rng_top/balance.tcl
+  puts "eco func: clock pads [pad_early_branches clock_balance]"
+}
 repair_electrical $electrical
 settle_resized_drivers
 set locked [lock_placed]

@@ -212,3 +212,63 @@ proc report_clock_sinks {stage} {
   }
   close $file
 }
+
+# clock tree arrivals, shared by the tree stage and the ECO stage
+
+# Liberty insertion delay of a channel clock pin at a corner: the middle of
+# the pin's min and max_clock_tree_path arcs. The channel balances its
+# crossing registers near that middle; its latest sinks are SRAM pins and
+# flops skewed for setup, 0.2 to 0.5 ns past them.
+proc view_insertion {pin corner} {
+  set file [open $::env(CHANNEL_BUILD)/rng_channel_$corner.lib]
+  set lines [split [read $file] \n]
+  close $file
+  set inside 0
+  set tree 0
+  foreach line $lines {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+      set inside [expr {$name eq $pin}]
+      set tree 0
+    }
+    if {!$inside} continue
+    if {[regexp {(min|max)_clock_tree_path} $line -> side]} { set tree $side }
+    if {$tree ne "0" && ![info exists found($tree)] && [regexp {values\("([-0-9.eE]+)} $line -> value]} {
+      set found($tree) $value
+    }
+  }
+  if {![info exists found(min)] || ![info exists found(max)]} { return 0.0 }
+  return [expr {($found(min) + $found(max)) / 2}]
+}
+
+# latest rising arrival of a clock at a pin, in ns
+proc clock_arrival {pin clock corner} {
+  set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner name]} continue
+    if {$name ne $clock || $path_corner ne $corner} continue
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$found eq "" || $time > $found} { set found $time }
+  }
+  $paths finish
+  return $found
+}
+
+# the sinks below a clock net, through the tree's buffers
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} { lappend sinks {*}[tree_sinks $output] }
+    } else {
+      lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $sinks
+}
+
