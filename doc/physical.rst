@@ -408,7 +408,8 @@ extract_parasitics stopped with DRT-1010 (record ECO on the routed
 databases). Each ECO round therefore extracts in a session of its own that
 saves no database, and the repair session reads the written parasitics.
 
-A round repairs slew and capacitance by driver with a 15% margin (the next
+The functional round first pads the clock branches (section Clock
+structure). A round repairs slew and capacitance by driver with a 15% margin (the next
 drive strength, or a buffer beside a channel output), hold with a 0.05 ns
 margin, and antennas, with up to two more passes for the nets routed
 again. repair_design is not used there: on the routed top it repaired only
@@ -555,7 +556,11 @@ in their route stage, and legalize them:
   which put delay cells between an input and its gates: beside every gate
   that a channel input then drives, and beside each input pin of its
   SRAMs, outside the halo of the edge that the pin sits on; the changed
-  nets are then routed again;
+  nets are then routed again. Each gate of an input is first legalized
+  with three free sites on its west side, its diode is fixed there, and the
+  gates stay fixed while the other cells are legalized again, because the
+  rows at the east inputs are full of input buffers and delay cells and the
+  legalizer otherwise moved most diodes over 20 um away;
 - the top (flow/rng_top/route.tcl), before global routing: beside each
   channel input, outside the channel's halo; beside every gate that a
   channel output drives; beside each SRAM input pin, as in the channel; at
@@ -688,6 +693,18 @@ middle of its view's minimum and maximum insertion, where the channel's
 crossing registers sit; the view's largest figure belongs to SRAM pins and
 to flops skewed for setup. In a channel, a flop skewed for setup moves at
 most 0.25 ns, since that skew adds to the domain's own.
+
+The routed column is slower than that estimate. Its trunks and gated trees
+run through rows that are 80 to 100% full, and on the routed top of record
+Diodes beside their gates and clock branches on the routed wires, extracted
+with the rules' resistance, its gated clk_quarter branches arrived at 3.57
+to 3.87 ns at the slow corner while the spine's taps stayed at 3.14 and
+3.15 ns and the channels' clk_fast and clk_half legs at 3.42 and 3.28 ns.
+The ECO stage's functional round therefore measures the same branches
+again on its own extraction (flow/rng_top/balance.tcl) and pads every
+early branch at its head with sg13g2_buf_2 cells, one for each 0.11 ns
+that it lacks, up to the latest branch of more than one sink. A channel's
+leg counts as the channel's sinks.
 * ring_clk's tree is padded at its root, after its mux, to the core trees'
   arrival as test_clk reaches both in scan shift. Unpadded, the ring's port
   registers were clocked 2.1 ns ahead of the core's in shift, which broke

@@ -145,27 +145,67 @@ if {$::env(STEP) eq "global"} {
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
+    return $diode
   }
+
+  # Each gate gets three free sites on its west side, its diode is fixed
+  # there, and the gates are fixed while the other cells are legalized
+  # round them. Legalized with the rest, 197 of the 241 diodes ended more
+  # than 20 um from their gates, where the rows at the east inputs are
+  # full of input buffers and delay cells, and joined them only through
+  # Metal4; fixed at the nearest free spot without that room, 152 still
+  # ended over 5 um away.
+  set gates {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
-    set sinks {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { lappend sinks [$iterm getInst] }
+      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} { lappend gates [list $net [$iterm getInst]] }
     }
-    foreach sink [lsort -unique $sinks] {
-      set box [$sink getBBox]
-      add_port_diode $net [$box xMin] [$box yMin] "port_diode_[incr diodes]"
+  }
+  set gates [lsort -unique $gates]
+  foreach entry $gates { dpl::set_padding_inst [lindex $entry 1] 3 0 }
+  detailed_placement -max_displacement {1000 500}
+  foreach entry $gates { dpl::set_padding_inst [lindex $entry 1] 0 0 }
+  set taken [taken_spans [lsort -unique [lmap entry $gates {lindex $entry 1}]]]
+  set apart 0
+  set pairs {}
+  foreach entry $gates {
+    lassign $entry net gate
+    set box [$gate getBBox]
+    set diode [add_port_diode $net [$box xMin] [$box yMin] "port_diode_[incr diodes]"]
+    lappend pairs [list $gate $diode]
+    if {![place_diode_beside $diode $gate taken 40]} {
+      incr apart
+      puts "port diode for [$gate getName]: no free spot within 40 sites, legalized"
     }
   }
   foreach site [sram_input_diode_sites] {
     lassign $site net x y
     add_port_diode $net $x $y "sram_diode_[incr sram_diodes]"
   }
-  puts "port diodes $diodes, SRAM input diodes $sram_diodes"
+  puts "port diodes $diodes ([expr {$diodes - $apart}] fixed beside their gates), SRAM input diodes $sram_diodes"
+  set fixed_gates {}
+  foreach entry $gates {
+    set gate [lindex $entry 1]
+    if {[$gate getPlacementStatus] eq "PLACED"} {
+      $gate setPlacementStatus FIRM
+      lappend fixed_gates $gate
+    }
+  }
   global_route -start_incremental
   detailed_placement -max_displacement {1000 500}
+  foreach gate [lsort -unique $fixed_gates] { $gate setPlacementStatus PLACED }
+  set farthest 0.0
+  set near 0
+  foreach pair $pairs {
+    lassign $pair gate diode
+    set distance [expr {double(abs([[$gate getBBox] xMin] - [[$diode getBBox] xMin]) + abs([[$gate getBBox] yMin] - [[$diode getBBox] yMin])) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance <= 5.0} { incr near }
+  }
+  puts [format "port diodes: %d of %d within 5 um of their gates, farthest %.1f um" $near [llength $pairs] $farthest]
   check_placement -verbose
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
   estimate_parasitics -global_routing
