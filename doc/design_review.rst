@@ -145,7 +145,7 @@ the flow step that covers the finding, and says where it has not run yet.
      - At the slow corner the top's clocks missed their budgets (skew within a domain 1.073 ns, launch-to-capture spread 1.124 ns against 0.7 ns). The clk_half tree of each channel, up to 21 buf_16 stages across the strip, set the arrival to which every other tree was padded with buf_2 chains, and buf_2 scales 2.9 times from the fast to the slow corner where buf_16 scales 2.2 times.
      - high
      - Clocks on upper metal at both levels with the trees built for that wire: in the channel a buffer every 600 um and one at every branch of 100 um or more (fanout within 8); at the top buf_16 roots and column trunk stages every 1,000 um, separate taps for plain registers and clock gates, every gate a padded branch, and balancing on global routes to the middle of the channel view's insertion (Physical design, section Clock structure).
-     - record Clock structure at the slow corner (tree stage); not measured routed: the release build stopped in detailed routing (record Release sign-off); with the previous trees the turned-column top reads 1.251 ns slow spread (record Top sign-off on the turned column). Routed in record Release run with the SRAM cluster at the west end: spread 0.839 ns slow and 0.476 ns fast, insertion after the root gates 3.377 ns and mismatch 0.523 ns slow; in record Release run with the top's pin skew in the channel's constraints 0.813 ns slow and 0.482 ns fast (insertion 3.366 ns, mismatch 0.489 ns). In record Release 1.0: clean-checkout sign-off of c578d35 the clock report fails at the slow corner on the skew within a domain only (0.932 ns, clk_half between two channels), with crossing skew 0.674 ns, register-pair spread 0.642 ns and mismatch 0.310 ns within their limits, and the spread report reads 0.990 ns at the slow corner at the enable of a clock gate on clk_quarter whose clock pin sits ahead of its leaves. In record Layout and sign-off of the repaired design (the top with P1 to P4) the slow corner reads 1.059 ns skew within a domain, 0.882 ns crossing skew (clk_fast to clk_quarter inside the top), 0.982 ns register-pair and spread-report spread, insertion after the root gates 3.511 ns and mismatch 0.650 ns, and the fast corner passes; not closed
+     - record Clock structure at the slow corner (tree stage); not measured routed: the release build stopped in detailed routing (record Release sign-off); with the previous trees the turned-column top reads 1.251 ns slow spread (record Top sign-off on the turned column). Routed in record Release run with the SRAM cluster at the west end: spread 0.839 ns slow and 0.476 ns fast, insertion after the root gates 3.377 ns and mismatch 0.523 ns slow; in record Release run with the top's pin skew in the channel's constraints 0.813 ns slow and 0.482 ns fast (insertion 3.366 ns, mismatch 0.489 ns). In record Release 1.0: clean-checkout sign-off of c578d35 the clock report fails at the slow corner on the skew within a domain only (0.932 ns, clk_half between two channels), with crossing skew 0.674 ns, register-pair spread 0.642 ns and mismatch 0.310 ns within their limits, and the spread report reads 0.990 ns at the slow corner at the enable of a clock gate on clk_quarter whose clock pin sits ahead of its leaves. In record Layout and sign-off of the repaired design (the top with P1 to P4) the slow corner reads 1.059 ns skew within a domain, 0.882 ns crossing skew (clk_fast to clk_quarter inside the top), 0.982 ns register-pair and spread-report spread, insertion after the root gates 3.511 ns and mismatch 0.650 ns, and the fast corner passes; not closed; record Diodes beside their gates and clock branches on the routed wires: on the routed top of record 47 the column's branches arrive 0.4 to 0.6 ns after the tree stage's target, and the ECO stage's functional round now pads every early branch at its head on its own extraction (e5ba403), not yet through a layout and the clock report
    * - F4
      - The channel's own run read -0.357 ns of setup on the fold bank's saturation path where flat timing across the top read -0.626 ns inside the channels.
      - medium
@@ -169,8 +169,8 @@ the flow step that covers the finding, and says where it has not run yet.
    * - F8
      - The top's GDS breaks the antenna rule on nets from the top into the channels, which sign-off passes. On the build of 7f80dbf, 13 such nets read over the limit (worst u_channel2/cfg_int_len[12], 483 on Metal4 against 200) on the GDS with the channels and SRAMs merged, with the kit's antenna deck counting on each layer only the diffusion that the metal up to that layer joins. check_antennas, which sign-off runs on each level's routed database, does not see the metal and gates inside the channels and SRAMs, and the kit's deck as it stands counts diffusion that only a higher metal joins. The channel had a diode beside the first gate of each input only.
      - high
-     - Diodes beside every gate that a channel input drives and beside each SRAM input pin, at both levels, and at the top beside each channel input outside its halo (cb318f3); in the channel they go in after the route stage's repairs, which put delay cells on the inputs (f2b8423). The strict check of each level's GDS (scripts/antenna_strict.py) runs in make signoff, and make antenna-test shows it flagging a bare gate and a gate whose diffusion joins only through Metal5 (Physical design, section Antennas).
-     - record Antenna diodes and the strict GDS check: the channel's GDS passes alone in every run (0 gates over 200). With the channel's diodes placed before the hold repair, the top's route-stage GDS read 36 gates inside the channels over 220 (worst 410.8 on Metal3), each a delay cell or input buffer that the repair had put on an east input, and 281 gates of the top's own cells, which check_antennas sees and the ECO stage repairs (149 nets). With them placed after the repairs (run e), the channel signs off and its GDS passes alone, and the same route-stage DEF merged with that channel read 16 gates inside the channels over 220 (worst 486.2 on Metal3): legalization still moves 197 of 241 diodes over 20 um from their gates. Open: the top's final GDS with the diodes has not been checked
+     - Diodes beside every gate that a channel input drives and beside each SRAM input pin, at both levels, and at the top beside each channel input outside its halo (cb318f3); in the channel they go in after the route stage's repairs, which put delay cells on the inputs (f2b8423). The strict check of each level's GDS (scripts/antenna_strict.py) runs in make signoff, and make antenna-test shows it flagging a bare gate and a gate whose diffusion joins only through Metal5 (Physical design, section Antennas). Each input gate is legalized with three free sites on its west side, and its diode is fixed there while the other cells are legalized round the fixed gates (9470d0b).
+     - record Antenna diodes and the strict GDS check: the channel's GDS passes alone in every run (0 gates over 200). With the channel's diodes placed before the hold repair, the top's route-stage GDS read 36 gates inside the channels over 220 (worst 410.8 on Metal3), each a delay cell or input buffer that the repair had put on an east input, and 281 gates of the top's own cells, which check_antennas sees and the ECO stage repairs (149 nets). With them placed after the repairs (run e), the channel signs off and its GDS passes alone, and the same route-stage DEF merged with that channel read 16 gates inside the channels over 220 (worst 486.2 on Metal3): legalization still moves 197 of 241 diodes over 20 um from their gates. Open: the top's final GDS with the diodes has not been checked; record Diodes beside their gates and clock branches on the routed wires: with 9470d0b, 231 of the 241 input gates of a scratch channel have a diode within 5 um (12 on the channel of record 47's run a); the top's final GDS has not been checked
    * - F9
      - The channel's ECO stage passes hold that sign-off fails. Its extraction took the LEF's resistance, where sign-off takes the rules' own, and read long nets slow: on the channel with the diodes of cb318f3 it read +0.313 ns from scan_in[3] into u_range_nco/stage_rate[59] and +0.045 ns into u_fold_bank/clear_address[3], where sign-off read -0.009 and -0.008 ns, and SIGNOFF FAIL rng_channel on slack.
      - medium

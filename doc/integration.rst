@@ -513,10 +513,13 @@ TopMetal2 fill over the block.
 An abstract written by OpenROAD carries no antenna values, so the chip's
 router cannot judge the nets that cross the block's edge. A gate is
 protected on a layer only by diffusion that the metal up to that layer
-joins to it. Inside the block, an sg13g2_antennanp diode stands beside each
-channel input, beside each gate that a channel drives, beside each gate
-that a channel input drives inside the channel, beside each SRAM input pin
-at both levels, and beside each input pin of the block. The chip must place
-an sg13g2_antennanp beside each of its own gates that a block output
-drives. The block's GDS, with the channels and SRAMs merged, is checked by
-the strict antenna check of Physical design, section Antennas.
+joins to it. The flow places an sg13g2_antennanp diode for each channel
+input, each gate that a channel drives, each gate that a channel input
+drives inside the channel, each SRAM input pin at both levels, and each
+input pin of the block. Inside the channel each input gate's diode is
+fixed on sites made free beside it; the other diodes are legalized with
+the rest of the cells and can end some distance from their pins. The
+chip must place an sg13g2_antennanp beside each of its own gates that a
+block output drives. The block's GDS, with the channels and SRAMs merged,
+is checked by the strict antenna check of Physical design, section
+Antennas, and has not yet passed it (README, open items).

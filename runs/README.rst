@@ -1275,3 +1275,48 @@ af7cf08).
      - not applicable
      - not applicable
      - not applicable
+   * - 48-diodes-and-clock-branches: branches, scratch (record 47's run a top, route stage, ECO extraction; pads of e5ba403 with their nets unrouted)
+     - rng_top
+     - ECO session, pads placed and legalized, not routed: 114 pads, branch means 3.77 to 3.89 ns slow (from 3.14 to 3.87)
+     - not measured
+     - not measured
+     - not measured
+     - not applicable
+     - not run
+     - not recorded
+   * - 48-diodes-and-clock-branches: diode-1, scratch (diodes fixed at the nearest free spot)
+     - rng_channel
+     - global route: 89 of 241 diodes within 5 um of their gates; not kept
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+   * - 48-diodes-and-clock-branches: diode-2, scratch (9470d0b's route stage, from run a's tree stage, to the finishing stage)
+     - rng_channel
+     - finished database: 231 of 241 input gates with a diode within 5 um; ECO stage's own extraction
+     - +0.078
+     - not recorded
+     - +0.031
+     - 0
+     - 0 (router)
+     - not recorded
+   * - 48-diodes-and-clock-branches: CI (.ci/run, clean clone, empty HOME) of 9470d0b
+     - both
+     - pass (rc 0), 14:35 to 14:55
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - 48-diodes-and-clock-branches: make signoff of 9470d0b, empty build folder, started 14:35
+     - both
+     - cut at the end of the working window (record 48, section Not run)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
