@@ -25,35 +25,10 @@ proc clock_branches {} {
       dict set branches [$head getName] [list $clock $members]
     }
   }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    if {[string match u_clock_gen/* [$inst getName]]} continue
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated eq "NULL"} continue
-    foreach name [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $clock}] {
-      if {$name ni {clk_fast clk_half clk_quarter}} continue
-      dict set branches [$inst getName] [list [string range $name 4 end] [tree_sinks $gated]]
-    }
-  }
+  set branches [dict merge $branches [gate_branches]]
   set record [[[[$block findBTerm rec_clk] getNet] getFirstOutput] getInst]
   dict set branches [$record getName] [list quarter [list [$record getName]/X]]
   return $branches
-}
-
-# mean arrival of a branch's members at a corner, in ns, or "" if none
-proc branch_mean {branch corner} {
-  lassign $branch clock members
-  set times {}
-  foreach pin $members {
-    set arrival [clock_arrival $pin clk_$clock $corner]
-    if {$arrival eq ""} continue
-    if {[string match u_channel* $pin]} {
-      set arrival [expr {$arrival + [view_insertion clk_$clock $corner]}]
-    }
-    lappend times $arrival
-  }
-  if {![llength $times]} { return "" }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
 # Pad buffers at the head of every branch that arrives early at the slow

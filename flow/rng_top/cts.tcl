@@ -317,16 +317,9 @@ set branch_clock([$rec_driver getName]) quarter
 # balances the gated trees against the plain one on its own wire estimate,
 # and on global routes they parted by up to 0.35 ns in the column.
 sta::find_timing_cmd 1
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-  if {[string match u_clock_gen/* [$inst getName]]} continue
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated eq "NULL"} continue
-  foreach name [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $clock}] {
-    if {$name ni {clk_fast clk_half clk_quarter}} continue
-    set members([$inst getName]) [tree_sinks $gated]
-    set branch_clock([$inst getName]) [string range $name 4 end]
-  }
+dict for {name branch} [gate_branches] {
+  set members($name) [lindex $branch 1]
+  set branch_clock($name) [lindex $branch 0]
 }
 
 proc clock_input {inst} {
@@ -337,19 +330,8 @@ proc clock_input {inst} {
 
 proc branch_arrival {head corner} {
   global members branch_clock
-  set clock $branch_clock($head)
   sta::find_timing_cmd 1
-  set times {}
-  foreach pin $members($head) {
-    set arrival [clock_arrival $pin clk_$clock $corner]
-    if {$arrival eq ""} continue
-    if {[string match u_channel* $pin]} {
-      set arrival [expr {$arrival + [view_insertion clk_$clock $corner]}]
-    }
-    lappend times $arrival
-  }
-  if {![llength $times]} { return "" }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [branch_mean [list $branch_clock($head) $members($head)] $corner]
 }
 
 proc report_branches {title} {

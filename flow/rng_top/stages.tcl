@@ -190,17 +190,7 @@ proc report_clock_sinks {stage} {
       set times {}
       foreach pin $pins {
         if {[string match u_channel* [get_full_name $pin]]} continue
-        set vertex [lindex [$pin vertices] 0]
-        set paths [$vertex path_iterator rise max]
-        set found ""
-        while {[$paths has_next]} {
-          set path [$paths next]
-          if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner name]} continue
-          if {$name ne $clock || $path_corner ne $corner} continue
-          set time [sta::time_sta_ui [$path arrival]]
-          if {$found eq "" || $time > $found} { set found $time }
-        }
-        $paths finish
+        set found [clock_arrival [get_full_name $pin] $clock $corner]
         if {$found ne ""} { lappend times $found }
       }
       if {![llength $times]} continue
@@ -272,3 +262,35 @@ proc tree_sinks {net} {
   return $sinks
 }
 
+# mean arrival of a branch's members at a corner, in ns, or "" if none
+proc branch_mean {branch corner} {
+  lassign $branch clock members
+  set times {}
+  foreach pin $members {
+    set arrival [clock_arrival $pin clk_$clock $corner]
+    if {$arrival eq ""} continue
+    if {[string match u_channel* $pin]} {
+      set arrival [expr {$arrival + [view_insertion clk_$clock $corner]}]
+    }
+    lappend times $arrival
+  }
+  if {![llength $times]} { return "" }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# each clock gate below the taps, with its clock (fast, half or quarter)
+# and the sinks of its gated tree, by the gate's name
+proc gate_branches {} {
+  set branches [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    if {[string match u_clock_gen/* [$inst getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    foreach name [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $clock}] {
+      if {$name ni {clk_fast clk_half clk_quarter}} continue
+      dict set branches [$inst getName] [list [string range $name 4 end] [tree_sinks $gated]]
+    }
+  }
+  return $branches
+}
