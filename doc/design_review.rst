@@ -170,7 +170,7 @@ the flow step that covers the finding, and says where it has not run yet.
      - The top's GDS breaks the antenna rule on nets from the top into the channels, which sign-off passes. On the build of 7f80dbf, 13 such nets read over the limit (worst u_channel2/cfg_int_len[12], 483 on Metal4 against 200) on the GDS with the channels and SRAMs merged, with the kit's antenna deck counting on each layer only the diffusion that the metal up to that layer joins. check_antennas, which sign-off runs on each level's routed database, does not see the metal and gates inside the channels and SRAMs, and the kit's deck as it stands counts diffusion that only a higher metal joins. The channel had a diode beside the first gate of each input only.
      - high
      - Diodes beside every gate that a channel input drives and beside each SRAM input pin, at both levels, and at the top beside each channel input outside its halo (cb318f3); in the channel they go in after the route stage's repairs, which put delay cells on the inputs (f2b8423). The strict check of each level's GDS (scripts/antenna_strict.py) runs in make signoff, and make antenna-test shows it flagging a bare gate and a gate whose diffusion joins only through Metal5 (Physical design, section Antennas). Each input gate is legalized with three free sites on its west side, and its diode is fixed there while the other cells are legalized round the fixed gates (9470d0b).
-     - record Antenna diodes and the strict GDS check: the channel's GDS passes alone in every run (0 gates over 200). With the channel's diodes placed before the hold repair, the top's route-stage GDS read 36 gates inside the channels over 220 (worst 410.8 on Metal3), each a delay cell or input buffer that the repair had put on an east input, and 281 gates of the top's own cells, which check_antennas sees and the ECO stage repairs (149 nets). With them placed after the repairs (run e), the channel signs off and its GDS passes alone, and the same route-stage DEF merged with that channel read 16 gates inside the channels over 220 (worst 486.2 on Metal3): legalization still moves 197 of 241 diodes over 20 um from their gates. Open: the top's final GDS with the diodes has not been checked; record Diodes beside their gates and clock branches on the routed wires: with 9470d0b, 231 of the 241 input gates of a scratch channel have a diode within 5 um (12 on the channel of record 47's run a); the top's final GDS has not been checked
+     - record Antenna diodes and the strict GDS check: the channel's GDS passes alone in every run (0 gates over 200). With the channel's diodes placed before the hold repair, the top's route-stage GDS read 36 gates inside the channels over 220 (worst 410.8 on Metal3), each a delay cell or input buffer that the repair had put on an east input, and 281 gates of the top's own cells, which check_antennas sees and the ECO stage repairs (149 nets). With them placed after the repairs (run e), the channel signs off and its GDS passes alone, and the same route-stage DEF merged with that channel read 16 gates inside the channels over 220 (worst 486.2 on Metal3): legalization still moves 197 of 241 diodes over 20 um from their gates. Open: the top's final GDS with the diodes has not been checked; record Diodes beside their gates and clock branches on the routed wires: with 9470d0b, 231 of the 241 input gates of a scratch channel have a diode within 5 um (12 on the channel of record 47's run a), and record 47's top route-stage DEF streamed with that channel reads no gate inside the channels over 200; the top's final GDS has not been checked
    * - F9
      - The channel's ECO stage passes hold that sign-off fails. Its extraction took the LEF's resistance, where sign-off takes the rules' own, and read long nets slow: on the channel with the diodes of cb318f3 it read +0.313 ns from scan_in[3] into u_range_nco/stage_rate[59] and +0.045 ns into u_fold_bank/clear_address[3], where sign-off read -0.009 and -0.008 ns, and SIGNOFF FAIL rng_channel on slack.
      - medium

@@ -54,8 +54,9 @@ Runs
        0 antenna nets
    * - top-f, scratch
      - run a's top route-stage DEF (record 47) streamed with diode-2's
-       channel GDS, and the strict check
-     - see section Strict check
+       channel GDS, and the strict check (15:04 to 15:15)
+     - ANTENNA FAIL on the top's own cells before its ECO stage; 0 gates
+       inside the channels over 200 (16 over 220 in top-e)
    * - CI
      - .ci/run on a clean clone of 9470d0b, empty HOME
      - pass (exit 0), 14:35 to 14:55
@@ -155,7 +156,35 @@ is checked as in record Antenna diodes and the strict GDS check:
 
 .. code-block:: text
 
-   (result of top-f)
+   ANTENNA FAIL /var/cache/aragonite/s48/top_merge/route.gds: 281 gates over 220, 64 between 200 and 220, 0 items of other rules, worst 819.5 from Metal5
+
+Sorted by where each gate lies (inside a channel's outline, an SRAM's or
+the top's own rows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - top-e (record 47, run e's channel)
+     - top-f (diode-2's channel)
+   * - inside the channels, over 220
+     - 16 (worst 486.2 from Metal3)
+     - 0
+   * - inside the channels, 200 to 220
+     - 6
+     - 0
+   * - the top's own cells, over 220
+     - 281 (worst 819.5 from Metal5)
+     - 281 (worst 819.5 from Metal5)
+   * - the top's own cells, 200 to 220
+     - 64
+     - 64
+
+No gate inside the channels is over 200 with the diodes fixed beside their
+gates. The top's own 281 are the same gates as before: the route stage
+leaves its antenna nets to the ECO stage, whose check_antennas sees them,
+and the DEF is from before that stage. The top's final GDS, after its ECO
+stage, is the check that counts, and it has not run.
 
 Not run
 -------

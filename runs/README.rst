@@ -1302,6 +1302,15 @@ af7cf08).
      - 0
      - 0 (router)
      - not recorded
+   * - 48-diodes-and-clock-branches: top-f, scratch (record 47's top route-stage DEF streamed with diode-2's channel GDS, strict check)
+     - rng_top
+     - strict check: 0 gates inside the channels over 200 (16 over 220 in top-e); 281 of the top's own cells over 220, before its ECO stage
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
    * - 48-diodes-and-clock-branches: CI (.ci/run, clean clone, empty HOME) of 9470d0b
      - both
      - pass (rc 0), 14:35 to 14:55

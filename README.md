@@ -15,7 +15,7 @@ and the register-ring segment.
 
 The channel's layout picture, [runs/rng_channel_layout.png](runs/rng_channel_layout.png), is of record 47's run e (the channel of f2b8423, with its diodes legalized with the other cells); the top's picture above is of record 46, since no top with the diodes has reached its GDS.
 
-**Status: main fixes each channel-input gate's antenna diode on sites made free beside the gate (9470d0b), and pads the top's clock branches at their heads on the routed wires in the ECO stage's functional round (e5ba403). Neither change has been through a layout and sign-off run: record 48 judges them on scratch stages only. On a scratch channel of 9470d0b, 231 of the 241 gates on the input nets have a diode within 5 um of them (12 on the channel of record 47's run a), and on record 47's routed top the padding brings the clock branches' mean arrivals at the slow corner to 3.77 to 3.89 ns, from 3.14 to 3.87 ns, with the pads' nets unrouted. `make signoff` of 9470d0b from an empty build folder was cut at the end of the working window, so the top has still not been laid out with main's channel, and the strict check of the top's final GDS and the clock and spread reports of a padded top have not run (open items, signoff/pending). Record 46 (af7cf08, before the diodes) is the last build with SIGNOFF PASS at both levels, and release 1.0 stays the last tagged release.**
+**Status: main fixes each channel-input gate's antenna diode on sites made free beside the gate (9470d0b), and pads the top's clock branches at their heads on the routed wires in the ECO stage's functional round (e5ba403). Neither change has been through a layout and sign-off run: record 48 judges them on scratch stages only. On a scratch channel of 9470d0b, 231 of the 241 gates on the input nets have a diode within 5 um of them (12 on the channel of record 47's run a), and record 47's top route-stage DEF streamed with that channel reads no gate inside the channels over 200 on the strict check (16 over 220 with run e's channel); on record 47's routed top the padding brings the clock branches' mean arrivals at the slow corner to 3.77 to 3.89 ns, from 3.14 to 3.87 ns, with the pads' nets unrouted. `make signoff` of 9470d0b from an empty build folder was cut at the end of the working window, so the top has still not been laid out with main's channel, and the strict check of the top's final GDS and the clock and spread reports of a padded top have not run (open items, signoff/pending). Record 46 (af7cf08, before the diodes) is the last build with SIGNOFF PASS at both levels, and release 1.0 stays the last tagged release.**
 
 - **rng_channel of record 47, run e (f2b8423, main's channel before the diodes were fixed beside their gates):** **SIGNOFF PASS rng_channel, 29 passed**, setup +0.133 ns at the slow corner, hold +0.028 ns at the fast corner in both modes, mutants 96.7% and 95.0%, lines and branches 100% and 99.1%, IR drop 0.175%, power 36.93 mW, clock slew 86 ps, port skew 0.339 ns, cell area 503,685 um2; the strict check of its GDS passes (0 gates over 200).
 - **rng_top of main:** not laid out (see above). Record 47's top (run a, cb318f3) routed clean in 34 passes with 45 gcells over after global routing in the east column; its ECO stage was still running when the record was written.
@@ -135,7 +135,7 @@ Closed earlier:
 
 ## Open items
 
-- **Antennas in the top's GDS (design review F8, signoff/pending antenna_gds).** The top's GDS of the build of 7f80dbf broke the antenna rule on 13 nets from the top into the channels (worst u_channel2/cfg_int_len[12], 483 on Metal4 against 200); sign-off's check_antennas does not see the metal and gates inside the channels and SRAMs. Main places diodes beside every gate that a channel input drives and beside each SRAM input at both levels, and runs the strict check of each level's GDS in make signoff. The channel's GDS passes it alone in every run of record 47 (0 gates over 200), but only the top's metal can break it on the channel's inputs. The top of record 47's run a, whose channel placed its diodes before its hold repair, read 36 gates inside the channels over 220 on its route-stage GDS (worst 410.8 on Metal3), each a delay cell or input buffer that the repair put on an east input; with main's channel GDS merged into the same route-stage DEF (run top-e) 16 gates inside the channels stay over 220 (worst 486.2 on Metal3, u_channel2), against 36 (worst 410.8) with run a's channel, since legalization still leaves 197 of the 241 input-net gates without a diode within 20 um. Main (9470d0b) makes three free sites on each input gate's west side and fixes its diode there: on a scratch channel of record 48, 231 of the 241 input gates of the finished database have a diode within 5 um (farthest 12.0 um), against 12 on the channel of record 47's run a. The top's final GDS with the diodes has not been checked: a top layout takes about six hours at this density (design review F7), and the make signoff of 9470d0b was cut (record 48).
+- **Antennas in the top's GDS (design review F8, signoff/pending antenna_gds).** The top's GDS of the build of 7f80dbf broke the antenna rule on 13 nets from the top into the channels (worst u_channel2/cfg_int_len[12], 483 on Metal4 against 200); sign-off's check_antennas does not see the metal and gates inside the channels and SRAMs. Main places diodes beside every gate that a channel input drives and beside each SRAM input at both levels, and runs the strict check of each level's GDS in make signoff. The channel's GDS passes it alone in every run of record 47 (0 gates over 200), but only the top's metal can break it on the channel's inputs. The top of record 47's run a, whose channel placed its diodes before its hold repair, read 36 gates inside the channels over 220 on its route-stage GDS (worst 410.8 on Metal3), each a delay cell or input buffer that the repair put on an east input; with main's channel GDS merged into the same route-stage DEF (run top-e) 16 gates inside the channels stay over 220 (worst 486.2 on Metal3, u_channel2), against 36 (worst 410.8) with run a's channel, since legalization still leaves 197 of the 241 input-net gates without a diode within 20 um. Main (9470d0b) makes three free sites on each input gate's west side and fixes its diode there: on a scratch channel of record 48, 231 of the 241 input gates of the finished database have a diode within 5 um (farthest 12.0 um), against 12 on the channel of record 47's run a, and record 47's top route-stage DEF streamed with that channel reads no gate inside the channels over 200 (run top-f; the top's own 281 gates over 220 are those that its ECO stage repairs). The top's final GDS with the diodes has not been checked: a top layout takes about six hours at this density (design review F7), and the make signoff of 9470d0b was cut (record 48).
 - **Top clocks at the slow corner (design review F3).** In the build of the repaired design (record 46) the clock report fails at the slow corner on the skew within a domain, 1.059 ns, the skew at crossing registers, 0.882 ns (clk_fast to clk_quarter at the top, u_station_time's epoch_held to epoch_count, which passed at 0.674 ns in release 1.0), and the register-pair spread, 0.982 ns (clk_quarter to clk_half, u_range_loop's rate_value into u_channel0's loop_rate_captured), each against 0.7 ns; insertion after the root gates 3.511 ns against the plan's 3.0 ns and mismatch 0.650 ns against 0.35 ns. The fast corner passes (0.614, 0.526 and 0.526 ns), with a mismatch of 0.382 ns over the plan's budget. Release 1.0 failed on the skew within a domain only (0.932 ns, record 42), and the best figure of any routed build is 0.920 ns (record 41); three routed release builds with different trees and floorplans missed it before (1.176 ns, record Closure on the turned column; 1.086 ns, record Release run with registered forwarding; 0.839 ns, record 38). What limits it is the insertion: about 2 ns of it lies inside the channel, from its clock pins on the west edge along its 2.86 mm length, and the SDC's 5% derates turn 3.4 ns of unshared tree into about 0.34 ns of spread before any mismatch; the repaired top adds a fuller east column, whose tree carries the ECO stage's hold buffers and diodes. Design review F3 names the next step, the divided clocks gated inside each partition, which changes the architecture and needs its own review. On record 47's routed top the column's trunks and gated trees, routed through its full rows, arrive 0.4 to 0.6 ns later than the tree stage's estimate, which had balanced every branch to 3.295 ns; the spine's taps and the channels' clk_fast and clk_half legs stay where the tree stage put them (record 48). Main (e5ba403) pads every early branch at its head in the ECO stage's functional round, on that round's extraction, up to the latest branch of more than one sink; on that routed top the branch means at the slow corner go from 3.14 to 3.87 ns to 3.77 to 3.89 ns with the pads' nets unrouted. The clock and spread reports have not run on a padded top (record 48).
 - **The spread report at the slow corner**: 0.982 ns in record 46, in classes (b) setup and hold (channel to top), (c) setup (top to channel, worst), (d) hold (u_station_time at the top, 0.882 ns) and (e) setup (soft reset into the channels' reset synchronizers, 0.778 ns). Release 1.0 read 0.990 ns in class (b) setup only (record 42); the best slow figure was 0.813 ns (record 39). The fast corner passes (0.526 ns).
 - **The east column is full, and the top's ECO stage takes hours (design review F7).** The estimator's job slots (P3) filled the east column: east of x 2,900 um the cells take 69% of the rows once placed and 80% with the tree in, 90 to 103% in 50 um bins from y 800 to 1,250 um (record 45). The top's ECO stage took 3 h 26 min in record 46 (functional round 2 h 10 min of detailed routing and 27 min of antenna passes, shift round 47 min), so a build from an empty folder (channel, top to detailed routing, ECO stage, sign-off) runs longer than a six-hour working window, and no clean-checkout release run of the repaired design has been made. A lasting fix needs room for the column's logic, for example rows in the plain channels between the strips, since the outline goal leaves under 1% of the die to widen the column; that is a floorplan change with a layout run of its own.
