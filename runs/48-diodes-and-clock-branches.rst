@@ -190,11 +190,17 @@ Not run
 -------
 
 - ``make signoff`` of 9470d0b, from an empty build folder, started at
-  14:35. When this record was written its channel was in detailed
-  routing. The run was cut at the end of the working window, so neither
-  level of 9470d0b has a sign-off run, the top has not been laid out with
-  the new channel or with the padded branches, and neither the clock and
-  spread reports nor the strict check of the top's final GDS has run.
+  14:35 (its top stages read the flow files of 3be489e, which change only
+  the top's tree and ECO procedures). Its channel was built from
+  synthesis: 238 of 241 diodes within 5 um of their gates at the route
+  stage, ECO stage setup +0.090 ns and hold +0.031 ns, and SIGNOFF PASS
+  rng_channel, 29 passed (15:37): setup +0.090 ns slow, hold +0.031 ns
+  fast in both modes, mutants 96.7% and 95.0%, IR drop 0.173%, power
+  36.91 mW, cell area 503,786 um2 (runs/signoff.csv, channel rows). The
+  run was then cut at the end of the working window: the strict check of
+  that channel's GDS, the top's layout with the new channel and the padded
+  branches, the top's sign-off run, the clock and spread reports and the
+  strict check of the top's final GDS have not run.
 - The ECO stage's routing of the pads was not run: the branch figures
   above are read with the pads' nets unrouted.
 - The channel of diode-2 had no sign-off run.

@@ -7,8 +7,8 @@ say which parasitics and which channel views they rest on. Area is
 standard-cell area unless marked.
 
 runs/signoff.csv is written by ``signoff run CONFIG --record``: the
-channel's rows by record 47-antenna-diodes (run e, the channel of
-f2b8423), the top's by record 46-repaired-design-signoff (make signoff of
+channel's rows by record 48-diodes-and-clock-branches (make signoff of
+9470d0b), the top's by record 46-repaired-design-signoff (make signoff of
 af7cf08).
 
 .. list-table::
@@ -1321,8 +1321,17 @@ af7cf08).
      - not applicable
      - not applicable
    * - 48-diodes-and-clock-branches: make signoff of 9470d0b, empty build folder, started 14:35
-     - both
-     - cut at the end of the working window (record 48, section Not run)
+     - rng_channel
+     - SIGNOFF PASS, 29 passed; then cut at the end of the working window (record 48, section Not run)
+     - +0.090
+     - 0.000
+     - +0.031 (fast)
+     - 0
+     - 0
+     - 503,786 (routed)
+   * - 48-diodes-and-clock-branches: make signoff of 9470d0b, top
+     - rng_top
+     - cut before its layout ended (record 48, section Not run)
      - not measured
      - not measured
      - not measured

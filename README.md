@@ -15,7 +15,7 @@ and the register-ring segment.
 
 The channel's layout picture, [runs/rng_channel_layout.png](runs/rng_channel_layout.png), is of record 47's run e (the channel of f2b8423, with its diodes legalized with the other cells); the top's picture above is of record 46, since no top with the diodes has reached its GDS.
 
-**Status: main fixes each channel-input gate's antenna diode on sites made free beside the gate (9470d0b), and pads the top's clock branches at their heads on the routed wires in the ECO stage's functional round (e5ba403). Neither change has been through a layout and sign-off run: record 48 judges them on scratch stages only. On a scratch channel of 9470d0b, 231 of the 241 gates on the input nets have a diode within 5 um of them (12 on the channel of record 47's run a), and record 47's top route-stage DEF streamed with that channel reads no gate inside the channels over 200 on the strict check (16 over 220 with run e's channel); on record 47's routed top the padding brings the clock branches' mean arrivals at the slow corner to 3.77 to 3.89 ns, from 3.14 to 3.87 ns, with the pads' nets unrouted. `make signoff` of 9470d0b from an empty build folder was cut at the end of the working window, so the top has still not been laid out with main's channel, and the strict check of the top's final GDS and the clock and spread reports of a padded top have not run (open items, signoff/pending). Record 46 (af7cf08, before the diodes) is the last build with SIGNOFF PASS at both levels, and release 1.0 stays the last tagged release.**
+**Status: main fixes each channel-input gate's antenna diode on sites made free beside the gate (9470d0b), and pads the top's clock branches at their heads on the routed wires in the ECO stage's functional round (e5ba403). The channel of 9470d0b, built from synthesis by `make signoff`, gives **SIGNOFF PASS rng_channel, 29 passed** (setup +0.090 ns slow, hold +0.031 ns fast, mutants 96.7% and 95.0%, record 48); the top has not been laid out with either change, and record 48 judges them there on scratch stages only. On a scratch channel of 9470d0b, 231 of the 241 gates on the input nets have a diode within 5 um of them (12 on the channel of record 47's run a), and record 47's top route-stage DEF streamed with that channel reads no gate inside the channels over 200 on the strict check (16 over 220 with run e's channel); on record 47's routed top the padding brings the clock branches' mean arrivals at the slow corner to 3.77 to 3.89 ns, from 3.14 to 3.87 ns, with the pads' nets unrouted. `make signoff` of 9470d0b from an empty build folder was cut at the end of the working window, so the top has still not been laid out with main's channel, and the strict check of the top's final GDS and the clock and spread reports of a padded top have not run (open items, signoff/pending). Record 46 (af7cf08, before the diodes) is the last build with SIGNOFF PASS at both levels, and release 1.0 stays the last tagged release.**
 
 - **rng_channel of record 47, run e (f2b8423, main's channel before the diodes were fixed beside their gates):** **SIGNOFF PASS rng_channel, 29 passed**, setup +0.133 ns at the slow corner, hold +0.028 ns at the fast corner in both modes, mutants 96.7% and 95.0%, lines and branches 100% and 99.1%, IR drop 0.175%, power 36.93 mW, clock slew 86 ps, port skew 0.339 ns, cell area 503,685 um2; the strict check of its GDS passes (0 gates over 200).
 - **rng_top of main:** not laid out (see above). Record 47's top (run a, cb318f3) routed clean in 34 passes with 45 gcells over after global routing in the east column; its ECO stage was still running when the record was written.
