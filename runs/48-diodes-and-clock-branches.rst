@@ -58,8 +58,8 @@ Runs
      - ANTENNA FAIL on the top's own cells before its ECO stage; 0 gates
        inside the channels over 200 (16 over 220 in top-e)
    * - CI
-     - .ci/run on a clean clone of 9470d0b, empty HOME
-     - pass (exit 0), 14:35 to 14:55
+     - .ci/run on a clean clone of 9470d0b, and of 3be489e, empty HOME
+     - pass (exit 0), 14:35 to 14:55 and 15:12 to 15:31
    * - make signoff
      - 9470d0b, from an empty build folder, started 14:35
      - cut (section Not run)
@@ -204,3 +204,6 @@ Not run
 - The ECO stage's routing of the pads was not run: the branch figures
   above are read with the pads' nets unrouted.
 - The channel of diode-2 had no sign-off run.
+
+The channel's layout picture (runs/rng_channel_layout.png) is drawn from
+the GDS of this make signoff's channel.

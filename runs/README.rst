@@ -1275,6 +1275,15 @@ af7cf08).
      - not applicable
      - not applicable
      - not applicable
+   * - 48-diodes-and-clock-branches: trace, scratch (record 47's run a top: clock paths at the tree stage and on the route stage's extraction)
+     - rng_top
+     - analysis only: column clk_quarter registers 3.137 to 3.894 ns routed, 3.035 to 3.296 ns at the tree stage
+     - not measured
+     - not measured
+     - not measured
+     - not applicable
+     - not applicable
+     - not applicable
    * - 48-diodes-and-clock-branches: branches, scratch (record 47's run a top, route stage, ECO extraction; pads of e5ba403 with their nets unrouted)
      - rng_top
      - ECO session, pads placed and legalized, not routed: 114 pads, branch means 3.77 to 3.89 ns slow (from 3.14 to 3.87)
@@ -1314,6 +1323,15 @@ af7cf08).
    * - 48-diodes-and-clock-branches: CI (.ci/run, clean clone, empty HOME) of 9470d0b
      - both
      - pass (rc 0), 14:35 to 14:55
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - 48-diodes-and-clock-branches: CI (.ci/run, clean clone, empty HOME) of 3be489e
+     - both
+     - pass (rc 0), 15:12 to 15:31
      - not applicable
      - not applicable
      - not applicable

@@ -13,7 +13,7 @@ and the register-ring segment.
 
 ![rng_top of the repaired design (record 46, make signoff of af7cf08), with the channels' GDS of that build and the SRAMs merged](runs/rng_top_layout.png)
 
-The channel's layout picture, [runs/rng_channel_layout.png](runs/rng_channel_layout.png), is of record 47's run e (the channel of f2b8423, with its diodes legalized with the other cells); the top's picture above is of record 46, since no top with the diodes has reached its GDS.
+The channel's layout picture, [runs/rng_channel_layout.png](runs/rng_channel_layout.png), is of main's channel (record 48, make signoff of 9470d0b, with each input gate's diode fixed beside it; drawn by flow/layout_picture.py); the top's picture above is of record 46, since no top with the diodes has reached its GDS.
 
 **Status: main fixes each channel-input gate's antenna diode on sites made free beside the gate (9470d0b), and pads the top's clock branches at their heads on the routed wires in the ECO stage's functional round (e5ba403). The channel of 9470d0b, built from synthesis by `make signoff`, gives **SIGNOFF PASS rng_channel, 29 passed** (setup +0.090 ns slow, hold +0.031 ns fast, mutants 96.7% and 95.0%, record 48); the top has not been laid out with either change, and record 48 judges them there on scratch stages only. On a scratch channel of 9470d0b, 231 of the 241 gates on the input nets have a diode within 5 um of them (12 on the channel of record 47's run a), and record 47's top route-stage DEF streamed with that channel reads no gate inside the channels over 200 on the strict check (16 over 220 with run e's channel); on record 47's routed top the padding brings the clock branches' mean arrivals at the slow corner to 3.77 to 3.89 ns, from 3.14 to 3.87 ns, with the pads' nets unrouted. `make signoff` of 9470d0b from an empty build folder was cut at the end of the working window, so the top has still not been laid out with main's channel, and the strict check of the top's final GDS and the clock and spread reports of a padded top have not run (open items, signoff/pending). Record 46 (af7cf08, before the diodes) is the last build with SIGNOFF PASS at both levels, and release 1.0 stays the last tagged release.**
 
@@ -57,7 +57,7 @@ Both columns come from `make signoff` of af7cf08 (record 46), with the sign-off 
 | DRC deck | clean | 0 | 0 (main rules) |
 | LVS | clean | clean | clean |
 | Antennas | 0 | 0 | 0 |
-| Antenna rule on the merged GDS (the project's strict check; design review F8) | no gate over 200 (220 may stand) | not run on this build; main's channel (record 47): 0 gates over 200 | the GDS of the build of 7f80dbf: 13 nets over, worst 483 on Metal4; main: not checked (open items) |
+| Antenna rule on the merged GDS (the project's strict check; design review F8) | no gate over 200 (220 may stand) | not run on this build; record 47's channel (run e, f2b8423): 0 gates over 200; main's channel (record 48, 9470d0b): see open items | the GDS of the build of 7f80dbf: 13 nets over, worst 483 on Metal4; main: not checked (open items) |
 | Static IR drop | 1.5% per level, 3% summed | 0.169% | 0.272%; sum 0.441% VDD, 0.396% VSS |
 | Power on the workload | | 36.91 mW | 157.17 mW |
 | Scan shift, all chains | pass | 4 chains pass | 20 chains pass |
