@@ -197,8 +197,11 @@ Not run
   rng_channel, 29 passed (15:37): setup +0.090 ns slow, hold +0.031 ns
   fast in both modes, mutants 96.7% and 95.0%, IR drop 0.173%, power
   36.91 mW, cell area 503,786 um2 (runs/signoff.csv, channel rows). The
-  run was then cut at the end of the working window: the strict check of
-  that channel's GDS, the top's layout with the new channel and the padded
+  strict check of that channel's GDS then read ``ANTENNA PASS
+  /work/main/build/channel/final.gds: 0 gates over 220, 2 between 200 and
+  220, 0 items of other rules, worst 203.5 from Metal3`` (15:43; the two
+  between 200 and 220 may stand and are listed here). The run was then cut
+  at the end of the working window: the top's layout with the new channel and the padded
   branches, the top's sign-off run, the clock and spread reports and the
   strict check of the top's final GDS have not run.
 - The ECO stage's routing of the pads was not run: the branch figures

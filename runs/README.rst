@@ -1340,7 +1340,7 @@ af7cf08).
      - not applicable
    * - 48-diodes-and-clock-branches: make signoff of 9470d0b, empty build folder, started 14:35
      - rng_channel
-     - SIGNOFF PASS, 29 passed; then cut at the end of the working window (record 48, section Not run)
+     - SIGNOFF PASS, 29 passed; strict check ANTENNA PASS (0 over 220, 2 between 200 and 220, worst 203.5); then cut at the end of the working window (record 48, section Not run)
      - +0.090
      - 0.000
      - +0.031 (fast)

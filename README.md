@@ -57,7 +57,7 @@ Both columns come from `make signoff` of af7cf08 (record 46), with the sign-off 
 | DRC deck | clean | 0 | 0 (main rules) |
 | LVS | clean | clean | clean |
 | Antennas | 0 | 0 | 0 |
-| Antenna rule on the merged GDS (the project's strict check; design review F8) | no gate over 200 (220 may stand) | not run on this build; record 47's channel (run e, f2b8423): 0 gates over 200; main's channel (record 48, 9470d0b): see open items | the GDS of the build of 7f80dbf: 13 nets over, worst 483 on Metal4; main: not checked (open items) |
+| Antenna rule on the merged GDS (the project's strict check; design review F8) | no gate over 200 (220 may stand) | not run on this build; record 47's channel (run e, f2b8423): 0 gates over 200; main's channel (record 48, make signoff of 9470d0b): ANTENNA PASS, 0 over 220, 2 between 200 and 220 (worst 203.5 on Metal3, which may stand) | the GDS of the build of 7f80dbf: 13 nets over, worst 483 on Metal4; main: not checked (open items) |
 | Static IR drop | 1.5% per level, 3% summed | 0.169% | 0.272%; sum 0.441% VDD, 0.396% VSS |
 | Power on the workload | | 36.91 mW | 157.17 mW |
 | Scan shift, all chains | pass | 4 chains pass | 20 chains pass |
